@@ -44,6 +44,7 @@ module cba_frontend #(
   int          drop_at = -1;
   logic [7:0]  code;
   bit          blank;
+  bit          hidden;
   bit          header [HEADER_SYMBOLS];
   int          lead_left = -1;
   int          frame_number = 0;
@@ -117,17 +118,21 @@ module cba_frontend #(
 
   function automatic logic [31:0] data_symbol();
     int p;
+    int a;
     p = int'(rng.next() & 32'h3F);
-    return channel(point_i[p], point_q[p]);
+    a = env.lane[LANE].amplitude;
+    return channel(point_i[p] * a / AMPLITUDE, point_q[p] * a / AMPLITUDE);
   endfunction
 
   function automatic logic [31:0] frame_symbol(input int n);
     int x;
     int y;
     int t;
+    int a;
+    a = env.lane[LANE].amplitude;
     if (n < HEADER_SYMBOLS && !blank) begin
-      x = (n % 2 == 0) ? AMPLITUDE : -AMPLITUDE;
-      y = AMPLITUDE;
+      x = (n % 2 == 0) ? a : -a;
+      y = a;
       if (header[n]) begin
         x = -x;
         y = -y;
@@ -139,7 +144,7 @@ module cba_frontend #(
       end
       return channel(x, y);
     end
-    if (n >= HEADER_SYMBOLS && pl_pilot(code, n)) return channel(AMPLITUDE, AMPLITUDE);
+    if (n >= HEADER_SYMBOLS && pl_pilot(code, n)) return channel(a, a);
     return data_symbol();
   endfunction
 
@@ -207,17 +212,23 @@ module cba_frontend #(
     record.start = sent;
     record.code = code;
     record.length = length;
-    record.wanted = predict(!blank);
+    hidden = 0;
+    if (setup.hidden_headers > 0) begin
+      setup.hidden_headers--;
+      hidden = 1;
+    end
+    record.wanted = predict(!blank && !hidden);
     if (!seen_lock && !env.strict_start && record.wanted == 1) record.wanted = 2;
     if (env.trace) $display("lane %0d: frame %0d code %02h blank %0d starts at symbol %0d cycle %0d, state %0d, forward %0d",
                             LANE, frame_number, code, blank, sent, cycle, state, record.wanted);
     record.forwarded = 0;
     record.number = frame_number;
     records.push_back(record);
-    if (!blank) env.last_header_code[LANE] = int'(code);
+    if (!blank && !hidden) env.last_header_code[LANE] = int'(code);
     env.predicted_state[LANE] = state;
     previous_dropped = (drop_at >= 0);
     frame_number++;
+    env.frames_started[LANE] = frame_number;
   endfunction
 
   // FORWARDED FRAME CHECK

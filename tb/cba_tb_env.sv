@@ -8,11 +8,13 @@ package cba_tb_env_pkg;
     bit running;
     int phase;                   // rotation in steps of 360/64 degrees
     int noise;                   // standard deviation on I and Q, before rounding
+    int amplitude;               // header I and Q
     int idle_percent;
     int lead_in;
     logic [7:0] codes[$];        // frame codes, used in turn
     int code_index;
     int blank_headers;           // next headers sent as data, so no peak is found
+    int hidden_headers;          // next headers sent whole but below SYNC_THRESH
     bit drop_next;               // skip one data symbol in the next frame
     int verify_hits;
     int lock_misses;
@@ -40,11 +42,13 @@ package cba_tb_env_pkg;
       running = 0;
       phase = 7 * number + 3;
       noise = 120;
+      amplitude = AMPLITUDE;
       idle_percent = 0;
       lead_in = 700 + 311 * number;
       codes.push_back(CODE_S2_SHORT);
       code_index = 0;
       blank_headers = 0;
+      hidden_headers = 0;
       drop_next = 0;
       verify_hits = 2;
       lock_misses = 3;
@@ -128,6 +132,7 @@ package cba_tb_env_pkg;
     // front end and decoder state seen by the runs
     int position[4];
     int frame_length[4];
+    int frames_started[4];
     int predicted_state[4];
     int last_header_code[4];
     int decoder_pending[4];
@@ -157,6 +162,7 @@ package cba_tb_env_pkg;
         inject[k] = null;
         position[k] = 0;
         frame_length[k] = 0;
+        frames_started[k] = 0;
         predicted_state[k] = 0;
         last_header_code[k] = -1;
         decoder_pending[k] = 0;
@@ -315,6 +321,13 @@ package cba_tb_env_pkg;
     function void jump_group(int amount);
       group.jump_counter(amount);
       group_history.delete();
+    endfunction
+
+    // A stream that ends loses its pending bytes, and the same number starts again unsynchronized.
+    function void end_stream(int s);
+      while (stream_frames[s].size() > 0) feed(s);
+      model[s].synced = 0;
+      model[s].pending.delete();
     endfunction
 
     // The newest group frame will be dropped as late, because every bonded lane loses lock before the

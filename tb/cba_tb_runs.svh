@@ -96,6 +96,7 @@
     wait_safe(0);
     stop_lanes();
     env.ready_mode = 0;
+    for (int k = 0; k < 4; k++) env.lane[k].burst = 0;
     wait_decoders_empty(30000);
     wait_cycles(200);
     if ($countones(env.bond_mask) >= 2) flush_group();
@@ -144,9 +145,12 @@
     read_register(HOP_HUB, H_STREAM_DROPS, value);
     if (stream_drops_expected ? (value == 0) : (value != 0))
       env.fail($sformatf("STREAM_DROPS is %0d", value));
-    $display("run %s: %0d packets (%0d with ts_err), %0d words, late drops %0d, forwarded %0d %0d %0d %0d",
-             env.test, packets, env.error_packets, env.words_received, env.late_drops, env.forwarded[0],
+    $display("run %s: %0d packets (%0d with ts_err), %0d words, late drops %0d, stream drops %0d, forwarded %0d %0d %0d %0d",
+             env.test, packets, env.error_packets, env.words_received, env.late_drops, value, env.forwarded[0],
              env.forwarded[1], env.forwarded[2], env.forwarded[3]);
+    if (exact)
+      $display("run %s: sync losses %0d %0d %0d %0d", env.test, env.model[0].sync_losses, env.model[1].sync_losses,
+               env.model[2].sync_losses, env.model[3].sync_losses);
   endtask
 
   // Three lanes bonded, one alone, with skewed decoder latencies and random back-pressure.
@@ -191,6 +195,8 @@
     env.ready_mode = 0;
     wait_cycles(410);
     figure = env.window_words * 1000 / 400;
+    if (env.window_words != 400)
+      env.fail($sformatf("a full output buffer sent %0d words in 400 cycles, not one per cycle", env.window_words));
     $display("drain window: %0d words available, %0d words sent in 400 cycles", available, env.window_words);
     $display("FIGURE out_words_per_kcycle %0d", figure);
 
@@ -272,8 +278,9 @@
     expect_register(HOP_HUB, H_SCRATCH, 32'h0, '1, "hub SCRATCH after a cut-off packet");
   endtask
 
-  // A write is in flight when rst_n falls, at several points of its handshake. The reset clears
-  // SCRATCH, and the write must not take effect once the reset is over.
+  // A write is in flight when a short rst_n pulse comes, at points swept over its handshake. A refused
+  // write must leave SCRATCH at its reset value, and a request still high at the release must not be
+  // taken afterwards.
   task automatic reset_during_access();
     int status;
     int refused;
@@ -282,14 +289,15 @@
     refused = 0;
     for (int hop = 0; hop <= HOP_HUB; hop++) begin
       address = (hop == HOP_HUB) ? H_SCRATCH : L_SCRATCH;
-      for (int offset = 7; offset <= 10; offset++) begin
+      for (int offset = 0; offset < 8; offset++) begin
         fork
           u_ring.write(hop, address, 32'hB00C_0000 | 32'(16 * hop + offset), status);
           begin
-            repeat (hop + offset) @(posedge ring_clk);
+            repeat (hop + 7 + offset / 2) @(posedge ring_clk);
+            repeat (2 * (offset % 2)) @(posedge clk);
             #3;
             rst_n = 1'b0;
-            repeat (20) @(posedge clk);
+            repeat (3) @(posedge clk);
             #1;
             rst_n = 1'b1;
             check_ready_after_release();
@@ -299,10 +307,13 @@
           env.fail($sformatf("ring: write to node %0d cut by rst_n got status %0d", hop, status));
         if (status == STATUS_REFUSED) refused++;
         wait_cycles(20);
-        expect_register(hop, address, 32'h0, '1, "SCRATCH written across a main reset");
+        read_register(hop, address, value);
+        if (value != 0 && (status != STATUS_DONE || value != (32'hB00C_0000 | 32'(16 * hop + offset))))
+          env.fail($sformatf("SCRATCH of node %0d is %08h after a write with status %0d met by rst_n", hop, value,
+                             status));
       end
     end
-    $display("reset_main: %0d of 20 writes met by rst_n were refused", refused);
+    $display("reset_main: %0d of 40 writes met by rst_n were refused", refused);
   endtask
 
   task automatic run_reset_main();
@@ -455,18 +466,33 @@
     env.lane[2].codes = '{CODE_S2_SHORT_PILOTS, CODE_DUMMY, CODE_S2_SHORT, CODE_S2X_SHORT, CODE_DUMMY};
     env.lane[3].codes = '{CODE_S2_SHORT_PILOTS, CODE_S2X_SHORT_PILOTS, CODE_S2_SHORT};
     env.lane[3].idle_percent = 10;
-    env.lane[3].noise = 300;
     env.lane[3].lead_in = 4000;
-    for (int k = 0; k < 4; k++) env.lane[k].dfl_max = 2500;
+    env.lane[2].amplitude = AMPLITUDE / 2;
+    for (int k = 0; k < 4; k++) begin
+      env.lane[k].dfl_max = 2500;
+      env.lane[k].phase = 0;
+      env.lane[k].noise = 0;
+    end
     env.ready_mode = 1;
     env.ready_low_percent = 10;
     power_on();
     start_lanes();
 
+    // A clean header gives exactly 512 per term, so a threshold one below it still finds every header,
+    // and on lane 2 a threshold equal to it finds none of the first two. Lane 2 runs at half the
+    // amplitude with QSHIFT 7.
+    env.lane[2].hidden_headers = 2;
+    for (int k = 0; k < 4; k++)
+      write_register(k, L_SYNC_THRESH, 32'(512 * env.corr_terms - ((k == 2) ? 0 : 1)));
+    write_register(2, L_CTRL, 32'h71);
+
     // symbols dropped while ACQ_EN is 0
     write_register(3, L_CTRL, 32'h80);
     wait_cycles(1500);
     write_register(3, L_CTRL, 32'h81);
+
+    while (env.frames_started[2] < 2 || env.position[2] < 300) @(posedge clk);
+    write_register(2, L_SYNC_THRESH, 32'(512 * env.corr_terms - 1));
 
     // one symbol dropped in LOCKED
     while (env.forwarded[0] < 2) @(posedge clk);
@@ -629,9 +655,9 @@
     env.lane[0].dfl_min = 2000;
     env.lane[0].dfl_max = 5000;
     env.lane[1].blank_headers = 1000000;
+    env.lane[0].lead_in = 16000;
     env.lane[2].dfl_min = 40;
     env.lane[2].dfl_max = 90;
-    env.lane[2].burst = 3;
     env.lane[3].dfl_min = 40;
     env.lane[3].dfl_max = 90;
     env.lane[3].pad_max = 4;
@@ -643,6 +669,20 @@
     set_bond_mask(4'h3);
     write_register(HOP_HUB, H_MERGE_TIMEOUT, RUN_TIMEOUT);
     set_lock_misses(0, 1);
+
+    // stream 2 ends while lane 2 joins the group, before the group has a frame, and starts again from a
+    // new point of its source
+    while (env.forwarded[2] < 2) @(posedge clk);
+    env.lane[2].returns = 0;
+    wait_cycles(2000);
+    set_bond_mask(4'h7);
+    env.end_stream(2);
+    wait_cycles(200);
+    set_bond_mask(4'h3);
+    env.source[2].jump_counter(0);
+    env.lane[2].returns = 1;
+    env.lane[2].burst = 3;
+    if (env.forwarded[0] != 0) env.fail("protocol: lane 0 forwarded before the stream 2 change");
 
     // late_order: lane 0 delivers while lane 1 of the group never locks
     while (env.forwarded[0] < 3) @(posedge clk);
@@ -669,7 +709,8 @@
     env.drop_newest_group_frame();
     while (env.forwarded[0] < start + 3) @(posedge clk);
     wait_cycles(3000);
-    settle_and_check(1, 0);
+
+    settle_and_check(1, 1);
     $display("protocol: %0d frames on lane 3 in bursts of 16", env.rx_frames[3]);
   endtask
 
