@@ -90,10 +90,17 @@ Each synchronizer releases at the second rising edge of its clock after the
 reset input rises. The lane's main-domain ports take their first transfer at
 the next edge, so a ``qrd_req`` sampled there returns data as usual.
 
-- The main side of a node arms about two ``clk`` cycles after its
-  synchronizer releases, and the ring side learns of it about two
-  ``ring_clk`` cycles later. A request that the ring side checks before then
-  is still answered with ``0x01``.
+- The main side of a node arms 31 ``clk`` cycles after its synchronizer
+  releases, or later: it arms only once the ring side has seen it out of
+  service (the ring side's view of ``main_ready`` comes back through a
+  ``cba_sync`` as an echo) and the request reads low. So a request that the
+  ring side raised on a view of the main side from before its reset, or that
+  was pending across the reset, never reaches the register bank; the ring
+  side answers it with ``0x01``. The ring side learns that the main side is
+  armed about two ``ring_clk`` cycles later; a request that it checks before
+  then is still answered with ``0x01``. The 31 cycles cover the echo's delay
+  of four ``ring_clk`` and two ``clk`` edges for ``ring_clk`` periods up to
+  70 ns.
 - A node takes a packet that starts in any cycle after its ring synchronizer
   releases. A packet that is already under way at that point is discarded
   whole, so a master must start no packet earlier than the third ``ring_clk``

@@ -41,6 +41,8 @@ module cba_ring_node (
   logic request_sync;
   logic acknowledge_sync;
   logic main_ready_sync;
+  logic ready_seen;       // ring domain, main_ready_sync two ring cycles later
+  logic ready_echo_sync;  // main domain, the ring side's view of main_ready
 
   cba_sync u_request_sync (
     .clk   (clk),
@@ -62,6 +64,28 @@ module cba_ring_node (
     .d     (main_ready),
     .q     (main_ready_sync)
   );
+
+  cba_sync u_ready_echo_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ready_seen),
+    .q     (ready_echo_sync)
+  );
+
+  // The echo leaves the ring domain one ring cycle after the state machine has acted on the same value
+  // of main_ready_sync, so a request that the ring side drops on seeing the main side down reaches the
+  // main side before the echo of that view does.
+  logic ready_seen_early;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ready_seen_early <= 1'b0;
+      ready_seen       <= 1'b0;
+    end else begin
+      ready_seen_early <= main_ready_sync;
+      ready_seen       <= ready_seen_early;
+    end
+  end
 
   // RING INPUT
   // The previous valid has no reset and samples the input during a ring reset as well, so a packet
@@ -254,12 +278,19 @@ module cba_ring_node (
   end
 
   // MAIN SIDE
-  // The synchronizer reads low for two cycles after reset whatever the request is, so the main side
-  // arms only once it has seen a real low, and never takes a request that was already high.
-  logic [1:0] settle;
+  // After its reset the main side waits SETTLE_CYCLES, long enough for any view of main_ready that the
+  // ring side took before the reset to come back as the echo. It arms only once the echo reads low (the
+  // ring side has seen it down, so it raises no request on a stale view and has dropped any request it
+  // had raised) and the request reads low. It so never takes a request that was raised or already
+  // pending before its reset. The echo trails main_ready by four ring_clk and two clk edges at most,
+  // so the wait covers ring_clk periods up to 70 ns (the specification's is 40 ns).
+  localparam int SETTLE_CYCLES = 31;
+  logic [4:0] settle;
+  logic       settled;
   logic       access;
 
-  assign access = settle[1] & main_ready & request_sync & ~acknowledge;
+  assign settled = settle == 5'(SETTLE_CYCLES);
+  assign access = settled & main_ready & request_sync & ~acknowledge;
   assign reg_req = access;
   assign reg_write = held_write;
   assign reg_addr = held_address;
@@ -271,8 +302,10 @@ module cba_ring_node (
       main_ready  <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
-      if (settle[1] & ~request_sync) begin
+      if (!settled) begin
+        settle <= settle + 5'd1;
+      end
+      if (settled & ~request_sync & ~ready_echo_sync) begin
         main_ready <= 1'b1;
       end
       if (access) begin
