@@ -461,13 +461,16 @@ def readme(cases, corr_terms):
             lines.append(f"   * - {row[0]}")
             lines += [f"     - {value:,}" for value in row[1:]]
         lines += ["", ".. list-table::", "   :header-rows: 1", "",
-                  "   * - Stream", "     - Lanes", "     - Frames taken", "     - Packets", "     - Words"]
+                  "   * - Stream", "     - Lanes", "     - Frames merged", "     - Packets", "     - Words"]
         for stream, members in sorted(case["streams"].items()):
             packets = case["hub"]["packets"][stream]
             lines += [f"   * - {stream}", f"     - {', '.join(str(lane) for lane in members)}",
                       f"     - {len(case['hub']['taken'][stream])}", f"     - {len(packets)}",
                       f"     - {len(packets) * 24:,}"]
+        merged = sum(len(frames) for frames in case["hub"]["taken"].values())
         lines += ["", "Hub counts: " + ", ".join(f"``{key}`` {value}" for key, value in counts.items()) + "."]
+        lines += [f"``FRAMES_TAKEN`` {merged - counts['TS_FMT_ERR']}: the {merged} frames merged, less those "
+                  "counted in ``TS_FMT_ERR``."]
         if any(len(members) > 1 for members in case["streams"].values()):
             lines += [f"Longest wait of a bonded head: {case['longest_wait']:,} cycles. Frames taken on the "
                       f"time-out at the end: {case['hub']['timeout_takes']}."]
