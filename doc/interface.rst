@@ -966,7 +966,8 @@ Hub registers
      - ``MERGE_TIMEOUT``
      - RW
      - 20000
-     - bits 19:0, cycles
+     - bits 19:0, cycles. A head takes the value when it becomes the head, so
+       a write applies to heads that arrive after it.
    * - 0x03
      - ``MERGE_GAP``
      - RW
