@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all bench bench-lane bench-top mutants early early-lane early-top-synth ci ci-function ci-flow
+.PHONY: all bench bench-lane bench-top mutants early early-lane early-top-synth ci ci-function ci-flow signoff signoff-lane signoff-top
 
 all: lane top
 
@@ -13,6 +13,7 @@ include flow/top.mk
 include refmodel/refmodel.mk
 include model/model.mk
 include tests/unit/unit.mk
+include $(wildcard scripts/checks.mk scripts/scan.mk tests/coverage/coverage.mk)
 
 # FUNCTION
 bench: bench-lane bench-top
@@ -34,6 +35,19 @@ early-lane: $(LANE_BUILD)/6_dpl.odb
 
 early-top-synth: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-early-synth --early $(TOP_BUILD)/1_synth.v
+
+# SIGN-OFF
+# Every level from the RTL to GDS, then signoff on the lane and the top, then the
+# project's own checks. The lane runs first because the top's levels check reads
+# its verdict. Not part of CI: it takes hours.
+signoff: signoff-lane signoff-top
+	$(MAKE) own-checks scan-sim
+
+signoff-lane: lane
+	signoff run signoff/cba_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane
+
+signoff-top: top signoff-lane
+	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top
 
 # CONTINUOUS INTEGRATION
 # The bench and its mutants run beside the lane flow, each on its own cores.

@@ -52,6 +52,13 @@ breakdown. The locked `cells` figures of the sign-off limits (32,000 for the
 lane and 28,000 for the top) are twice the specification's estimates of
 16,000 and 14,000.
 
+## RTL freeze
+
+The RTL is frozen from commit edaf14a, the ring node's fix for the main-reset
+race that the bench's reset_main sweep found. A later RTL change needs a
+reason from a run report, a review finding or a failing test, named in its
+commit message and in the run record that asked for it.
+
 ## Documents
 
 - `doc/interface.rst`: the interface specification (ports, registers,
