@@ -863,6 +863,30 @@ module hub_tb;
     expect_taken(d, 0, "unlocked lane not waited for");
   endtask
 
+  // A head takes MERGE_TIMEOUT when it becomes the head, so a write while it
+  // waits applies only to the heads after it.
+  task automatic case_timeout_write();
+    int a, b;
+    int waited;
+    start("time-out written while a head waits");
+    write_register(ADDR_MERGE_TIMEOUT, 32'd500);
+    write_register(ADDR_BOND_MASK, 32'h7);
+    a = send(0, 10, 1'b1, 5, cycle);
+    repeat (200) @(posedge clk);
+    write_register(ADDR_MERGE_TIMEOUT, 32'd2000);
+    wait_quiet(5000);
+    waited = frame_fetch_cycle[a] - frame_described_cycle[a];
+    if ((waited < 500) || (waited > 520)) begin
+      error($sformatf("waiting head read %0d cycles after its descriptor, expected 500 to 520", waited));
+    end
+    b = send(0, 20, 1'b1, 5, cycle);
+    wait_quiet(5000);
+    waited = frame_fetch_cycle[b] - frame_described_cycle[b];
+    if ((waited < 2000) || (waited > 2020)) begin
+      error($sformatf("later head read %0d cycles after its descriptor, expected 2000 to 2020", waited));
+    end
+  endtask
+
   // After the time-out the group still waits for a head that is being
   // refilled from the table, because it may hold the smallest counter.
   task automatic case_timeout_refill();
@@ -1276,6 +1300,7 @@ module hub_tb;
     case_bonded_order(32'h3F_F000);
     case_late_drop();
     case_timeout();
+    case_timeout_write();
     case_timeout_refill();
     case_lock_loss();
     case_mask_change();
