@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all bench bench-lane bench-top mutants early early-lane early-top-synth ci ci-function ci-flow signoff signoff-lane signoff-top
+.PHONY: all bench bench-lane bench-top mutants early early-lane early-top-synth ci ci-function ci-flow function-ci signoff signoff-lane signoff-top
 
 all: lane top
 
@@ -26,6 +26,10 @@ bench-top:
 
 mutants:
 	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-mutants --only lock,design,bench,mutants
+
+# The bench, its coverage and its mutants in one run, as CI takes them.
+function-ci:
+	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-function --only lock,design,bench,coverage,mutants
 
 # EARLY CONSTRAINT CHECKS
 early: early-lane early-top
@@ -56,7 +60,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	$(MAKE) mutants THREADS=10
+	$(MAKE) function-ci THREADS=10
 
 ci-flow:
 	$(MAKE) lane-ci
@@ -64,3 +68,4 @@ ci-flow:
 	$(MAKE) top-synth
 	$(MAKE) early-top-synth
 	$(MAKE) bench-lane THREADS=4
+	$(MAKE) frame-table

@@ -765,6 +765,9 @@ this order:
    SRAM holds no word and no read is in flight;
 3. a write of the staging head, when the SRAM is not full.
 
+A full buffer sends at least 517 words back to back. The staging FIFO's words
+can follow a cycle later, because a bypass waits until no read is in flight.
+
 - Read data is registered at the SRAM pins and enters the prefetch stage of
   3 words 2 cycles after the read is issued. Three places cover the loop from
   a pop to the word that its read brings, so a full buffer drains at one word

@@ -42,9 +42,12 @@ module cba_frontend #(
   int          position = 0;
   int          length = 0;
   int          drop_at = -1;
+  int          insert_at = -1;
   logic [7:0]  code;
   bit          blank;
   bit          hidden;
+  bit          erased;
+  bit          code_valid;                // the code is not reserved
   bit          header [HEADER_SYMBOLS];
   int          lead_left = -1;
   int          frame_number = 0;
@@ -54,7 +57,7 @@ module cba_frontend #(
   int          state = 0;
   int          hits = 0;
   int          misses = 0;
-  bit          previous_dropped = 0;
+  bit          slipped = 0;               // headers one symbol off the prediction
   bit          seen_lock = 0;            // a frame was forwarded since the last reset
 
   // CHANNEL
@@ -131,6 +134,7 @@ module cba_frontend #(
     int a;
     a = env.lane[LANE].amplitude;
     if (n < HEADER_SYMBOLS && !blank) begin
+      if (erased && n >= 26) return channel(0, 0);
       x = (n % 2 == 0) ? a : -a;
       y = a;
       if (header[n]) begin
@@ -144,7 +148,8 @@ module cba_frontend #(
       end
       return channel(x, y);
     end
-    if (n >= HEADER_SYMBOLS && pl_pilot(code, n)) return channel(a, a);
+    // A dummy frame's body is unmodulated, like a pilot block.
+    if (n >= HEADER_SYMBOLS && (pl_pilot(code, n) || code < 4)) return channel(a, a);
     return data_symbol();
   endfunction
 
@@ -165,7 +170,7 @@ module cba_frontend #(
         if (hits >= verify_hits) state = 2;
         misses = 0;
       end
-      1: if (seen && !previous_dropped) begin
+      1: if (seen && !slipped) begin
         hits++;
         if (hits >= verify_hits) state = 2;
       end else begin
@@ -176,7 +181,7 @@ module cba_frontend #(
         if (misses >= lock_misses) state = 0;
       end else begin
         misses = 0;
-        if (!previous_dropped && code >= 4) result = 1;
+        if (!slipped && code >= 4) result = 1;
       end
     endcase
     return result;
@@ -196,8 +201,13 @@ module cba_frontend #(
     frame_record_t record;
     setup = env.lane[LANE];
     code = setup.next_code();
-    length = pl_length(code);
+    code_valid = pl_length(code) != 0;
+
+    // A reserved code is a miss in LOCKED, so its frame keeps the previous length.
+    if (code_valid) length = pl_length(code);
+    else if (length == 0) length = 3330;
     blank = 0;
+    erased = setup.erase_pls;
     if (setup.blank_headers > 0) begin
       setup.blank_headers--;
       blank = 1;
@@ -206,6 +216,11 @@ module cba_frontend #(
     if (setup.drop_next) begin
       setup.drop_next = 0;
       drop_at = 1500;
+    end
+    insert_at = -1;
+    if (setup.insert_next) begin
+      setup.insert_next = 0;
+      insert_at = 1500;
     end
     for (int n = 0; n < HEADER_SYMBOLS; n++) header[n] = header_bit(n, code);
     check_records();
@@ -217,7 +232,7 @@ module cba_frontend #(
       setup.hidden_headers--;
       hidden = 1;
     end
-    record.wanted = predict(!blank && !hidden);
+    record.wanted = predict(!blank && !hidden && code_valid);
     if (!seen_lock && !env.strict_start && record.wanted == 1) record.wanted = 2;
     if (env.trace) $display("lane %0d: frame %0d code %02h blank %0d starts at symbol %0d cycle %0d, state %0d, forward %0d",
                             LANE, frame_number, code, blank, sent, cycle, state, record.wanted);
@@ -225,8 +240,11 @@ module cba_frontend #(
     record.number = frame_number;
     records.push_back(record);
     if (!blank && !hidden) env.last_header_code[LANE] = int'(code);
+    if (!blank && !hidden && code_valid) env.last_valid_length[LANE] = length;
     env.predicted_state[LANE] = state;
-    previous_dropped = (drop_at >= 0);
+
+    // A slipped header that is missed, or whose code is reserved, leaves the timing one symbol off.
+    slipped = (drop_at >= 0) || (insert_at >= 0) || (slipped && state != 0 && (blank || hidden || !code_valid));
     frame_number++;
     env.frames_started[LANE] = frame_number;
   endfunction
@@ -349,6 +367,11 @@ module cba_frontend #(
     end
     if (position == 0) start_frame();
     if (position == drop_at) position++;
+    if (position == insert_at) begin
+      insert_at = -1;
+      value = frame_symbol(position);
+      return 1;
+    end
     value = frame_symbol(position);
     position++;
     if (position >= length) position = 0;

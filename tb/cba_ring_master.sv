@@ -45,18 +45,18 @@ module cba_ring_master (
   // Sends bytes, one per ring cycle. A ring reset cuts the packet off, as it would reset a master on
   // ring_clk. Inputs change 2 ns after the edge, because a task woken by the edge can otherwise win
   // the race against the design's flops in Verilator.
-  task automatic send(input logic [7:0] bytes[7], input int count, output bit cut);
+  task automatic send(input logic [7:0] bytes[7], input int count, output bit cut, input int extra = 0);
     cut = 0;
-    for (int b = 0; b < count && !cut; b++) begin
+    for (int b = 0; b < count + extra && !cut; b++) begin
       @(posedge ring_clk);
       #2;
       if (!ring_rst_n) begin
         cut = 1;
         ring_in_valid = 1'b0;
       end else begin
-        if (env.trace) $display("ring in %02h at %0t", bytes[b], $time);
         ring_in_valid = 1'b1;
-        ring_in_data = bytes[b];
+        ring_in_data = (b < 7) ? bytes[b] : 8'hA5;
+        if (env.trace) $display("ring in %02h at %0t", ring_in_data, $time);
       end
     end
     @(posedge ring_clk);
@@ -84,8 +84,9 @@ module cba_ring_master (
   endtask
 
   // One register access. status is the response's status, or STATUS_LOST when none came back.
+  // extra bytes follow the seventh, for the node to ignore.
   task automatic access(input int hop, input logic [7:0] command, input logic [7:0] address,
-                        input logic [31:0] data, output int status, output logic [31:0] value);
+                        input logic [31:0] data, output int status, output logic [31:0] value, input int extra = 0);
     logic [7:0] bytes[7];
     logic [55:0] packet;
     int length;
@@ -96,7 +97,7 @@ module cba_ring_master (
     received.delete();
     received_length.delete();
     bytes = '{8'(hop) & 8'h7F, command, address, data[31:24], data[23:16], data[15:8], data[7:0]};
-    send(bytes, 7, cut);
+    send(bytes, 7, cut, extra);
     got = 0;
     if (!cut) wait_packet(got, packet, length);
     status = STATUS_LOST;

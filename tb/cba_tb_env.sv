@@ -12,10 +12,13 @@ package cba_tb_env_pkg;
     int idle_percent;
     int lead_in;
     logic [7:0] codes[$];        // frame codes, used in turn
+    logic [7:0] lead_codes[$];   // codes used once, before the list
     int code_index;
     int blank_headers;           // next headers sent as data, so no peak is found
     int hidden_headers;          // next headers sent whole but below SYNC_THRESH
+    bit erase_pls;               // PLS symbols of the next headers sent as zero
     bit drop_next;               // skip one data symbol in the next frame
+    bit insert_next;             // one extra data symbol in the next frame
     int verify_hits;
     int lock_misses;
 
@@ -49,7 +52,9 @@ package cba_tb_env_pkg;
       code_index = 0;
       blank_headers = 0;
       hidden_headers = 0;
+      erase_pls = 0;
       drop_next = 0;
+      insert_next = 0;
       verify_hits = 2;
       lock_misses = 3;
       returns = 1;
@@ -73,6 +78,7 @@ package cba_tb_env_pkg;
 
     function logic [7:0] next_code();
       logic [7:0] code;
+      if (lead_codes.size() > 0) return lead_codes.pop_front();
       code = codes[code_index % codes.size()];
       code_index++;
       return code;
@@ -117,6 +123,8 @@ package cba_tb_env_pkg;
     bit window_armed;            // the next rise of ts_ready opens the window
     int window_start;            // cycle of the first window edge, 0 when no window is set
     int window_words;
+    bit burst_open;              // words still taken on every edge since the window opened
+    int burst_words;
     int boundary_frames;         // group frames whose last packet ends exactly at the frame's end
     int spanned_frames;          // unbonded frames that hold no packet start
 
@@ -135,6 +143,7 @@ package cba_tb_env_pkg;
     int frames_started[4];
     int predicted_state[4];
     int last_header_code[4];
+    int last_valid_length[4];    // FRAME_LEN, from the last valid code decoded
     int decoder_pending[4];
     int symbols_sent[4];         // valid symbols sampled with rst_n high, since the last main reset
     int cycle;
@@ -165,6 +174,7 @@ package cba_tb_env_pkg;
         frames_started[k] = 0;
         predicted_state[k] = 0;
         last_header_code[k] = -1;
+        last_valid_length[k] = 0;
         decoder_pending[k] = 0;
         symbols_sent[k] = 0;
       end
@@ -176,6 +186,8 @@ package cba_tb_env_pkg;
       window_armed = 0;
       window_start = 0;
       window_words = 0;
+      burst_open = 0;
+      burst_words = 0;
       boundary_frames = 0;
       spanned_frames = 0;
       release_access = 0;

@@ -13,6 +13,7 @@ package cba_tb_pkg;
   localparam logic [7:0] CODE_S2_SHORT_PILOTS = 8'h63;   // 3,402 symbols
   localparam logic [7:0] CODE_S2X_SHORT = 8'hF6;         // b0 = 1, 3,330 symbols
   localparam logic [7:0] CODE_S2X_SHORT_PILOTS = 8'hF7;
+  localparam logic [7:0] CODE_RESERVED = 8'hFF;
 
   // BASE-BAND FRAME
   localparam int UPL_PLAIN = 1504;
@@ -154,7 +155,7 @@ package cba_tb_pkg;
     int modcod;
     int slots;
     int pilots;
-    if (code < 4) return 3330;
+    if (code < 4) return code[0] ? 3402 : 3330;
     if (code < 128) begin
       modcod = int'(code) >> 2;
       if (modcod <= 11) m = 2;
@@ -370,6 +371,12 @@ package cba_tb_pkg;
       ahead.delete();
       counter = (counter + amount) & COUNTER_MASK;
       have_last = 0;
+    endfunction
+
+    // The next frame starts this many bytes into the next packet.
+    function void start_inside(int bytes);
+      while (ahead.size() < bytes) add_packet();
+      repeat (bytes) void'(ahead.pop_front());
     endfunction
 
     function int peek_syncd(int length);

@@ -51,10 +51,11 @@
     read_register(k, L_STATUS, value);
     if (int'(value[1:0]) != state)
       env.fail($sformatf("lane %0d: STATUS.STATE %0d, expected %0d", k, value[1:0], state));
-    if (code >= 0 && (value[15:8] != 8'(code) || !value[16]))
-      env.fail($sformatf("lane %0d: STATUS code %02h valid %0d, expected %02h valid 1", k, value[15:8], value[16],
-                         code));
-    if (code >= 0) expect_register(k, L_FRAME_LEN, pl_length(8'(code)), 32'h1FFFF, "FRAME_LEN");
+    if (code >= 0 && (value[15:8] != 8'(code) || value[16] != (pl_length(8'(code)) != 0)))
+      env.fail($sformatf("lane %0d: STATUS code %02h valid %0d, expected %02h valid %0d", k, value[15:8], value[16],
+                         code, pl_length(8'(code)) != 0));
+    if (env.last_valid_length[k] > 0)
+      expect_register(k, L_FRAME_LEN, env.last_valid_length[k], 32'h1FFFF, "FRAME_LEN");
     locked[k] = (state == 2);
   endtask
 
@@ -191,13 +192,23 @@
     if (available < 1024)
       env.fail($sformatf("output buffer not full by the bench's rule: %0d words available", available));
     env.window_words = 0;
+    env.burst_words = 0;
+    env.burst_open = 1;
     env.window_armed = 1;
     env.ready_mode = 0;
-    wait_cycles(410);
+    wait_cycles(600);
     figure = env.window_words * 1000 / 400;
     if (env.window_words != 400)
       env.fail($sformatf("a full output buffer sent %0d words in 400 cycles, not one per cycle", env.window_words));
-    $display("drain window: %0d words available, %0d words sent in 400 cycles", available, env.window_words);
+
+    // The 512 words of the full SRAM, the 3 of the prefetch stage and those of the ts_* and skid
+    // registers leave on consecutive edges, whatever the packer supplies behind them. The staging
+    // FIFO's words may follow a cycle later, because a bypass waits until no read is in flight.
+    if (env.burst_words < 517)
+      env.fail($sformatf("a full output buffer sent %0d words back to back, not the 517 behind its SRAM",
+                         env.burst_words));
+    $display("drain window: %0d words available, %0d words sent in 400 cycles, %0d back to back", available,
+             env.window_words, env.burst_words);
     $display("FIGURE out_words_per_kcycle %0d", figure);
 
     env.ready_mode = 1;
@@ -269,6 +280,14 @@
     u_ring.write(1, 8'hFF, 32'h1, status);
     if (status != STATUS_NO_REGISTER) env.fail($sformatf("ring: lane address FF got status %0d", status));
 
+    // bytes after the seventh, ignored by the node that takes the request
+    u_ring.access(0, 8'h05, L_SCRATCH, 32'h0, status, value, 3);
+    if (status != STATUS_BAD_COMMAND) env.fail($sformatf("ring: command 05 in 10 bytes got status %0d", status));
+    u_ring.access(2, CMD_WRITE, L_SCRATCH, 32'h1234_5678, status, value, 2);
+    if (status != STATUS_DONE) env.fail($sformatf("ring: write of 9 bytes got status %0d", status));
+    expect_register(2, L_SCRATCH, 32'h1234_5678, '1, "SCRATCH after a write of 9 bytes");
+    write_register(2, L_SCRATCH, 32'h0);
+
     // packets that no node takes
     u_ring.pass_through(5);
     u_ring.pass_through(77);
@@ -328,7 +347,22 @@
     reset_during_access();
     start_traffic();
     wait_until(cycle + 15000);
-    if (env.words_received == 0) env.fail("no transport output before the main reset");
+    if (env.words_received == 0) env.fail("no transport output before the first main reset");
+
+    // A short rst_n pulse in mid-traffic, so that the hub's FIFO pointers are met at two arbitrary
+    // points rather than one. Registers written since power-on go back to their reset values.
+    wait_safe(300);
+    #1;
+    rst_n = 1'b0;
+    env.main_reset();
+    wait_cycles(40);
+    #1;
+    rst_n = 1'b1;
+    check_ready_after_release();
+    set_bond_mask(4'h7);
+    write_register(HOP_HUB, H_MERGE_TIMEOUT, RUN_TIMEOUT);
+    wait_until(cycle + 13000);
+    if (env.words_received == 0) env.fail("no transport output after the first main reset");
 
     // a write in flight when rst_n falls, one to every node during the reset
     wait_safe(RESET_CYCLES + 80);
@@ -460,6 +494,7 @@
   // ACQUISITION
   task automatic run_acq();
     logic [31:0] value;
+    int start;
     env.strict_start = 1;
     env.lane[0].codes = '{CODE_S2_SHORT};
     env.lane[1].codes = '{CODE_S2X_SHORT, CODE_S2X_SHORT_PILOTS};
@@ -476,6 +511,15 @@
     env.ready_mode = 1;
     env.ready_low_percent = 10;
     power_on();
+
+    // Lane 1 needs 3 hits and meets a reserved code in SEARCH and in VERIFY. Lane 3 has both
+    // SYNC_CFG fields at 0, which act as 1.
+    write_register(1, L_SYNC_CFG, 32'h0000_0303);
+    env.lane[1].verify_hits = 3;
+    env.lane[1].lead_codes = '{CODE_RESERVED, CODE_S2X_SHORT, CODE_RESERVED};
+    write_register(3, L_SYNC_CFG, 32'h0000_0000);
+    env.lane[3].verify_hits = 0;
+    env.lane[3].lock_misses = 0;
     start_lanes();
 
     // A clean header gives exactly 512 per term, so a threshold one below it still finds every header,
@@ -494,13 +538,83 @@
     while (env.frames_started[2] < 2 || env.position[2] < 300) @(posedge clk);
     write_register(2, L_SYNC_THRESH, 32'(512 * env.corr_terms - 1));
 
-    // one symbol dropped in LOCKED
+    // one data symbol skipped, then one extra, in LOCKED
     while (env.forwarded[0] < 2) @(posedge clk);
     env.lane[0].drop_next = 1;
-    wait_until(34000);
+    while (env.forwarded[0] < 4) @(posedge clk);
+    env.lane[0].insert_next = 1;
+
+    // the same with a reserved code on the slipped header, which is a miss and keeps the old timing
+    while (env.forwarded[0] < 6) @(posedge clk);
+    env.lane[0].drop_next = 1;
+    start = env.frames_started[0];
+    while (env.frames_started[0] == start) @(posedge clk);
+    env.lane[0].lead_codes = '{CODE_RESERVED};
+    while (env.forwarded[0] < 8) @(posedge clk);
+    env.lane[0].insert_next = 1;
+    start = env.frames_started[0];
+    while (env.frames_started[0] == start) @(posedge clk);
+    env.lane[0].lead_codes = '{CODE_RESERVED};
+    while (env.forwarded[0] < 10) @(posedge clk);
+
+    // a reserved code on time in LOCKED is a miss
+    env.lane[0].lead_codes = '{CODE_RESERVED};
+    while (env.forwarded[0] < 11) @(posedge clk);
+
     read_register(3, L_SYM_DROP, value);
     if (value == 0) env.fail("lane 3: SYM_DROP is 0 after symbols with ACQ_EN = 0");
+
+    acquire_erased();
     settle_and_check(1, 0);
+  endtask
+
+  // Dummy frames whose PLS symbols are all zero give every code the score 0, so the tie rule must
+  // decode them as code 00 and the lanes must lock on them. Each lane first loses lock on
+  // LOCK_MISSES headers sent as data. In the unmodulated body of the last of them, QSHIFT goes up by
+  // 2 (headers at 4 after the quantizer) and SYNC_THRESH to 81% of the SOF part of the peak, 26 per
+  // term. The lane then acquires from SEARCH and decodes from the PLS line, where at this amplitude
+  // one wrong bit is as large as a symbol.
+  task automatic acquire_erased();
+    int first[4];
+    int blanks[4];
+    logic [3:0] verify_miss;
+    logic [3:0] lowered;
+    logic [3:0] settled;
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      blanks[k] = (env.lane[k].lock_misses == 0) ? 1 : env.lane[k].lock_misses;
+      verify_miss[k] = env.lane[k].verify_hits > 1;
+      env.lane[k].codes = '{CODE_DUMMY};
+      env.lane[k].code_index = 0;
+      env.lane[k].erase_pls = 1;
+      env.lane[k].blank_headers = blanks[k];
+      first[k] = env.frames_started[k];
+    end
+
+    // Lanes that pass through VERIFY also miss one header there.
+    lowered = 4'h0;
+    settled = 4'h0;
+    while (settled != 4'hF) begin
+      @(posedge clk);
+      for (int k = 0; k < 4; k++) begin
+        if (!lowered[k] && env.frames_started[k] == first[k] + blanks[k] && env.position[k] >= 300) begin
+          read_register(k, L_STATUS, value);
+          if (value[1:0] != 2'd0)
+            env.fail($sformatf("lane %0d: STATUS.STATE %0d after %0d headers sent as data", k, value[1:0], blanks[k]));
+          write_register(k, L_CTRL, (k == 2) ? 32'h91 : 32'hA1);
+          wait_cycles(200);
+          write_register(k, L_SYNC_THRESH, 32'(26 * 25));
+          lowered[k] = 1'b1;
+          if (env.frames_started[k] != first[k] + blanks[k])
+            env.fail($sformatf("bench: lane %0d threshold lowered after its last header sent as data", k));
+        end
+        if (lowered[k] && verify_miss[k] && env.predicted_state[k] == 1) begin
+          env.lane[k].blank_headers = 1;
+          verify_miss[k] = 1'b0;
+        end
+        if (lowered[k] && !verify_miss[k] && env.predicted_state[k] == 2 && env.position[k] >= 300) settled[k] = 1'b1;
+      end
+    end
   endtask
 
   // MERGE
@@ -595,6 +709,9 @@
     env.lane[3].pad_max = 20;
     env.ready_mode = 1;
     env.ready_low_percent = 30;
+
+    // lane 3 starts inside a packet, so its first frame has no packet start and no stream to continue
+    env.source[3].start_inside(20);
     power_on();
     start_lanes();
     set_bond_mask(4'h7);
@@ -628,23 +745,31 @@
     if (env.loose_count[0][7] == 0) env.fail("mask: no group packets on lanes 0 and 1");
     if (env.loose_count[2][2] == 0) env.fail("mask: lane 2 alone sent no packets");
 
-    // lane 2 joins, so stream 2 ends
+    // lane 2 joins, so streams 0 and 2 end
     set_bond_mask(4'h7);
     wait_until(28000);
     read_register(HOP_HUB, H_STREAM_DROPS, value);
-    if (value == 0) env.fail("mask: STREAM_DROPS is 0 after stream 2 ended");
+    if (value != 2) env.fail($sformatf("mask: STREAM_DROPS is %0d after streams 0 and 2 ended, not 2", value));
 
     // lane 0 leaves and lane 3 joins, so stream 3 ends and the group becomes stream 1
     set_bond_mask(4'hE);
     wait_until(42000);
     if (env.loose_count[0][0] == 0) env.fail("mask: lane 0 alone sent no packets of its own stream");
     if (env.loose_count[1][7] == 0) env.fail("mask: the group on lanes 1 to 3 sent no packets");
+    read_register(HOP_HUB, H_STREAM_DROPS, value);
+    if (value != 4) env.fail($sformatf("mask: STREAM_DROPS is %0d after streams 0 and 3 ended, not 4", value));
+
+    // lane 1 leaves, so the group becomes stream 2 and stream 1 ends
+    set_bond_mask(4'hC);
+    wait_until(54000);
+    if (env.loose_count[1][1] == 0) env.fail("mask: lane 1 alone sent no packets of its own stream");
+    if (env.loose_count[2][7] == 0) env.fail("mask: the group on lanes 2 and 3 sent no packets");
     for (int s = 0; s < 4; s++)
       $display("mask: stream %0d packets by source %0d %0d %0d %0d %0d", s, env.loose_count[s][0],
                env.loose_count[s][1], env.loose_count[s][2], env.loose_count[s][3], env.loose_count[s][7]);
     settle_and_check(0, 1);
     read_register(HOP_HUB, H_STREAM_DROPS, value);
-    if (value < 2) env.fail($sformatf("mask: STREAM_DROPS is %0d after two streams ended", value));
+    if (value != 5) env.fail($sformatf("mask: STREAM_DROPS is %0d after five streams ended, not 5", value));
   endtask
 
   // CASES FROM THE PROTOCOL NOTES

@@ -95,6 +95,10 @@ module cba_ts_sink (
         // a word once offered stays until taken
         if (waiting && (!ts_valid || word != offered || ts_stream != offered_stream))
           env.fail("ts: word withdrawn or changed before ts_ready");
+        if (env.window_start != 0 && cycle >= env.window_start && env.burst_open) begin
+          if (ts_valid && ts_ready) env.burst_words++;
+          else env.burst_open = 0;
+        end
         if (ts_valid && ts_ready) begin
           take_word(word, ts_stream);
           if (env.window_start != 0 && cycle >= env.window_start && cycle < env.window_start + 400)
