@@ -41,7 +41,7 @@ module cba_decoder #(
     if (env != null) begin
       setup = env.lane[LANE];
 
-      if (!rst_n) begin
+      if (!rst_n || !env.resets_acted) begin
         frames.delete();
         due.delete();
         current = null;

@@ -394,7 +394,7 @@ module cba_frontend #(
       valid_history[cycle & 31] = driven_valid && rst_n;
       if (driven_valid && rst_n) env.symbols_sent[LANE]++;
 
-      if (!rst_n) begin
+      if (!rst_n || !env.resets_acted) begin
         if (in_frame || state != 0) begin
           foreach (records[r]) if (records[r].wanted == 1) records[r].wanted = 2;
         end

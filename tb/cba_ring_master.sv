@@ -27,8 +27,10 @@ module cba_ring_master (
   // RESPONSES
   always @(posedge ring_clk) begin
     logic [55:0] packet;
-    if (!ring_rst_n) begin
-      if (ring_out_valid && env != null) env.fail("ring_out_valid high during the ring reset");
+    bit armed;
+    armed = env != null && env.resets_acted;
+    if (!ring_rst_n || !armed) begin
+      if (!ring_rst_n && armed && ring_out_valid) env.fail("ring_out_valid high during the ring reset");
       collected.delete();
     end else if (ring_out_valid) begin
       if (env != null && env.trace) $display("ring out %02h at %0t", ring_out_data, $time);

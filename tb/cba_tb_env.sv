@@ -156,6 +156,7 @@ package cba_tb_env_pkg;
     string first_error;
     bit trace;
     bit strict_start;            // the first frames after a reset must follow the lock prediction
+    bit resets_acted;            // both resets have fallen since the synchronizers released
     int corr_terms;
 
     function new(string name, int seed);
@@ -195,6 +196,7 @@ package cba_tb_env_pkg;
       first_error = "";
       trace = $test$plusargs("trace");
       strict_start = 0;
+      resets_acted = 0;
       corr_terms = 0;
       counts_clear();
     endfunction

@@ -9,8 +9,8 @@ module cba_top_tb;
   real  ring_period = 40.3;              // asynchronous to clk, within 1% of 40 ns
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;                    // falls at 1 ns in power_on
+  logic ring_rst_n = 1'b1;
 
   always #(clk_period / 2.0) clk = ~clk;
 
@@ -172,7 +172,7 @@ module cba_top_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (env != null && !rst_n) begin
+    if (env != null && env.resets_acted && !rst_n) begin
       for (int k = 0; k < 4; k++) begin
         if (drx_ready[k]) env.fail($sformatf("drx%0d_ready high during the main reset", k));
         if (dtx_valid[k]) env.fail($sformatf("dtx%0d_valid high during the main reset", k));
@@ -272,11 +272,15 @@ module cba_top_tb;
     if (seen != 4'hF) env.fail($sformatf("drx_ready not high within 8 cycles of the reset release (%b)", seen));
   endtask
 
-  // The resets are pulsed twice. Flops with an asynchronous reset and a gated clock reset only on a
-  // falling edge of their synchronized reset in simulation, and that edge needs the synchronizer to
-  // have released once. A master may start a packet from the third ring_clk edge after the ring reset.
+  // The simulator resets a flop on the falling edge of its reset, not on the level, so the resets
+  // fall at 1 ns and the synchronizers are cleared before the first clock edge. They are then pulsed
+  // a second time, because flops with a gated clock reset only on a falling edge of their
+  // synchronized reset, which needs the synchronizer to have released once. A netlist started from
+  // random values is therefore judged from the second pulse on. A master may start a packet from the
+  // third ring_clk edge after the ring reset.
   task automatic power_on();
     logic [31:0] id;
+    #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (2) @(posedge ring_clk);
@@ -287,6 +291,7 @@ module cba_top_tb;
     #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    env.resets_acted = 1;
     repeat (20) @(posedge clk);
     #1;
     ring_rst_n = 1'b1;

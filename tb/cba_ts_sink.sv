@@ -87,8 +87,8 @@ module cba_ts_sink (
     if (env != null) begin
       env.cycle = cycle;
       word = ts_word(ts_err, ts_sop, ts_eop, ts_keep, ts_data);
-      if (!rst_n) begin
-        if (ts_valid) env.fail("ts_valid high during the main reset");
+      if (!rst_n || !env.resets_acted) begin
+        if (ts_valid && env.resets_acted) env.fail("ts_valid high during the main reset");
         waiting = 0;
         word_index = 0;
       end else begin
