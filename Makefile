@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all bench bench-lane bench-top mutants early early-lane early-top-synth ci ci-function ci-flow function-ci signoff signoff-lane signoff-top
+.PHONY: all bench bench-lane bench-top mutants early early-lane early-top-synth ci ci-function ci-flow function-ci signoff signoff-lane signoff-top handoff
 
 all: lane top
 
@@ -52,6 +52,20 @@ signoff-lane: lane
 
 signoff-top: top signoff-lane
 	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty, netlist, parasitics and constraints of each level, with the
+# H-tree's report of tap arrivals, gathered in one folder.
+HANDOFF := build/handoff
+
+handoff: lane top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/cba_lane $(HANDOFF)/cba_top
+	cp $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.v constraints/cba_lane_func.sdc constraints/cba_lane_shift.sdc $(HANDOFF)/cba_lane/
+	cp $(TOP_BUILD)/lane/cba_lane.lef $(TOP_BUILD)/lane/cba_lane_slow.lib $(TOP_BUILD)/lane/cba_lane_typ.lib $(TOP_BUILD)/lane/cba_lane_fast.lib $(HANDOFF)/cba_lane/
+	cp $(TOP_BUILD)/lane/cba_lane_slow.spef $(TOP_BUILD)/lane/cba_lane_typ.spef $(TOP_BUILD)/lane/cba_lane_fast.spef $(HANDOFF)/cba_lane/
+	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/cba_top/
+	cp constraints/cba_top_func.sdc constraints/cba_top_shift.sdc $(TOP_BUILD)/reports/htree_taps.txt $(HANDOFF)/cba_top/
 
 # CONTINUOUS INTEGRATION
 # The bench and its mutants run beside the lane flow, each on its own cores.
