@@ -71,9 +71,10 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_chain_outputs
 # Both resets are asserted asynchronously and released through a synchronizer in
 # each of the five instances. Each port is launched by its own clock so that no
 # input goes without a delay, and the bound below sets its budget in place of that
-# clock.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+# clock. The launch is the clock's edge at the port, not the mean arrival at the
+# registers, because the bound ignores clock latency at the far end as well.
+set_input_delay 0.0 -clock [get_clocks clk] [get_ports rst_n]
+set_input_delay 0.0 -clock [get_clocks ring_clk] [get_ports ring_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The synchronizer's release is what counts, so no hold check is made at the port.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -240,3 +240,16 @@ Full scan with clock gates behind ``cba_clock_gate`` (test enable from
 one on ``ring_clk``. No chain mixes clocks or ends on a synchronizer's first
 stage. In ``shift`` mode both clocks run at 25 MHz with ``scan_en`` and
 ``test_mode`` at 1.
+
+Power sources
+-------------
+
+The die is bumped, and both supplies enter through bumps that land on the
+top's TopMetal2 straps. VDD bumps sit on every eighth VDD strap from the south
+edge (y = 42.76 um, then every 403.2 um) and VSS bumps on every eighth VSS
+strap (from y = 219.16 um). Along its strap each net has a bump every 400 um,
+VDD from x = 200 um and VSS from x = 400 um, so the two nets form a staggered
+array. No bump stands over the notch. That gives 72 VDD and 58 VSS bumps,
+which the top's sign-off configuration lists as its power sources. The lanes
+draw their current through the same bumps and the macro grid's TopMetal2 to
+TopMetal1 vias.

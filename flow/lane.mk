@@ -9,10 +9,13 @@ LANE_COMMON := $(sort $(wildcard flow/common/*))
 LANE_SETUP := flow/lane/config.tcl flow/lane/frame.tcl $(LANE_COMMON)
 LANE_ENV := TMPDIR=/tmp LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC)
 LANE_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+LANE_FINISH := flow/lane/config_finish.tcl flow/lane/corners.tcl $(LANE_SETUP)
+LANE_FINISH_OPENROAD := openroad -no_init -no_splash -exit -threads 5
 
 .PHONY: lane lane-ci lane-synth lane-floorplan lane-scan lane-macro lane-pdn lane-gpl lane-chains lane-place lane-timing lane-check lane-scan-sim lane-clean lane-force
+.PHONY: lane-cts lane-grt lane-route lane-final
 
-lane: lane-timing lane-check
+lane: lane-timing lane-check lane-final
 lane-ci: lane-timing lane-check
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
@@ -23,9 +26,14 @@ lane-gpl: $(LANE_BUILD)/5_gpl.odb
 lane-chains: $(LANE_BUILD)/5_scan.odb
 lane-place: $(LANE_BUILD)/6_dpl.odb
 lane-timing: $(LANE_BUILD)/reports/6_dpl_timing.txt
+lane-cts: $(LANE_BUILD)/7_cts.odb
+lane-grt: $(LANE_BUILD)/8_grt.odb
+lane-route: $(LANE_BUILD)/9_drt.odb
+lane-final: $(LANE_BUILD)/6_final.gds
 
 lane-clean:
 	rm -rf $(LANE_BUILD)/stamps $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/*.odb $(LANE_BUILD)/1_synth.v $(LANE_BUILD)/scan_sim
+	rm -f $(LANE_BUILD)/6_final.*
 
 # INPUT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. Each
@@ -110,10 +118,48 @@ $(LANE_STAMPS)/6_dpl_timing: $(LANE_BUILD)/6_dpl.odb lane-force
 $(LANE_BUILD)/reports/6_dpl_timing.txt: $(LANE_STAMPS)/6_dpl_timing
 	$(call lane_run,$(LANE_ENV) LANE_STAGE=6_dpl $(LANE_OPENROAD) flow/lane/timing.tcl,6_dpl_timing)
 
+# CLOCK TREE
+$(LANE_STAMPS)/7_cts: $(LANE_BUILD)/6_dpl.odb lane-force
+	$(call lane_stamp,$< flow/lane/cts.tcl $(LANE_FINISH) $(LANE_SDC))
+
+$(LANE_BUILD)/7_cts.odb: $(LANE_STAMPS)/7_cts
+	$(call lane_run,$(LANE_ENV) $(LANE_FINISH_OPENROAD) flow/lane/cts.tcl,7_cts)
+
+# GLOBAL ROUTE
+$(LANE_STAMPS)/8_grt: $(LANE_BUILD)/7_cts.odb lane-force
+	$(call lane_stamp,$< flow/lane/global_route.tcl $(LANE_FINISH) $(LANE_SDC))
+
+$(LANE_BUILD)/8_grt.odb: $(LANE_STAMPS)/8_grt
+	$(call lane_run,$(LANE_ENV) $(LANE_FINISH_OPENROAD) flow/lane/global_route.tcl,8_grt)
+
+# DETAILED ROUTE
+$(LANE_STAMPS)/9_drt: $(LANE_BUILD)/8_grt.odb lane-force
+	$(call lane_stamp,$< flow/lane/detail_route.tcl $(LANE_FINISH) $(LANE_SDC))
+
+$(LANE_BUILD)/9_drt.odb: $(LANE_STAMPS)/9_drt
+	$(call lane_run,$(LANE_ENV) $(LANE_FINISH_OPENROAD) flow/lane/detail_route.tcl,9_drt)
+
+# FINAL VIEWS
+# The database, netlist and DEF come from one session. The GDS is streamed from
+# that DEF with the kit's layer map.
+LANE_FINAL := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.def
+
+$(LANE_STAMPS)/10_final: $(LANE_BUILD)/9_drt.odb lane-force
+	$(call lane_stamp,$< flow/lane/final.tcl $(LANE_FINISH))
+
+$(LANE_FINAL) &: $(LANE_STAMPS)/10_final
+	$(call lane_run,$(LANE_ENV) $(LANE_FINISH_OPENROAD) flow/lane/final.tcl,10_final)
+
+$(LANE_STAMPS)/10_stream: $(LANE_BUILD)/6_final.def lane-force
+	$(call lane_stamp,$< flow/lane/stream.py)
+
+$(LANE_BUILD)/6_final.gds: $(LANE_STAMPS)/10_stream
+	$(call lane_run,$(PYTHON_EXE) flow/lane/stream.py $(LANE_BUILD)/6_final.def $@,10_stream)
+
 # FLOORPLAN CHECK
 lane-check: $(LANE_BUILD)/6_dpl.odb
 	$(LANE_ENV) CHECK_ODB=$< $(LANE_OPENROAD) scripts/check_floorplan_lane.tcl
 
 # SCAN SHIFT SIMULATION
-lane-scan-sim: $(LANE_BUILD)/6_dpl.odb
-	$(LANE_ENV) SCAN_ODB=$< SCAN_REPORT=$(LANE_BUILD)/reports/scan.txt SCAN_SIM_DIR=$(LANE_BUILD)/scan_sim $(LANE_OPENROAD) scripts/scan_shift_sim.tcl
+# The simulation itself lives in scripts/scan.mk and takes the newest database.
+lane-scan-sim: scan-sim-lane

@@ -1,7 +1,7 @@
 TOP_BUILD ?= build/cba_top
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/cba_top_func.sdc
-LANE_ODB ?= build/cba_lane/6_dpl.odb
+LANE_ODB ?= build/cba_lane/6_final.odb
 THREADS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
@@ -9,10 +9,11 @@ TOP_ENV = TMPDIR=/tmp TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) LANE_ODB=$(LANE_
 TOP_SETUP = flow/common/openroad.tcl flow/common/platform.tcl flow/common/cells.tcl flow/top/config.tcl flow/top/load.tcl
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 TOP_VIEWS = $(TOP_BUILD)/lane/cba_lane.lef $(TOP_BUILD)/lane/cba_lane_slow.lib
+TOP_CORNER_VIEWS = $(TOP_VIEWS) $(TOP_BUILD)/lane/cba_lane_fast.lib
 
-.PHONY: top top-abstract top-synth top-floorplan top-scan top-macro top-pdn top-gpl top-chains top-place top-check early-top top-clean top-force
+.PHONY: top top-abstract top-synth top-floorplan top-scan top-macro top-pdn top-gpl top-chains top-place top-check top-htree top-repair top-route top-final top-gds top-picture early-top top-clean top-force
 
-top: top-place top-check
+top: top-abstract top-place top-check top-htree top-gds
 top-abstract: $(TOP_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib $(TOP_BUILD)/lane/cba_lane_fast.lib
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -23,6 +24,11 @@ top-gpl: $(TOP_BUILD)/5_gpl.odb
 top-chains: $(TOP_BUILD)/5_scan.odb
 top-place: $(TOP_BUILD)/reports/6_dpl_timing.txt
 top-check: $(TOP_BUILD)/reports/check_floorplan.txt
+top-htree: $(TOP_BUILD)/reports/htree_taps.txt
+top-repair: $(TOP_BUILD)/7_shift.odb
+top-route: $(TOP_BUILD)/9_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
 
 # STAGE STAMPS
 # A stamp holds the hashes of a stage's inputs and settings. It is rewritten only
@@ -98,6 +104,74 @@ $(eval $(call top_stamp,check,$(TOP_SETUP) scripts/check_floorplan_top.tcl $(TOP
 $(TOP_BUILD)/reports/check_floorplan.txt: $(TOP_BUILD)/stamps/check
 	$(TOP_ENV) TOP_ODB=$(TOP_BUILD)/6_dpl.odb TOP_REPORT=$@.tmp $(TOP_OPENROAD) scripts/check_floorplan_top.tcl
 	mv $@.tmp $@
+
+# CLOCK TREE
+$(eval $(call top_stamp,htree,$(TOP_SETUP) flow/top/htree.tcl flow/top/balance.tcl $(TOP_SDC) $(TOP_BUILD)/6_dpl.odb $(TOP_VIEWS)))
+$(TOP_BUILD)/7_htree.odb: $(TOP_BUILD)/stamps/htree
+	$(call top_run,$(TOP_OPENROAD) flow/top/htree.tcl,htree)
+
+# Tap arrivals at the slow and the fast corner, each in a session of its own.
+TOP_TAPS = $(TOP_OPENROAD) flow/top/taps.tcl
+$(eval $(call top_stamp,taps,$(TOP_SETUP) flow/top/taps.tcl $(TOP_SDC) $(TOP_BUILD)/7_htree.odb $(TOP_VIEWS) $(TOP_BUILD)/lane/cba_lane_fast.lib))
+$(TOP_BUILD)/reports/htree_taps.txt: $(TOP_BUILD)/stamps/taps
+	$(call top_run,TOP_CORNER=slow TOP_TAPS_ODB=$(TOP_BUILD)/7_htree.odb $(TOP_TAPS),taps_slow)
+	$(call top_run,TOP_CORNER=fast TOP_TAPS_ODB=$(TOP_BUILD)/7_htree.odb $(TOP_TAPS),taps_fast)
+	grep -h -A40 '^corner ' $(TOP_BUILD)/logs/taps_slow.log $(TOP_BUILD)/logs/taps_fast.log | grep -v '^\[' > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# REPAIR AFTER THE TREE
+$(eval $(call top_stamp,repair,$(TOP_SETUP) flow/top/tree_repair.tcl $(TOP_SDC) $(TOP_BUILD)/7_htree.odb $(TOP_CORNER_VIEWS)))
+$(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/stamps/repair
+	$(call top_run,TOP_MODE=func $(TOP_OPENROAD) flow/top/tree_repair.tcl,repair)
+
+$(eval $(call top_stamp,shift,$(TOP_SETUP) flow/top/tree_repair.tcl constraints/cba_top_shift.sdc $(TOP_BUILD)/7_repair.odb $(TOP_VIEWS)))
+$(TOP_BUILD)/7_shift.odb: $(TOP_BUILD)/stamps/shift
+	$(call top_run,TOP_MODE=shift TOP_SDC=constraints/cba_top_shift.sdc $(TOP_OPENROAD) flow/top/tree_repair.tcl,shift)
+
+# GLOBAL ROUTE
+$(eval $(call top_stamp,grt,$(TOP_SETUP) flow/top/global_route.tcl flow/top/balance.tcl $(TOP_SDC) $(TOP_BUILD)/7_shift.odb $(TOP_CORNER_VIEWS)))
+$(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/stamps/grt
+	$(call top_run,$(TOP_OPENROAD) flow/top/global_route.tcl,grt)
+
+# FILL
+$(eval $(call top_stamp,fill,$(TOP_SETUP) flow/top/fill.tcl $(TOP_BUILD)/8_grt.odb $(TOP_VIEWS)))
+$(TOP_BUILD)/8_fill.odb: $(TOP_BUILD)/stamps/fill
+	$(call top_run,$(TOP_OPENROAD) flow/top/fill.tcl,fill)
+
+# DETAILED ROUTE
+$(eval $(call top_stamp,route,$(TOP_SETUP) flow/top/detail_route.tcl $(TOP_BUILD)/8_fill.odb $(TOP_VIEWS)))
+$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/route
+	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/detail_route.tcl,route)
+
+# FINAL VIEWS
+$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_route.odb $(TOP_VIEWS)))
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/stamps/final
+	$(call top_run,$(TOP_OPENROAD) flow/top/final.tcl,final)
+	$(call top_run,TOP_MODE=func $(TOP_OPENROAD) flow/top/final_timing.tcl,final_func)
+	$(call top_run,TOP_MODE=shift TOP_SDC=constraints/cba_top_shift.sdc $(TOP_OPENROAD) flow/top/final_timing.tcl,final_shift)
+	$(call top_run,TOP_CORNER=slow TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final.spef $(TOP_TAPS),taps_final_slow)
+	$(call top_run,TOP_CORNER=fast TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final.spef $(TOP_TAPS),taps_final_fast)
+	grep -h -A40 '^corner ' $(TOP_BUILD)/logs/taps_final_slow.log $(TOP_BUILD)/logs/taps_final_fast.log | grep -v '^\[' > $(TOP_BUILD)/reports/htree_taps_final.txt
+
+# GDS
+# The lanes come in from their own GDS, the SRAMs and cells from the kit's.
+TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+  $(TOP_BUILD)/lane/cba_lane.lef
+TOP_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) \
+  $(LANE_GDS)
+LANE_GDS ?= build/cba_lane/6_final.gds
+$(eval $(call top_stamp,gds,flow/top/stream.py $(TOP_BUILD)/6_final.def $(TOP_LEFS) $(LANE_GDS)))
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
+	$(call top_run,$(PYTHON_EXE) flow/top/stream.py $(TOP_BUILD)/6_final.def $@.tmp.gds cba_top $(TOP_LEFS) $(TOP_GDS),gds)
+	mv $@.tmp.gds $@
+
+# PICTURE
+top-picture: $(TOP_BUILD)/6_final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< runs/top-routed.png 1200 $(TOP_BUILD)/lane/cba_lane.lef
+
 
 # EARLY SIGN-OFF
 early-top: $(TOP_BUILD)/6_dpl.odb top-abstract

@@ -2,10 +2,11 @@ Run table
 =========
 
 One row per run that decided something. Timing is at the slow corner
-(slow_1p08V_125C) with 5% OCV, 0.3 ns setup uncertainty, estimated
-parasitics and ideal clocks. No run has reached global routing, so overflow
-and DRC counts are not measured yet. Area is the standard-cell area after the
-stage, SRAMs and lanes excluded.
+(slow_1p08V_125C) with 5% OCV and 0.3 ns setup uncertainty, with estimated
+parasitics and ideal clocks up to placement. Overflow is that of global
+routing, and DRC counts the router's markers and the antenna nets left after
+detailed routing. Area is the standard-cell area after the stage, SRAMs, lanes
+and fill excluded.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,35 @@ stage, SRAMs and lanes excluded.
      - not run
      - not run
      - hub 602,756 um2, die 10.536 mm2
+   * - H-tree and repair after the tree (placed lane's view)
+     - top
+     - repair after the tree
+     - +0.066
+     - 0.000
+     - +0.050
+     - not run
+     - not run
+     - hub 709,176 um2, 163 hold buffers
+   * - First routed top (placed lane's view)
+     - top
+     - detailed route
+     - -0.186
+     - -0.186
+     - -0.106
+     - 0
+     - 0 router, 23 antenna nets
+     - hub 718,626 um2
+   * - Routed top on the routed lane, two-corner repair
+     - top
+     - GDS
+     - +0.163
+     - 0.000
+     - -0.066
+     - 0
+     - 0 router, 0 antenna nets
+     - hub 735,835 um2, hold buffers 1.86%
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
-reset removal at ideal clocks) are not yet meaningful.
+reset removal at ideal clocks) are not yet meaningful. From the tree on, the top
+is timed with propagated clocks, and routed rows are read from the SPEF of the
+extracted top at the slow corner only.

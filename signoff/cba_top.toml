@@ -162,12 +162,6 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_lane*.rst_n", "u_lane*.ring_rst_n"]
 reason = "each lane releases both resets through its own cba_reset_sync, which the lane's configuration checks"
 
-[[crossing]]
-scheme = "other"
-from = ["u_lane*.scan_out"]
-to = ["scan_out"]
-reason = "a lane's scan output is the last flop of its chain, on the clock that the die port is timed against"
-
 # POWER
 # The die is bumped. VDD bumps sit on every eighth VDD strap of TopMetal2 from the
 # south edge and VSS bumps on every eighth VSS strap, both at a 400 um pitch along

@@ -43,6 +43,8 @@ set rail_width 0.44
 set top_width 2.2
 set top_pitch 75.6
 set top_offset 13.6
+set core_strap_width 1.0         ;# Metal5, one VDD and one VSS strap in each group
+set core_strap_rows 8            ;# Metal5 group pitch in rows
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 

@@ -15,12 +15,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The supply pins are the TopMetal1 straps, which the top joins from TopMetal2.
-# Metal5 carries no straps over the cells. Lying along the rails, a strap stops the
-# rail vias up to TopMetal1, and joined to the rails it walls off Metal2 to Metal4.
+# Metal5 runs along the rails, so its straps cannot take the rails' current
+# directly. Each strap lies in the middle of a row, clear of both rails, and joins
+# the TopMetal1 straps at every crossing, while the rails climb to TopMetal1 by
+# their own via stacks. A strap within 0.67 um of a rail blocks that rail's stack
+# and pdngen stops with PDN-0179.
+set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+set mid_row_offset [expr {$row_height / 2 - $core_strap_width / 2}]
+set mid_row_spacing [expr {$row_height - $core_strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -spacing $mid_row_spacing \
+  -pitch [expr {$core_strap_rows * $row_height}] -offset $mid_row_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAM supply pins run upright on Metal4 with VDD! only in the band beside the

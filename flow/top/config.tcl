@@ -69,3 +69,33 @@ set place_overflow 0.25
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+
+# CLOCK TREE
+set tree_buffer sg13g2_buf_16
+set tree_layers {Metal5 TopMetal1}
+set tree_ndr_width {Metal5 0.40 TopMetal1 3.28}      ;# twice the minimum width
+set tree_ndr_spacing {Metal5 0.42 TopMetal1 3.28}    ;# twice the minimum spacing
+set trunk_start 12.0             ;# first trunk buffer above the clock pin
+set tap_standoff 15.0            ;# last leg buffer before a lane's clock pin
+set leg_max_ns 0.5
+set tap_spread_ns 0.100
+set insertion_max_ns 5.1
+set skew_max_ns 0.6
+set hub_delay_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffer_distance 200
+
+# REPAIR AFTER THE TREE
+set setup_margin 0.05
+set hold_margin 0.05
+set hold_buffer_percent 6        ;# of instances, which keeps hold buffers under 8% of cell area
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 5
+set trim_buffer sg13g2_buf_2
+set fanout_buffer sg13g2_buf_8
+set antenna_rounds 2
+set balance_guard 0.3         ;# ns held back at placement, where the hub tree reads short

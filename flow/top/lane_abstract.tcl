@@ -14,7 +14,29 @@ foreach macro $lane_macros {
 read_db $::env(LANE_ODB)
 read_constraints flow/top/lane_view.sdc
 source $rc_file
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed lane is extracted, a placed one estimated.
+set routed 0
+foreach net [[block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # Read back from the SPEF, as sign-off does. Timed straight from the extractor,
+  # the top's clock tree came out a third faster.
+  set spef $views/${lane_master}_$view.spef
+  write_spef $spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+} else {
+  estimate_parasitics -placement
+}
 
 # CLOCK TREE ESTIMATE
 # A lane taken before its own clock tree has hundreds of sinks on its clock pin,
@@ -26,10 +48,10 @@ if {$clock_sinks > $max_clock_fanout} {
   puts "lane clock pin drives $clock_sinks pins directly, tree estimated for the view"
   clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size $max_clock_fanout -distance_between_buffers 100
-  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  report_clock_latency
 }
+set_propagated_clock [all_clocks]
+report_clock_latency
 
 # TIMING VIEW
 set_clock_latency -source 0 [all_clocks]

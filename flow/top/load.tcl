@@ -6,3 +6,19 @@ proc load_top {odb} {
   read_constraints $::env(TOP_SDC)
   source $::rc_file
 }
+
+# The repair stages see the slow and the fast corner at once, each with its own
+# views, so that hold is mended where it binds. Sign-off times them one by one.
+proc load_top_corners {odb} {
+  define_corners slow fast
+  foreach {corner name} [list slow $::slow_corner fast fast_1p32V_m40C] {
+    read_liberty -corner $corner [stdcell_lib $name]
+    foreach macro $::srams {
+      read_liberty -corner $corner [sram_lib $macro $name]
+    }
+    read_liberty -corner $corner $::env(TOP_BUILD)/lane/${::lane_master}_$corner.lib
+  }
+  read_db $odb
+  read_constraints $::env(TOP_SDC)
+  source $::rc_file
+}

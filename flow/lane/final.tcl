@@ -1,0 +1,13 @@
+source flow/common/openroad.tcl
+source flow/lane/config.tcl
+source flow/lane/config_finish.tcl
+set build $::env(LANE_BUILD)
+
+read_physical $macros
+read_db $build/9_drt.odb
+
+# VIEWS
+# Fill cells carry no logic and stay out of the netlist.
+save_checkpoint $build/6_final.odb
+write_verilog -remove_cells $fill_cells $build/6_final.v
+write_def $build/6_final.def

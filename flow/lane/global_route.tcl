@@ -1,0 +1,117 @@
+source flow/common/openroad.tcl
+source flow/lane/config.tcl
+source flow/lane/config_finish.tcl
+source flow/lane/corners.tcl
+set build $::env(LANE_BUILD)
+set reports $build/reports
+set_thread_count $route_threads
+
+set ::clock_tree_built 1
+load_corners $build/7_cts.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+# Metal2 and Metal3 carry most pin access, so they keep the most room in reserve.
+# The queue channel between the SRAMs runs out of horizontal tracks first, so
+# Metal3 and Metal5 keep less than Metal2.
+set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# OUTPUT DRIVE
+# The top wires lane outputs straight to the neighbouring lanes and the hub, up
+# to 0.6 pF in flat timing, so every output port buffer is made an 8x one.
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set strengthened 0
+foreach port [[block] getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      $driver swapMaster $strong_buffer
+      incr strengthened
+    }
+  }
+}
+puts "output buffers made 8x $strengthened"
+
+# PORT DIODES
+# The top reads this block from an abstract without antenna figures, so a long
+# top net into one of its inputs could break the rule unseen. Each input port gets
+# a diode beside the first cell that it drives.
+set antenna_diode sg13g2_antennanp
+set diodes 0
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+foreach port [[block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+      break
+    }
+  }
+  if {$load eq ""} continue
+  lassign [$load getAvgXY] found x y
+  set diode [odb::dbInst_create [block] $diode_master port_diode_[incr diodes]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+puts "port diodes $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/8_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set before [timing_summary]
+
+# TIMING REPAIR
+# Routed wires cost the long paths up to a nanosecond against the placement
+# estimate, so setup is repaired again here, and hold with both test ports free
+# as at the clock tree. The setup margin covers the difference between these
+# estimates and extracted parasitics, which reached 0.2 ns on port paths.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.2
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repaired.rpt
+
+# ELECTRICAL REPAIR
+# The reroute after repair can send a net round an SRAM through the strip at the
+# core edge, so slew and capacitance are repaired once more on the new routes.
+# The slew margin is wide because the SRAM read enable stayed within its limit
+# of 0.595 ns here and extraction found 0.66 ns.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas $antenna_diode -iterations 3 -ratio_margin 20
+check_antennas -report_file $reports/8_grt_antenna.txt
+global_connect
+
+# TIMING
+estimate_parasitics -global_routing
+set report [open $reports/8_grt_timing.txt w]
+puts $report "estimated parasitics from global route"
+puts $report "\nbefore repair\n$before"
+puts $report "\nafter repair\n[timing_summary]"
+close $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/8_grt_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/8_grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_grt_electrical.txt
+puts [timing_summary]
+
+save_checkpoint $build/8_grt.odb

@@ -1,0 +1,20 @@
+source flow/common/openroad.tcl
+source flow/top/config.tcl
+source flow/top/load.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+
+set ::clock_tree_built 1
+load_top $build/9_route.odb
+
+# VIEWS
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+save_checkpoint $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef

@@ -1,0 +1,40 @@
+source flow/common/openroad.tcl
+source flow/top/config.tcl
+source flow/top/load.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+set mode $::env(TOP_MODE)
+
+# The extracted parasitics are read back from the SPEF, as sign-off reads them.
+# Timing straight from the extractor's memory came out up to 1 ns faster on the
+# clock tree.
+set ::clock_tree_built 1
+load_top $build/6_final.odb
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $build/6_final.spef] 1]
+read_spef $build/6_final.spef
+sta::set_path_divider /
+
+# SUMMARY
+set cells 0.0
+set hold_cells 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [string match sg13g2_fill* [$master getName]]} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cells [expr {$cells + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_cells [expr {$hold_cells + $area}]
+  }
+}
+set report [open $reports/6_final_${mode}_timing.txt w]
+puts $report "mode $mode, corner $slow_corner, extracted"
+puts $report "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $report "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $report "hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $report "hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+puts $report "cell_area_um2 [format %.0f $cells]"
+puts $report "hold_buffer_area_pct [format %.2f [expr {100.0 * $hold_cells / $cells}]]"
+close $report
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -digits 3 > $reports/6_final_${mode}_setup_paths.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -digits 3 > $reports/6_final_${mode}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_${mode}_electrical.txt

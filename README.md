@@ -10,47 +10,50 @@ counter order, reassembles the transport packets and sends them on one
 64-bit stream. Configuration runs over a register ring on its own 25 MHz
 clock.
 
-![Placed top](runs/top-placed.png)
+![Routed top](runs/top-routed.png)
 
-The picture shows the placed top: the L-shaped die with the decoder notch at
-the northeast, the four lanes in their slots, the band, and the hub with its
-SRAMs along the south edge.
+The picture shows the routed top: the L-shaped die with the decoder notch at
+the northeast, the four routed lanes in their slots, the band that carries
+the H-tree's legs, and the hub with its SRAMs along the south edge.
 
 ## Status
 
-This hand-off is at the trial-netlist stage: both levels are synthesized and
-placed at full size on their floorplans. Clock trees, routing, GDS and the
-full sign-off runs have not been done, so nothing is signed off yet.
+Both levels are routed to GDS, and `signoff` has run whole on each, in both
+modes. Neither level is signed off yet: every miss stands in
+`signoff/pending` with its figure, and the run records in `runs/` give the
+causes. The figures below come from the second routed pass, built from the
+frozen RTL (commit edaf14a). Figures that rest on the lane's abstract or on
+the SRAMs' Liberty models are estimates in that sense.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, WNS >= 0 | lane placed WNS -0.126 ns, top placed WNS +0.029 ns, both with scan (ideal clocks) | runs/lane-scan.rst, runs/top-scan.rst, 9446eb1 |
-| Ring clock | 25 MHz, asynchronous | constrained; crossings bounded by set_max_delay | early sign-off, CI |
-| Modes | func and shift | both constrained at both levels; early sign-off PARTIAL with sdc, constrained, exceptions passing | CI |
-| Lane size | 16,000 cells | 24,559 cells, 5,773 flops at CORR_TERMS 25 (31,758 at 57) | runs/lane-trial-synthesis.rst |
-| Hub size | 14,000 cells | 23,819 cells, 5,671 flops | runs/top-trial.rst |
-| CORR_TERMS | 25 to 57, nearest 16,000 cells | 25 | runs/lane-trial-synthesis.rst |
-| Lane starting utilization | 52% | 51.94% after global placement | runs/lane-scan.rst |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup -0.107 ns (`dsc_ready` to `link_out`), hold met; top: setup -0.131 ns (`ts_ready`), hold -0.024 ns (output buffer SRAM) | sign-off runs of the lane and the top, runs/lane-route.rst, runs/top-route.rst |
+| Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | sign-off runs |
+| Modes | func and shift | both timed at both levels and corners | sign-off runs |
+| Insertion delay | at most 5.1 ns | 3.504 ns (flat) | runs/flat-timing.rst |
+| Partition taps | spread at most 100 ps | 95 ps slow, 53 ps fast (flat) | runs/flat-timing.rst, runs/top-htree.rst |
+| Skew through the hierarchy | at most 0.6 ns | 0.958 ns (miss: the hub's sinks arrive up to 1 ns after the earliest lane flops) | runs/flat-timing.rst |
+| Top-to-lane and lane-to-lane paths | setup and hold met at slow and fast | met; worst hold +0.175 ns hub to lane, +0.615 ns lane to lane | runs/flat-timing.rst |
+| Lane port budgets in all four placements | met | miss: `link_out` up to -1.714 ns, `dsc_ready` -0.145 to -0.297 ns | runs/flat-timing.rst |
+| Hold buffers | under 8% of cell area | lane 1.93%, top 2.44% | runs/own-checks.rst |
+| Lane starting utilization | 52% | 51.78% after global placement | runs/own-checks.rst |
+| Static IR drop | 1.5% per level (3% per rail) | lane passes; top see below | sign-off runs |
+| I/O budgets | sym 4.0, decoder 3.5, ts 5.5, ring 20 ns | in the SDC at both levels; top setup miss on `ts_ready` | sign-off run of the top |
+| Scan | 3 chains on clk, 1 on ring_clk per instance | lane 1,890/1,890/1,889 and 105; hub 1,853/1,852/1,852 and 105; shift simulation passes on all 20 chains of the routed top | runs/scan-sim.rst |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
-| Scan | 3 chains on clk, 1 on ring_clk per instance | lane: 1,889/1,888/1,888 and 103 flops, shift simulation passes; hub: 3 x 1,851 and 103 flops, not simulated | runs/lane-scan.rst, runs/top-scan.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 63% of 30 (open), control passed | tb/pending |
-| I/O budgets | sym 4.0, decoder 3.5, ts 5.5, ring 20 ns | in the SDC at both levels; die inputs +0.023 ns at placement | runs/top-scanned-lane.rst |
-| Insertion delay, tap spread, skew | 5.1 ns, 100 ps, 0.6 ns | not measured (no clock tree yet) | |
-| Hold buffers | under 8% of cell area | not measured | |
-| Static IR drop | 1.5% per level | not measured | |
+| Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | coverage in CI |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI, tb/README.rst |
+| Lane size | 16,000 cells (estimate) | 24,559 cells at synthesis, CORR_TERMS 25 | runs/lane-trial-synthesis.rst |
+| Hub size | 14,000 cells (estimate) | 23,819 cells at synthesis | runs/top-trial.rst |
 
-Closed: the interface specification, the Murphi models (`make model`, 3.5
-minutes), the reference model and its vector cases, the RTL of every unit at
-full size, the top-level bench (all runs pass), the lane flow through scan
-and detailed placement, and the top flow through detailed placement.
+Open items are listed in `signoff/pending`. The main ones:
 
-Open: the mutant score, a shift simulation of the hub's chains, the reset
-path in shift mode (-0.314 ns against its 10 ns bound, runs/top-scan.rst), clock trees, routing, GDS,
-flat timing, IR drop and the full `signoff` runs. The lane and the hub are
-both about 1.5 and 1.7 times their cell estimates; the run records give the
-breakdown. The locked `cells` figures of the sign-off limits (32,000 for the
-lane and 28,000 for the top) are twice the specification's estimates of
-16,000 and 14,000.
+- Skew through the hierarchy (0.958 ns) and the lanes' output budgets on
+  `link_out`, both from flat timing.
+- Small setup and hold misses at both levels (above).
+- The lane and the hub are about 1.5 and 1.7 times their cell estimates. The
+  locked `cells` limits (32,000 for the lane and 28,000 for the top) are twice
+  the specification's estimates of 16,000 and 14,000.
 
 ## RTL freeze
 
@@ -73,10 +76,11 @@ commit message and in the run record that asked for it.
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command),
-Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Python 3 with
-NumPy, KLayout's Python module for pictures, and `rumur` (Debian package) for
-`make model`. The IHP SG13G2 kit is read from `$PDK_ROOT` and the OpenROAD
-flow platform from `$FLOW_HOME`; no kit file is copied into the repository.
+Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+KLayout with its Python module (GDS streaming and pictures), Python 3 with
+NumPy, and `rumur` (Debian package) for `make model`. The IHP SG13G2 kit is
+read from `$PDK_ROOT` and the OpenROAD flow platform from `$FLOW_HOME`; no
+kit file is copied into the repository.
 
 ## Building and testing
 
@@ -84,19 +88,26 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` on the bench at both levels (lock, design, bench and, at
-the top, mutants), the lane flow through detailed placement with its
-floorplan and scan check, and `signoff run --early` at both levels. A run on
-a clean checkout of commit 1469194 with an empty HOME passed in 18 minutes 17
-seconds, the mutants taking 18 of them beside the flow.
+It runs the reference model's self-test; `signoff` on the bench with
+coverage and mutants at the top and on the bench at the lane; the lane flow
+through detailed placement with its floorplan and scan check; the top's
+synthesis; `signoff run --early` at both levels; and the frame table check.
 
-Other targets:
+`make signoff` rebuilds both levels from the RTL to GDS, runs `signoff` on the
+lane and then the top, and runs the project's own checks. It takes hours and
+runs outside CI.
 
 | Target | What it does |
 |---|---|
-| `make lane-ci` | lane synthesis, scan, floorplan, grid, placement, timing and floorplan check |
-| `make top` | top synthesis, floorplan, grid, placement and timing |
+| `make lane` | the lane from synthesis to GDS |
+| `make top` | the top from synthesis through the H-tree to GDS |
+| `make signoff` | both levels to GDS, `signoff` at both, own checks and scan simulation |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make own-checks` | flat timing, hold-buffer share, lane utilization, unknown outputs after reset |
+| `make own-checks-selftest` | each own check on its bad inputs, where it must fail |
+| `make scan-sim` | scan shift simulation of the routed lane and of all 20 chains of the routed top |
+| `make coverage` | `signoff` coverage of the bench, and the frame table check |
+| `make lane-ci` | the lane flow through detailed placement and its checks |
 | `make model` | the Murphi models (outside CI) |
 | `make vectors` | regenerate `tests/cases` from the reference model |
-| `make lane-scan-sim` | scan shift simulation of the placed lane |
 | `make unit` | the unit benches of the RTL units |
