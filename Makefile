@@ -65,7 +65,7 @@ handoff: lane top
 	cp $(TOP_BUILD)/lane/cba_lane.lef $(TOP_BUILD)/lane/cba_lane_slow.lib $(TOP_BUILD)/lane/cba_lane_typ.lib $(TOP_BUILD)/lane/cba_lane_fast.lib $(HANDOFF)/cba_lane/
 	cp $(TOP_BUILD)/lane/cba_lane_slow.spef $(TOP_BUILD)/lane/cba_lane_typ.spef $(TOP_BUILD)/lane/cba_lane_fast.spef $(HANDOFF)/cba_lane/
 	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/cba_top/
-	cp constraints/cba_top_func.sdc constraints/cba_top_shift.sdc $(TOP_BUILD)/reports/htree_taps.txt $(HANDOFF)/cba_top/
+	cp constraints/cba_top_func.sdc constraints/cba_top_shift.sdc $(TOP_BUILD)/reports/htree_taps.txt $(TOP_BUILD)/reports/htree_taps_final.txt $(HANDOFF)/cba_top/
 
 # CONTINUOUS INTEGRATION
 # The bench and its mutants run beside the lane flow, each on its own cores.

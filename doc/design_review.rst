@@ -6,8 +6,11 @@ and worked only from the requirements and the plan. Each row is a failing case
 that they showed, the fix that went into the plan, and the test or run that
 covers it. Rows R13 to R17 come from a second reading of the plan. Every
 bench run named here passes on the RTL (run record of the bench in the
-README's table); no routed or clock-tree run exists yet, so R7, R9 and R12
-are covered so far only by the placed floorplans and their checks.
+README's table). The rows on layout rest on the first routed pass: the top's
+global route had no overflow (R7, Routing the top), the H-tree report and the
+flat run give the tap spread and the hold across lane edges (R9, Scripted
+H-tree of the top and Flat timing), and the lane's port timing is proven in
+the flat run (R12), which still shows the output budget misses listed there.
 
 .. list-table::
    :header-rows: 1

@@ -30,9 +30,9 @@ the SRAMs' Liberty models are estimates in that sense.
 | Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup -0.107 ns (`dsc_ready` to `link_out`), hold met; top: setup -0.131 ns (`ts_ready`), hold -0.024 ns (output buffer SRAM) | sign-off runs of the lane and the top, runs/lane-route.rst, runs/top-route.rst |
 | Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | sign-off runs |
 | Modes | func and shift | both timed at both levels and corners | sign-off runs |
-| Insertion delay | at most 5.1 ns | 3.504 ns (flat) | runs/flat-timing.rst |
-| Partition taps | spread at most 100 ps | 95 ps slow, 53 ps fast (flat) | runs/flat-timing.rst, runs/top-htree.rst |
-| Skew through the hierarchy | at most 0.6 ns | 0.958 ns (miss: the hub's sinks arrive up to 1 ns after the earliest lane flops) | runs/flat-timing.rst |
+| Insertion delay | at most 5.1 ns | 3.359 ns (H-tree report), 3.504 ns (flat) | runs/top-route.rst, runs/flat-timing.rst |
+| Partition taps | spread at most 100 ps | H-tree report on the routed top: 122 ps slow (miss, `u_lane1`'s leg 90 ps early), 97 ps fast; flat run on the sign-off extraction: 95 ps slow, 53 ps fast | runs/top-route.rst, runs/flat-timing.rst |
+| Skew through the hierarchy | at most 0.6 ns | 0.879 ns slow, 0.443 ns fast (H-tree report); 0.958 ns slow (flat). Miss: the lane's own spread is 0.30 ns, and the hub's sinks reach 3.50 ns against the lanes' earliest 2.50 ns | runs/top-route.rst, runs/flat-timing.rst |
 | Top-to-lane and lane-to-lane paths | setup and hold met at slow and fast | met; worst hold +0.175 ns hub to lane, +0.615 ns lane to lane | runs/flat-timing.rst |
 | Lane port budgets in all four placements | met | miss: `link_out` up to -1.714 ns, `dsc_ready` -0.145 to -0.297 ns | runs/flat-timing.rst |
 | Hold buffers | under 8% of cell area | lane 1.93%, top 2.44% | runs/own-checks.rst |
