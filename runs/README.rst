@@ -83,6 +83,33 @@ and fill excluded.
      - not run
      - not run
      - hub 602,756 um2, die 10.536 mm2
+   * - Lane clock tree, second tree (Lane clock tree)
+     - lane
+     - clock tree
+     - +0.118
+     - 0.000
+     - +0.068 (fast +0.029)
+     - not run
+     - not run
+     - 638,393 um2, skew 0.30 ns slow
+   * - First routed lane (Lane routing to GDS)
+     - lane
+     - GDS
+     - met
+     - 0.000
+     - -0.037 (fast, sign-off)
+     - 0
+     - 0 router, 7 antenna nets
+     - die 1276.80 x 1281.42 um
+   * - Second routed lane (Lane routing to GDS, First sign-off pass)
+     - lane
+     - GDS
+     - -0.107 (sign-off)
+     - see record
+     - met (sign-off)
+     - 0
+     - 0 router, 0 antenna nets
+     - 649,971 um2, 32,623 cells without fill
    * - H-tree and repair after the tree (placed lane's view)
      - top
      - repair after the tree

@@ -1,0 +1,82 @@
+First sign-off pass at both levels
+==================================
+
+We ran ``signoff`` on the routed lane and on the routed top, every group and
+both modes, to see each class of violation before closure. Nothing is signed
+off. Every failure has a row in ``signoff/pending``.
+
+Lane
+----
+
+Two whole runs were made on the lane, one on each routed pass (records in
+Lane routing to GDS). The first pass failed antenna (7 nets), electrical
+(slew, capacitance and a clock buffer with 16 loads), fast-corner hold
+(-0.037 ns into an SRAM's data input), crossings (no entries yet), coverage
+and gatesim. The flow and the configuration were mended, and the second run
+gave:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, crossings, lvs, placement, equiv,
+         routing, grid, parasitics, corners, antenna, macros, clocks,
+         constrained, exceptions, sdc, bench, coverage
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_queue/u_sram_even.u_macro/A_REN 0.6612 ns (at most 0.5952)
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.1065 ns (at least 0), dsc_ready to u_link/link_out[9]_reg/D
+
+The second run stopped in its drc group when the session's processes ended,
+so power, ir, drc, gatesim, mutants and rtl have no result on the second
+pass. On the first pass power, ir, drc and lvs passed, and gatesim failed on
+a start-up weakness of the bench that has since been mended: the lane's
+gatesim then passed 22 of 22 items on both netlists of the second pass
+(``--only lock,design,bench,gatesim``).
+
+Top
+---
+
+The whole run on the routed top (built on the first routed lane's views)
+gave:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, placement, antenna, routing,
+         bench, corners
+   FAIL  crossings    8 of 9 items passed (an entry that matched nothing, since removed)
+   FAIL  parasitics   652 of 38866 loaded nets have no or partial parasitics
+   FAIL  electrical   245 slews up to 6.18 ns, 117 capacitances up to 844 fF (slow)
+   FAIL  slack        setup -0.131 ns (ts_ready), hold -0.024 ns slow and -0.001 ns fast
+   ERROR power, ir    the parasitics do not fit the layout (instance u_lane0/drx_data\[0\]_diode:A not found)
+   ERROR lvs          12 of 13 items passed; the lane has no passing run
+
+The edge diodes were named after the lane pin they guard
+(``u_lane0/drx_data[0]_diode``), which the readers take for a pin inside the
+lane. The flow now names them without the slash, but the top has not been
+routed again. The unbuffered nets that lane pins drive across the channels
+give the slew and capacitance failures.
+
+That run also stopped when the session's processes ended, after lvs. The
+groups it had not reached ran again on the same database with ``--only``:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 253.81 ps (at most 150), u_hub/u_pack/u_buffer/_11020_/CLK; 116 of 5668 pins over
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          23 of 23 items passed
+   FAIL  macros       14 of 15 items passed
+           fail lef/cba_lane: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, ...
+
+Coverage and mutants of the top run in CI (both pass).
+
+Not run
+-------
+
+- drc, rtl, gatesim and levels of the top, and power and ir of the top on
+  this database, are listed below as far as they finished.
+- The top's database mixes the two lane passes: stages up to the tree were
+  rebuilt on the second lane's views, and routing comes from the first. Both
+  lanes have the same outline and pins.
