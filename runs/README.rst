@@ -105,7 +105,7 @@ and fill excluded.
      - lane
      - GDS
      - -0.107 (sign-off)
-     - see record
+     - -0.813
      - met (sign-off)
      - 0
      - 0 router, 0 antenna nets
