@@ -69,6 +69,7 @@ groups it had not reached ran again on the same database with ``--only``:
    PASS  sdc          23 of 23 items passed
    FAIL  macros       14 of 15 items passed
            fail lef/cba_lane: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, ...
+   PASS  gatesim      22 of 22 items passed
 
 Coverage and mutants of the top run in CI (both pass).
 
