@@ -70,6 +70,17 @@ groups it had not reached ran again on the same database with ``--only``:
    FAIL  macros       14 of 15 items passed
            fail lef/cba_lane: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, ...
    PASS  gatesim      22 of 22 items passed
+   FAIL  rtl          4 of 6 items passed
+           fail outputs: 3 of 259 outputs differ from the RTL: ts_keep[5], ts_keep[6], ts_keep[7]
+           fail registers: 92 of 5670 registers' next states differ from the RTL: ring_out_valid, ring_out_data[0], ...
+           note: 5 registers of the final netlist have no partner: u_hub.u_ring._1205_, u_hub.u_ring._1206_, u_hub.u_ring.state[2], u_hub.u_ring.state[3], u_hub.u_ring.mode[2]
+
+Synthesis recoded the ring node's two state registers, and every register
+that the ring node's state feeds is left without a proven partner. The
+netlist matches the synthesized netlist (equiv passes), so the next step is
+to keep the encoding in synthesis and see whether the misses go, before
+looking for a functional difference. The output buffer's ``ts_keep`` bits
+are not yet diagnosed.
 
 Coverage and mutants of the top run in CI (both pass).
 
