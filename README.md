@@ -37,7 +37,7 @@ the SRAMs' Liberty models are estimates in that sense.
 | Lane port budgets in all four placements | met | miss: `link_out` up to -1.714 ns, `dsc_ready` -0.145 to -0.297 ns | runs/flat-timing.rst |
 | Hold buffers | under 8% of cell area | lane 1.93%, top 2.44% | runs/own-checks.rst |
 | Lane starting utilization | 52% | 51.78% after global placement | runs/own-checks.rst |
-| Static IR drop | 1.5% per level (3% per rail) | lane passes; top see below | sign-off runs |
+| Static IR drop | 1.5% per level (3% per rail) | lane passes (first routed pass); top 0.33% on the earlier routed top, not run on the final one (instance names) | runs/signoff-first-pass.rst |
 | I/O budgets | sym 4.0, decoder 3.5, ts 5.5, ring 20 ns | in the SDC at both levels; top setup miss on `ts_ready` | sign-off run of the top |
 | Scan | 3 chains on clk, 1 on ring_clk per instance | lane 1,890/1,890/1,889 and 105; hub 1,853/1,852/1,852 and 105; shift simulation passes on all 20 chains of the routed top | runs/scan-sim.rst |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
@@ -50,7 +50,9 @@ Open items are listed in `signoff/pending`. The main ones:
 
 - Skew through the hierarchy (0.958 ns) and the lanes' output budgets on
   `link_out`, both from flat timing.
-- Small setup and hold misses at both levels (above).
+- Small setup and hold misses at both levels (above), the top's
+  parasitics, power and IR (instance names of the edge diodes), and the
+  top's comparison with the RTL (runs/signoff-first-pass.rst).
 - The lane and the hub are about 1.5 and 1.7 times their cell estimates. The
   locked `cells` limits (32,000 for the lane and 28,000 for the top) are twice
   the specification's estimates of 16,000 and 14,000.
