@@ -253,3 +253,23 @@ array. No bump stands over the notch. That gives 72 VDD and 58 VSS bumps,
 which the top's sign-off configuration lists as its power sources. The lanes
 draw their current through the same bumps and the macro grid's TopMetal2 to
 TopMetal1 vias.
+
+Lane physical design
+--------------------
+
+The routed lane (run record "Lane routing to GDS") moves three numbers of
+this plan.
+
+- The lane of commit edaf14a is 1,276.80 x 1,281.42 um (1.636 mm2), from the
+  same sizing rule as in the lane size section.
+- The lane grid now has Metal5 straps over the cells as well: a VDD and a VSS
+  strap of 1.0 um in the middle of two adjacent rows, every eight rows
+  (30.24 um), joined to the TopMetal1 straps, which stay the supply pins. A
+  strap must stay 1.17 um clear of the rails, or it blocks their via stacks
+  to TopMetal1 (run record "Lane power grid with Metal5 straps over the
+  cells"). The static drop of the routed lane is 0.08% against its 1.5%.
+- The lane's tree takes 2.18 to 2.48 ns from its ``clk`` pin to its flops
+  and SRAMs at the slow corner (mean 2.37 ns), against the 1.5 ns planned, so
+  2.6 ns of the 5.1 ns insertion limit is left to the trunk and legs. The
+  spread inside the lane is 0.30 ns, half of the 0.6 ns skew limit. These
+  figures rest on estimated parasitics (run record "Lane clock tree").

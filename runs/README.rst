@@ -83,6 +83,15 @@ and fill excluded.
      - not run
      - not run
      - hub 602,756 um2, die 10.536 mm2
+   * - Lane clock tree, first tree (Lane clock tree)
+     - lane
+     - clock tree, global route stopped
+     - +0.051
+     - 0.000
+     - +0.054 (fast +0.034)
+     - did not converge, 57 in a trial
+     - not run
+     - 657,319 um2, skew 0.35 ns slow
    * - Lane clock tree, second tree (Lane clock tree)
      - lane
      - clock tree
@@ -92,24 +101,33 @@ and fill excluded.
      - not run
      - not run
      - 638,393 um2, skew 0.30 ns slow
-   * - First routed lane (Lane routing to GDS)
+   * - First routed lane (Lane routing to GDS, first pass)
      - lane
      - GDS
-     - met
+     - +0.137 (sign-off)
      - 0.000
      - -0.037 (fast, sign-off)
      - 0
      - 0 router, 7 antenna nets
      - die 1276.80 x 1281.42 um
-   * - Second routed lane (Lane routing to GDS, First sign-off pass)
+   * - Second routed lane (Lane routing to GDS, second pass)
      - lane
      - GDS
      - -0.107 (sign-off)
      - -0.813
-     - met (sign-off)
+     - +0.010 (fast, sign-off)
      - 0
      - 0 router, 0 antenna nets
      - 649,971 um2, 32,623 cells without fill
+   * - Third routed lane (Lane routing to GDS, third pass)
+     - lane
+     - GDS
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router, 1 antenna net
+     - not counted; sign-off not run
    * - H-tree and repair after the tree (placed lane's view)
      - top
      - repair after the tree

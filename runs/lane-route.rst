@@ -7,7 +7,8 @@ antennas), ``9_drt`` (fill and detailed route) and ``10_final`` (database,
 netlist, DEF and GDS). ``make lane-final`` builds them, and ``make lane``
 builds everything to GDS. ``make lane-ci`` still stops at detailed placement.
 The stages run at five threads, and both the slow and the fast corner are
-loaded from the clock tree on.
+loaded from the clock tree on. We made three routed passes, each judged by a
+sign-off run.
 
 First pass
 ----------
@@ -20,7 +21,7 @@ global routes, in an incremental route, before antenna repair. Detailed
 routing then converged to no violations in five iterations (6,158, 1,140,
 ..., 0) and 15 min 41 s.
 
-The first sign-off run on this layout passed lock, design, size, structure,
+The sign-off run on this layout passed lock, design, size, structure,
 placement, grid, parasitics, corners, equiv, routing, constrained,
 exceptions, clocks, sdc, lvs, macros, bench, power, ir and drc, and failed
 these:
@@ -36,14 +37,13 @@ these:
    FAIL  slack        37 of 39 items passed
            fail hold/func/fast_1p32V_m40C: -0.036698 ns (at least 0), u_queue/buffer_word[63]_reg/Q to u_queue/u_sram_odd.u_macro/A_DIN[63]
    FAIL  crossings    1 of 2 items passed
-   FAIL  coverage     1 of 3 items passed
-   FAIL  gatesim      0 of 22 items passed
 
-We stopped that run in the mutants check, which does not read the layout,
-to free the cores for the second pass.
+Coverage and gate simulation failed too, on the RTL and on the synthesized
+netlist alike. We stopped the run in the mutants check, which does not read
+the layout, to free the cores for the second pass.
 
-Causes and fixes
-----------------
+Second pass
+-----------
 
 - Antennas. Seven nets that detailed routing lengthened on Metal4 broke the
   rule, up to a ratio of 348. Detailed routing now checks antennas, and for
@@ -53,8 +53,7 @@ Causes and fixes
   ``u_queue/head_data[32]`` from the channel mouth down the west side of the
   lower SRAM, along its south edge and up the 6.7 um strip between the SRAM
   and the east die edge into the channel (about 2.2 mm). The stage now
-  repairs slew and capacitance once more, with 10% margin, on the routes that
-  the repair left.
+  repairs slew and capacitance once more on the routes that the repair left.
 - Clock fanout. The tree builder left the root of the gated
   ``u_frx/previous_clock`` tree driving 16 buffers. The clock tree stage now
   splits any clock buffer above eight loads by position, with buffers made in
@@ -68,9 +67,8 @@ Causes and fixes
   handshake (qualified by the synchronized request and acknowledge) and the
   two reset synchronizers.
 
-With the larger hold repair, the first global route of the second pass ended
-with two overflows on Metal5 in the queue channel (x = 583 um, y = 878 to
-893 um):
+With the larger hold repair, the first global route ended with two overflows
+on Metal5 in the queue channel (x = 583 um, y = 878 to 893 um):
 
 .. code-block:: text
 
@@ -78,9 +76,101 @@ with two overflows on Metal5 in the queue channel (x = 583 um, y = 878 to
    comment: capacity:19 usage:20 overflow:1
 
 The adjustments are now 0.4 on Metal3 and 0.1 on Metal5, which gives the
-channel more horizontal tracks, and global routing had no overflow.
+channel more horizontal tracks, and global routing had no overflow. The
+sign-off run passed crossings, antenna and every check up to the decks, and
+failed two:
 
-Coverage and gate simulation fail on the RTL and on the synthesized netlist
-alike, so they are not layout faults. Every gate simulation run from a random
-start or from all ones stops at ``ERROR at cycle 3: ring_out_valid high
-during the ring reset``.
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_queue/u_sram_even.u_macro/A_REN 0.6612 ns (at most 0.5952)
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.1065 ns (at least 0), dsc_ready to u_link/link_out[9]_reg/D; 9 of 11758 endpoints miss, by 0.8133 ns in all
+
+The global-route estimate had read -0.089 ns on its worst path, and the
+``dsc_ready`` path was not among the worst there. We stopped this run too,
+before drc and the function checks, once the flat timing of both levels had
+shown more on the lane's ports.
+
+Third pass
+----------
+
+- Setup repair at global route now works to a margin of 0.2 ns, the largest
+  difference that we saw between its estimate and extraction on a port path.
+- The last electrical repair works to 25% slew margin, because the SRAM read
+  enable was within its limit in the estimate.
+- Every output port buffer is made ``sg13g2_buf_8``. The flat run of both
+  levels ("Flat timing across the hierarchy") found lane outputs driven by
+  ``sg13g2_buf_1`` into up to 0.588 pF of top wiring, with a 3.66 ns slew, and
+  the lane's output budgets missed by up to 1.714 ns. 180 buffers were
+  changed.
+
+Global route read -0.023 ns (TNS -0.031 ns) after repair, with no overflow.
+Detailed routing took 17 min 37 s to no violations. The antenna rounds then
+left one net of eight, because a diode does not lower its ratio:
+
+.. code-block:: text
+
+   Net: link_next_in[11]
+     Pin:   hold5404/A (sg13g2_dlygate4sd3_1)
+       Layer: Metal4
+         Cumulative area ratio:  226.14
+         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+Figures
+-------
+
+All timing is from sign-off, with extracted parasitics. The second pass's
+drc, power and ir were not run, and no sign-off run was made on the third
+pass, whose database is the one that the committed flow builds. Cell area counts every placed cell except fill
+and the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+     - Third pass
+   * - setup WNS, ``func`` slow (ns)
+     - +0.137
+     - -0.107 (TNS -0.813)
+     - not run
+   * - hold WNS, fast (ns)
+     - -0.037
+     - +0.010
+     - not run
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+   * - router violations, antenna nets
+     - 0, 7
+     - 0, 0
+     - 0, 1
+   * - electrical misses
+     - 5 pins
+     - 1 pin
+     - not run
+   * - cells, cell area
+     - not counted
+     - 32,623, 649,971 um2 (60.6% of the core less the SRAMs)
+     - not run
+   * - static drop, VDD
+     - 0.08% (0.97 mV)
+     - not run
+     - not run
+   * - drc, lvs
+     - pass, pass
+     - not run, pass
+     - not run
+
+Stage times of the third pass at five threads: ``7_cts`` 4 min 44 s (second
+pass), ``8_grt`` 7 min, ``9_drt`` 57 min (18 min of routing and three antenna
+rounds of 10 to 13 min), ``10_final`` and the GDS 14 s.
+
+Not checked
+-----------
+
+- Density rules (``[decks] density``) are not run.
+- The GDS has no fill of its own beyond the fill cells.
