@@ -22,7 +22,9 @@ Both levels are routed to GDS, and `signoff` has run whole on each, in both
 modes. Neither level is signed off yet: every miss stands in
 `signoff/pending` with its figure, and the run records in `runs/` give the
 causes. The figures below come from the second routed pass, built from the
-frozen RTL (commit edaf14a). Figures that rest on the lane's abstract or on
+frozen RTL (commit edaf14a). The committed lane flow now builds a third pass,
+with stronger output port buffers against the flat run's budget misses, on
+which no sign-off run has been made yet. Figures that rest on the lane's abstract or on
 the SRAMs' Liberty models are estimates in that sense.
 
 | Target | Specification | Measured | Run |
