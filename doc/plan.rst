@@ -264,12 +264,14 @@ this plan.
   same sizing rule as in the lane size section.
 - The lane grid now has Metal5 straps over the cells as well: a VDD and a VSS
   strap of 1.0 um in the middle of two adjacent rows, every eight rows
-  (30.24 um), joined to the TopMetal1 straps, which stay the supply pins. A
-  strap must stay 1.17 um clear of the rails, or it blocks their via stacks
-  to TopMetal1 (run record "Lane power grid with Metal5 straps over the
-  cells"). The static drop of the routed lane is 0.08% against its 1.5%.
+  (30.24 um), joined to the TopMetal1 straps, which stay the supply pins.
+  Each strap stands 1.17 um clear of the rails, because a strap 0.67 um from
+  a rail blocked that rail's via stack to TopMetal1 (run record "Lane power
+  grid with Metal5 straps over the cells"). The static drop of the routed
+  lane is 0.08% against its 1.5%.
 - The lane's tree takes 2.18 to 2.48 ns from its ``clk`` pin to its flops
-  and SRAMs at the slow corner (mean 2.37 ns), against the 1.5 ns planned, so
-  2.6 ns of the 5.1 ns insertion limit is left to the trunk and legs. The
-  spread inside the lane is 0.30 ns, half of the 0.6 ns skew limit. These
-  figures rest on estimated parasitics (run record "Lane clock tree").
+  and SRAMs at the slow corner with estimated parasitics (run record "Lane
+  clock tree"), against the 1.5 ns planned, so 2.6 ns of the 5.1 ns insertion
+  limit is left to the trunk and legs. The sign-off run of the routed lane
+  gives a mean arrival of 2.23 ns (slow) and 0.98 ns (fast) and 0.37 ns of
+  skew, which uses most of the 0.6 ns skew limit of the main domain.

@@ -122,12 +122,12 @@ and fill excluded.
    * - Third routed lane (Lane routing to GDS, third pass)
      - lane
      - GDS
-     - not run
-     - not run
-     - not run
+     - +0.105 (sign-off)
+     - 0.000
+     - +0.022 (fast, sign-off)
      - 0
-     - 0 router, 1 antenna net
-     - not counted; sign-off not run
+     - 0 router, 1 antenna net, drc pass
+     - 654,525 um2, 32,729 cells without fill
    * - H-tree and repair after the tree (placed lane's view)
      - top
      - repair after the tree

@@ -112,9 +112,22 @@ Hold repair covers the scan shift paths too, because the case analysis on
 ``scan_en`` and ``test_mode`` is lifted for it. The largest hold repairs are
 at the SRAM data inputs. Figures come from ``build/cba_lane/reports/cts.txt``.
 
-Not checked
------------
+Tree of the routed lane
+-----------------------
 
-- Arrivals here rest on estimated parasitics. The sign-off run on the routed
-  lane gives them with extracted ones.
-- Clock slew at the typical corner (150 ps limit) is left to sign-off.
+For the second routed pass the stage gained two changes, described in "Lane
+routing to GDS": clock buffers above eight loads are split (two buffers were
+added under ``u_frx/previous_clock``), and hold is repaired to 0.1 ns. The
+arrivals did not move (2.182 / 2.375 / 2.484 ns at the slow corner). Hold
+repair then added 678 cells, 11,071 um2 or 1.71% of the cell area of
+645,603 um2, and left setup at +0.115 ns and hold at +0.173 ns (slow) and
++0.079 ns (fast). The routed lane's database is built on this tree.
+
+With extracted parasitics
+-------------------------
+
+The sign-off run of the third routed pass ("Lane routing to GDS") reads the
+same tree with extracted parasitics: a mean arrival of 2.232 ns at the slow
+corner and 0.984 ns at the fast one, 0.366 ns of skew, 0.133 ns of skew among
+the port registers and 57 ps of clock slew at the typical corner, within its
+150 ps. The lane's clocks check passed, 16 of 16 items.

@@ -53,5 +53,7 @@ group.
 
 The Metal5 straps do not take current from the rails directly, since they
 never cross one. They tie the TopMetal1 straps together along the rows and
-carry the SRAM current to them. The static drop is measured by the sign-off
-run in the routing record.
+carry the SRAM current to them. On the routed lane (third pass of "Lane
+routing to GDS") the sign-off run found a static drop of 0.08% (0.96 mV) on
+VDD and 0.06% (0.67 mV) on VSS at 33.6 mW, against the lane's 1.5%, with the
+supplies fed over the 17 TopMetal1 pin shapes of each net.

@@ -117,13 +117,49 @@ left one net of eight, because a diode does not lower its ratio:
          Cumulative area ratio:  226.14
          Required ratio:  200.00 (Cumulative area) (VIOLATED)
 
+Sign-off of the third pass
+--------------------------
+
+The whole run (both modes, every group) on the third pass ended with
+``SIGNOFF FAIL``. Setup and hold are met in every mode and corner, the
+electrical misses are down to the one SRAM pin, and drc, lvs, routing,
+power, ir, gatesim, coverage and bench pass:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: link_next_in[11] on Metal4 at hold5404/A (ratio 226.14, at most 200.00)
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_queue/u_sram_even.u_macro/A_REN 0.7275 ns (at most 0.5952)
+   FAIL  slack        39 of 40 items passed
+           fail pending/setup/*: nothing fails under the pending row cba_lane:slack:setup/*: remove the row
+   FAIL  mutants      1 of 2 items passed
+           fail all: 73.333 % (at least 85), 22 of 30 caught
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 111 of 5830 registers' next states differ from the RTL: u_ring_node.ring_out_data[0], ...
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for cba_lane: run once with --record, and commit it
+   SIGNOFF FAIL cba_lane (not signed off): 23 passed; failed: mutants, rtl, antenna, slack, record; open: electrical
+
+- The slack failure is the stale pending row for the second pass's setup
+  miss, which is now removed. Setup is met, +0.105 ns.
+- The read enable of the even SRAM is driven by an ``sg13g2_nor2b_1`` over a
+  net of about 100 um, and its slew grew from 0.661 to 0.728 ns. The global
+  route estimate keeps it within the limit even at 25% margin, so a repair
+  on extracted parasitics (an ECO on the routed database) is needed.
+- The ``rtl`` differences all lie behind ``u_ring_node``, whose state
+  register synthesis recoded (``state[1]``, ``state[2]_reg`` and
+  ``state[3]_reg`` have no RTL partner). ``equiv`` against the synthesized
+  netlist passes, so the layout keeps the netlist's logic. Synthesis without
+  FSM recoding should clear it, but we have not tried it.
+- Mutants are the testbench's. Every miss stands in ``signoff/pending``.
+
 Figures
 -------
 
 All timing is from sign-off, with extracted parasitics. The second pass's
-drc, power and ir were not run, and no sign-off run was made on the third
-pass, whose database is the one that the committed flow builds. Cell area counts every placed cell except fill
-and the SRAMs.
+drc, power and ir were not run. Cell area counts every placed cell except
+fill and the SRAMs, and the share is of the core less the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +171,11 @@ and the SRAMs.
    * - setup WNS, ``func`` slow (ns)
      - +0.137
      - -0.107 (TNS -0.813)
-     - not run
+     - +0.105
    * - hold WNS, fast (ns)
      - -0.037
      - +0.010
-     - not run
+     - +0.022
    * - global route overflow
      - 0
      - 0
@@ -151,19 +187,25 @@ and the SRAMs.
    * - electrical misses
      - 5 pins
      - 1 pin
-     - not run
+     - 1 pin
    * - cells, cell area
      - not counted
-     - 32,623, 649,971 um2 (60.6% of the core less the SRAMs)
-     - not run
+     - 32,623, 649,971 um2 (60.6%)
+     - 32,729, 654,525 um2 (61.1%)
    * - static drop, VDD
      - 0.08% (0.97 mV)
      - not run
-     - not run
+     - 0.08% (0.96 mV)
    * - drc, lvs
      - pass, pass
      - not run, pass
-     - not run
+     - pass, pass
+
+Further figures of the third pass from the sign-off run: mean clock arrival
+of ``clk`` 2.232 ns slow and 0.984 ns fast, clock skew 0.366 ns, skew of the
+port registers 0.133 ns, clock slew 57 ps (typical), power 33.6 mW (12.2 mW
+of it in the clock), 1,464,960 um of signal wire. Hold buffers take 8,802 um2,
+1.34% of the cell area.
 
 Stage times of the third pass at five threads: ``7_cts`` 4 min 44 s (second
 pass), ``8_grt`` 7 min, ``9_drt`` 57 min (18 min of routing and three antenna
@@ -172,5 +214,11 @@ rounds of 10 to 13 min), ``10_final`` and the GDS 14 s.
 Not checked
 -----------
 
-- Density rules (``[decks] density``) are not run.
-- The GDS has no fill of its own beyond the fill cells.
+- Density rules (``[decks] density``) are not run, and the GDS has no metal
+  fill beyond the fill cells.
+- The flat timing of both levels has not been run on the third pass, so the
+  effect of the 8x output buffers on the lane's output budgets is not yet
+  measured.
+- No ECO stage exists yet for the read enable's slew and the antenna net.
+- The sign-off runs of the first two passes were stopped early, the first in
+  mutants and the second before drc and the function checks.
