@@ -80,6 +80,7 @@
       "+test=reset_main",
       "+test=reset_ring",
       "+test=acq",
+      "+test=decode",
       "+test=merge",
       "+test=pack",
       "+test=mask",

@@ -63,6 +63,8 @@ module cba_frontend #(
   // CHANNEL
   int          rotation_c;
   int          rotation_s;
+  int          turn_c;
+  int          turn_s;
   int          point_i [64];
   int          point_q [64];
   Rng          rng;
@@ -132,19 +134,37 @@ module cba_frontend #(
     int y;
     int t;
     int a;
-    a = env.lane[LANE].amplitude;
+    bit flip;
+    logic [7:0] sent_code;
+    LaneSetup setup;
+    setup = env.lane[LANE];
+    a = setup.amplitude;
     if (n < HEADER_SYMBOLS && !blank) begin
-      if (erased && n >= 26) return channel(0, 0);
+      flip = header[n];
+      sent_code = code;
+      if (n >= 26 && setup.pls_amplitude > 0) a = setup.pls_amplitude;
+      if (n >= 26 && setup.blank_odd_pls && n % 2 == 1) return channel(0, 0);
+      if (erased && n >= 26) begin
+        if (setup.faint_amplitude == 0) return channel(0, 0);
+        a = setup.faint_amplitude;
+        sent_code = setup.faint_code;
+        flip = header_bit(n, sent_code);
+      end
       x = (n % 2 == 0) ? a : -a;
       y = a;
-      if (header[n]) begin
+      if (flip) begin
         x = -x;
         y = -y;
       end
-      if (code[7] && n >= 26) begin
+      if (sent_code[7] && n >= 26) begin
         t = x;
         x = -y;
         y = t;
+      end
+      if (n >= 26 && setup.pls_turn != 0) begin
+        t = (x * turn_c - y * turn_s) >>> 14;
+        y = (x * turn_s + y * turn_c) >>> 14;
+        x = t;
       end
       return channel(x, y);
     end
@@ -387,6 +407,8 @@ module cba_frontend #(
         loaded = 1;
         rotation_c = int'(16384.0 * $cos(6.283185307 * real'(env.lane[LANE].phase) / 64.0));
         rotation_s = int'(16384.0 * $sin(6.283185307 * real'(env.lane[LANE].phase) / 64.0));
+        turn_c = int'(16384.0 * $cos(6.283185307 * real'(env.lane[LANE].pls_turn) / 64.0));
+        turn_s = int'(16384.0 * $sin(6.283185307 * real'(env.lane[LANE].pls_turn) / 64.0));
         if (env.vector_mode) $readmemh($sformatf("%s/sym%0d.hex", env.case_dir, LANE), vector_symbols);
       end
 

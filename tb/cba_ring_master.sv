@@ -173,4 +173,31 @@ module cba_ring_master (
     busy = 0;
   endtask
 
+  // A second request that reaches a node still busy with the first is dropped whole, so only the
+  // first is answered and nothing of the second leaves the ring.
+  task automatic busy_request(input int hop);
+    logic [7:0] first[7];
+    logic [7:0] second[7];
+    logic [55:0] packet;
+    int length;
+    bit got;
+    bit cut;
+    while (busy) @(posedge ring_clk);
+    busy = 1;
+    received.delete();
+    received_length.delete();
+    first = '{8'(hop), CMD_READ, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    second = '{8'(hop), 8'h05, 8'h0F, 8'h12, 8'h34, 8'h56, 8'h78};
+    send(first, 7, cut);
+    send(second, 7, cut);
+    wait_packet(got, packet, length);
+    if (!got || length != 7 || packet[55:32] != {8'h80, 8'(STATUS_DONE), 8'h00})
+      env.fail($sformatf("ring: read of node %0d followed by a second request got %014h (%0d bytes)", hop, packet,
+                         length));
+    wait_packet(got, packet, length);
+    if (got)
+      env.fail($sformatf("ring: request for busy node %0d came out as %014h (%0d bytes)", hop, packet, length));
+    busy = 0;
+  endtask
+
 endmodule

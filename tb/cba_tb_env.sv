@@ -17,6 +17,11 @@ package cba_tb_env_pkg;
     int blank_headers;           // next headers sent as data, so no peak is found
     int hidden_headers;          // next headers sent whole but below SYNC_THRESH
     bit erase_pls;               // PLS symbols of the next headers sent as zero
+    int faint_amplitude;         // or, when not 0, as faint_code at this amplitude
+    logic [7:0] faint_code;
+    int pls_amplitude;           // PLS I and Q, 0 for the header amplitude
+    bit blank_odd_pls;           // PLS symbols 1, 3 to 63 sent as zero
+    int pls_turn;                // PLS symbols turned against the SOF, in steps of 360/64 degrees
     bit drop_next;               // skip one data symbol in the next frame
     bit insert_next;             // one extra data symbol in the next frame
     int verify_hits;
@@ -37,6 +42,8 @@ package cba_tb_env_pkg;
     int dfl_max;
     int pad_max;
     int boundary_percent;        // frames ending on a packet boundary or up to 3 bytes before it
+    bit edge_fields;             // frames of 190 and 192 bytes in turn, see make_frame
+    int lengths[$];              // data field bytes of the next frames, used once before dfl_min to dfl_max
     int frames_per_forward;
     int burst;                   // frames held back and then sent back to back
     int source;
@@ -53,6 +60,11 @@ package cba_tb_env_pkg;
       blank_headers = 0;
       hidden_headers = 0;
       erase_pls = 0;
+      faint_amplitude = 0;
+      faint_code = 8'h00;
+      pls_amplitude = 0;
+      blank_odd_pls = 0;
+      pls_turn = 0;
       drop_next = 0;
       insert_next = 0;
       verify_hits = 2;
@@ -71,6 +83,7 @@ package cba_tb_env_pkg;
       dfl_max = 4000;
       pad_max = 2;
       boundary_percent = 0;
+      edge_fields = 0;
       frames_per_forward = 1;
       burst = 0;
       source = number;
@@ -299,9 +312,17 @@ package cba_tb_env_pkg;
       end
       s = bonded(k) ? group : source[lane[k].source];
       length = rng.range(lane[k].dfl_min, lane[k].dfl_max);
+      if (lane[k].lengths.size() > 0) length = lane[k].lengths.pop_front();
       if (rng.chance(lane[k].boundary_percent)) begin
         tail = s.tail_bytes();
         length = tail + s.packet_bytes() * ((length - tail) / s.packet_bytes() + 1) - rng.range(0, 3);
+      end
+
+      // A frame that stops one byte short of a packet start is followed by one of 192 bytes with SYNCD
+      // 8. The ISSY field of that frame's first packet then ends on the last byte of the data field.
+      if (lane[k].edge_fields) begin
+        tail = s.tail_bytes();
+        length = (tail == 1) ? 192 : tail + s.packet_bytes() - 1;
       end
       f = s.make(length, rng.range(0, lane[k].pad_max), bonded(k), rng);
       if (bonded(k) && !f.has_counter) fail($sformatf("bench made a group frame without a counter (dfl %0d)", f.dfl));

@@ -11,6 +11,7 @@ package cba_tb_pkg;
   localparam logic [7:0] CODE_DUMMY = 8'h00;
   localparam logic [7:0] CODE_S2_SHORT = 8'h62;          // 32APSK short, 3,330 symbols
   localparam logic [7:0] CODE_S2_SHORT_PILOTS = 8'h63;   // 3,402 symbols
+  localparam logic [7:0] CODE_S2_QPSK_SHORT = 8'h1A;     // QPSK 2/3 short, 8,190 symbols
   localparam logic [7:0] CODE_S2X_SHORT = 8'hF6;         // b0 = 1, 3,330 symbols
   localparam logic [7:0] CODE_S2X_SHORT_PILOTS = 8'hF7;
   localparam logic [7:0] CODE_RESERVED = 8'hFF;

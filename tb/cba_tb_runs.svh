@@ -295,6 +295,10 @@
     u_ring.truncated(HOP_HUB, 6);
     expect_register(0, L_SCRATCH, 32'h0, '1, "SCRATCH after a cut-off packet");
     expect_register(HOP_HUB, H_SCRATCH, 32'h0, '1, "hub SCRATCH after a cut-off packet");
+
+    // a request for a node that is still busy
+    u_ring.busy_request(0);
+    u_ring.busy_request(HOP_HUB);
   endtask
 
   // A write is in flight when a short rst_n pulse comes, at points swept over its handshake. A refused
@@ -461,18 +465,18 @@
         env.fail($sformatf("ring: write cut by the ring reset got status %0d", write_status));
       @(negedge ring_clk);
       ring_rst_n = 1'b1;
+
+      // This read enters u_lane0 at the edge that releases its synchronizer, so the packet is under way
+      // there and is discarded whole.
       u_ring.read(hops[i], address, first_value, first_status);
       u_ring.read(hops[i], address, value, status);
-      if (first_status != STATUS_DONE && first_status != STATUS_LOST)
-        env.fail($sformatf("ring: read just after the ring reset got status %0d", first_status));
-      if (first_status == STATUS_DONE && first_value != old_value && first_value != new_value)
-        env.fail($sformatf("ring: SCRATCH of node %0d read %08h after the ring reset", hops[i], first_value));
+      if (first_status != STATUS_LOST)
+        env.fail($sformatf("ring: read started at the first ring_clk edge after the ring reset got status %0d",
+                           first_status));
       if (status != STATUS_DONE) env.fail($sformatf("ring: read after the ring reset got status %0d", status));
       else if (value != old_value && value != new_value)
         env.fail($sformatf("ring: write cut by the ring reset left %08h in node %0d, not %08h or %08h", value,
                            hops[i], old_value, new_value));
-      else if (first_status == STATUS_DONE && first_value == new_value && value != new_value)
-        env.fail("ring: a write cut by the ring reset took effect and then went back");
       if (status == STATUS_DONE && value == new_value) took_effect++;
     end
     $display("reset_ring: %0d of 8 writes cut by the ring reset took effect", took_effect);
@@ -615,6 +619,65 @@
         if (lowered[k] && !verify_miss[k] && env.predicted_state[k] == 2 && env.position[k] >= 300) settled[k] = 1'b1;
       end
     end
+  endtask
+
+  // PLS DECODER CORNERS
+  // Each lane meets a header that a clean channel at the usual level never shows:
+  // - lane 0 alternates 32APSK with QPSK 2/3 short (code 1A, b1 to b4 = 0011), and its PLS symbols
+  //   are turned by 22.5 degrees against the SOF, so b0 = 1 scores above b7 = 1 but below b0 = 0;
+  // - lane 1 runs at twice the usual amplitude, so every header symbol is clipped at 31;
+  // - lane 2 sends the odd PLS symbols as zero, so b7 cannot be told and codes 62 and 63 score the
+  //   same, and the tie must go to 62;
+  // - lane 3 sends dummy frames whose PLS symbols carry code 62 at 1/16 of the SOF level, where every
+  //   soft value rounds to 0, so the lane must still decode 00 and lock on dummy frames.
+  // Lane 0 also takes frames whose counter field ends on the data field's last byte. Lanes 2 and 3
+  // are bonded, and lane 3 never has a head, so lane 2's queue fills to its last word before the
+  // group takes a frame on the time-out.
+  task automatic run_decode();
+    logic [31:0] value;
+    env.strict_start = 1;
+    for (int k = 0; k < 4; k++) begin
+      env.lane[k].phase = 0;
+      env.lane[k].noise = 0;
+      env.lane[k].dfl_max = 2500;
+    end
+    env.lane[0].codes = '{CODE_S2_SHORT, CODE_S2_QPSK_SHORT};
+    env.lane[0].pls_turn = 4;
+    env.lane[0].edge_fields = 1;
+    env.lane[1].amplitude = 2 * AMPLITUDE;
+
+    // At half level every soft value is 1, so the tied scores are 32 rather than 64.
+    env.lane[2].blank_odd_pls = 1;
+    env.lane[2].pls_amplitude = AMPLITUDE / 2;
+    env.lane[3].codes = '{CODE_DUMMY};
+    env.lane[3].erase_pls = 1;
+    env.lane[3].faint_code = CODE_S2_SHORT;
+    env.lane[3].faint_amplitude = AMPLITUDE / 16;
+
+    // 569 + 569 + 910 words, so the third frame is taken with exactly 910 words free
+    env.lane[2].lengths = '{4542, 4542, 7264};
+    env.ready_mode = 1;
+    env.ready_low_percent = 10;
+    power_on();
+
+    // 81% of the clipped header's peak, 2 x 31 x 31 per term
+    write_register(1, L_SYNC_THRESH, 32'(1557 * env.corr_terms));
+    set_bond_mask(4'hC);
+    write_register(HOP_HUB, H_MERGE_TIMEOUT, 32'd11000);
+    start_lanes();
+
+    // The first head keeps its long time-out. Every later one leaves after 100 cycles. Lane 2 holds
+    // 2,048 words in 3 frames until the first is released, and then 569 words are free until the
+    // second is.
+    while (env.forwarded[2] < 4) @(posedge clk);
+    write_register(HOP_HUB, H_MERGE_TIMEOUT, 32'd100);
+    expect_register(2, L_QUEUE_STATUS, 32'h0003_0000, '1, "QUEUE_STATUS with the queue full");
+    value = 32'h0003_0000;
+    while (value == 32'h0003_0000 && cycle < 40000) read_register(2, L_QUEUE_STATUS, value);
+    if (value != 32'h0002_0239)
+      env.fail($sformatf("lane 2: QUEUE_STATUS %08h after the first release from a full queue, not 00020239", value));
+    wait_until(36000);
+    settle_and_check(1, 0);
   endtask
 
   // MERGE

@@ -331,6 +331,7 @@ module cba_top_tb;
       "reset_main": run_reset_main();
       "reset_ring": run_reset_ring();
       "acq":        run_acq();
+      "decode":     run_decode();
       "merge":      run_merge();
       "pack":       run_pack();
       "mask":       run_mask();
