@@ -19,7 +19,7 @@ include $(wildcard scripts/checks.mk scripts/scan.mk tests/coverage/coverage.mk)
 bench: bench-lane bench-top
 
 bench-lane:
-	signoff run signoff/cba_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane-bench --only lock,design,bench
+	signoff run signoff/cba_lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane-bench --only lock,design,bench
 
 bench-top:
 	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-bench --only lock,design,bench
@@ -35,7 +35,7 @@ function-ci:
 early: early-lane early-top
 
 early-lane: $(LANE_BUILD)/6_dpl.odb
-	signoff run signoff/cba_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane-early --early $(LANE_BUILD)/6_dpl.odb
+	signoff run signoff/cba_lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane-early --early $(LANE_BUILD)/6_dpl.odb
 
 early-top-synth: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-early-synth --early $(TOP_BUILD)/1_synth.v
@@ -44,14 +44,20 @@ early-top-synth: $(TOP_BUILD)/1_synth.v
 # Every level from the RTL to GDS, then signoff on the lane and the top, then the
 # project's own checks. The lane runs first because the top's levels check reads
 # its verdict. Not part of CI: it takes hours.
-signoff: signoff-lane signoff-top
-	$(MAKE) own-checks scan-sim
+# A failing level does not stop the rest, and the target fails at the end.
+signoff: lane top
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	exit $$status
 
 signoff-lane: lane
-	signoff run signoff/cba_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane
+	signoff run signoff/cba_lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane
 
-signoff-top: top signoff-lane
-	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top
+signoff-top: top
+	signoff run signoff/cba_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/top
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty, netlist, parasitics and constraints of each level, with the

@@ -150,11 +150,18 @@ $(LANE_STAMPS)/10_final: $(LANE_BUILD)/9_drt.odb lane-force
 $(LANE_FINAL) &: $(LANE_STAMPS)/10_final
 	$(call lane_run,$(LANE_ENV) $(LANE_FINISH_OPENROAD) flow/lane/final.tcl,10_final)
 
+# The cells and SRAMs come in from the kit's GDS.
+LANE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+LANE_CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+
 $(LANE_STAMPS)/10_stream: $(LANE_BUILD)/6_final.def lane-force
-	$(call lane_stamp,$< flow/lane/stream.py)
+	$(call lane_stamp,$< flow/stream.py $(LANE_LEFS))
 
 $(LANE_BUILD)/6_final.gds: $(LANE_STAMPS)/10_stream
-	$(call lane_run,$(PYTHON_EXE) flow/lane/stream.py $(LANE_BUILD)/6_final.def $@,10_stream)
+	$(call lane_run,$(PYTHON_EXE) flow/stream.py $(LANE_BUILD)/6_final.def $@.tmp.gds cba_lane $(LANE_LEFS) $(LANE_CELL_GDS),10_stream)
+	@mv $@.tmp.gds $@
 
 # FLOORPLAN CHECK
 lane-check: $(LANE_BUILD)/6_dpl.odb

@@ -11,7 +11,7 @@ TOP_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 TOP_VIEWS = $(TOP_BUILD)/lane/cba_lane.lef $(TOP_BUILD)/lane/cba_lane_slow.lib
 TOP_CORNER_VIEWS = $(TOP_VIEWS) $(TOP_BUILD)/lane/cba_lane_fast.lib
 
-.PHONY: top top-abstract top-synth top-floorplan top-scan top-macro top-pdn top-gpl top-chains top-place top-check top-htree top-repair top-route top-final top-gds top-picture early-top top-clean top-force
+.PHONY: top top-abstract top-synth top-floorplan top-scan top-macro top-pdn top-gpl top-chains top-place top-check top-htree top-repair top-route top-eco top-final top-gds top-picture early-top top-clean top-force
 
 top: top-abstract top-place top-check top-htree top-gds
 top-abstract: $(TOP_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib $(TOP_BUILD)/lane/cba_lane_fast.lib
@@ -27,6 +27,7 @@ top-check: $(TOP_BUILD)/reports/check_floorplan.txt
 top-htree: $(TOP_BUILD)/reports/htree_taps.txt
 top-repair: $(TOP_BUILD)/7_shift.odb
 top-route: $(TOP_BUILD)/9_route.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -144,10 +145,18 @@ $(eval $(call top_stamp,route,$(TOP_SETUP) flow/top/detail_route.tcl $(TOP_BUILD
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/detail_route.tcl,route)
 
+# ECO
+# Timing and electrical repair on the extracted routed database, then the router
+# joins the changed nets again.
+$(eval $(call top_stamp,eco,$(TOP_SETUP) flow/top/eco_extract.tcl flow/top/eco.tcl $(TOP_SDC) $(TOP_BUILD)/9_route.odb $(TOP_CORNER_VIEWS)))
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco
+	$(call top_run,$(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract)
+	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/eco.tcl,eco)
+
 # FINAL VIEWS
-$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_route.odb $(TOP_VIEWS)))
+$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_eco.odb $(TOP_VIEWS)))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/stamps/final
-	$(call top_run,$(TOP_OPENROAD) flow/top/final.tcl,final)
+	$(call top_run,TOP_ROUTED=9_eco $(TOP_OPENROAD) flow/top/final.tcl,final)
 	$(call top_run,TOP_MODE=func $(TOP_OPENROAD) flow/top/final_timing.tcl,final_func)
 	$(call top_run,TOP_MODE=shift TOP_SDC=constraints/cba_top_shift.sdc $(TOP_OPENROAD) flow/top/final_timing.tcl,final_shift)
 	$(call top_run,TOP_CORNER=slow TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final.spef $(TOP_TAPS),taps_final_slow)
@@ -163,9 +172,9 @@ TOP_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
   $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) \
   $(LANE_GDS)
 LANE_GDS ?= build/cba_lane/6_final.gds
-$(eval $(call top_stamp,gds,flow/top/stream.py $(TOP_BUILD)/6_final.def $(TOP_LEFS) $(LANE_GDS)))
+$(eval $(call top_stamp,gds,flow/stream.py $(TOP_BUILD)/6_final.def $(TOP_LEFS) $(LANE_GDS)))
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
-	$(call top_run,$(PYTHON_EXE) flow/top/stream.py $(TOP_BUILD)/6_final.def $@.tmp.gds cba_top $(TOP_LEFS) $(TOP_GDS),gds)
+	$(call top_run,$(PYTHON_EXE) flow/stream.py $(TOP_BUILD)/6_final.def $@.tmp.gds cba_top $(TOP_LEFS) $(TOP_GDS),gds)
 	mv $@.tmp.gds $@
 
 # PICTURE

@@ -6,6 +6,7 @@ patience = 4
 [vars]
 top = "build/cba_top"
 views = "build/cba_top/lane"
+lane = "build/cba_lane"
 
 [files]
 synth = "$top/1_synth.v"
@@ -32,7 +33,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "cba_lane"
 lef = "$views/cba_lane.lef"
-gds = "build/cba_lane/6_final.gds"
+gds = "$lane/6_final.gds"
 lib = { slow = "$views/cba_lane_slow.lib", typical = "$views/cba_lane_typ.lib", fast = "$views/cba_lane_fast.lib" }
 
 # PORT BUDGETS BEYOND THE LOCKED ONES

@@ -25,7 +25,7 @@ detailed_route -output_drc $reports/9_drt_drc.rpt -droute_end_iter 64 -verbose 1
 # that the diodes find room, and put back before each reroute.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 20
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $reports/9_drt_drc.rpt -droute_end_iter 64 -verbose 1

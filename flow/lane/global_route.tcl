@@ -37,35 +37,35 @@ foreach port [[block] getBTerms] {
 }
 puts "output buffers made 8x $strengthened"
 
-# PORT DIODES
-# The top reads this block from an abstract without antenna figures, so a long
-# top net into one of its inputs could break the rule unseen. Each input port gets
-# a diode beside the first cell that it drives.
-set antenna_diode sg13g2_antennanp
-set diodes 0
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-foreach port [[block] getBTerms] {
-  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
-  set net [$port getNet]
-  if {$net eq "NULL"} continue
-  set load ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load $iterm
-      break
+# SRAM INPUT DRIVERS
+# An SRAM input allows 0.595 ns of slew at the slow corner. The read enable of
+# the third routed pass came out at 0.728 ns from a one-fold NOR over a 100 um
+# net, where the global-route estimate had kept it within the limit, so every
+# one-fold cell that drives an SRAM input is made two-fold before global routing.
+# Swapped after it, the cells leave the estimator's parasitics inconsistent.
+proc strengthen_sram_drivers {} {
+  set strengthened 0
+  foreach inst [[block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set name [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(sg13g2_.*)_1$} $name all base]} continue
+        set stronger [[ord::get_db] findMaster ${base}_2]
+        if {$stronger eq "NULL"} continue
+        [$driver getInst] swapMaster $stronger
+        incr strengthened
+      }
     }
   }
-  if {$load eq ""} continue
-  lassign [$load getAvgXY] found x y
-  set diode [odb::dbInst_create [block] $diode_master port_diode_[incr diodes]]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
+  puts "SRAM input drivers made 2x $strengthened"
 }
-puts "port diodes $diodes"
-global_connect
+strengthen_sram_drivers
 detailed_placement
-check_placement -verbose
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/8_grt_congestion.rpt -verbose
@@ -94,7 +94,38 @@ global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
+# PORT DIODES
+# The top reads this block from an abstract without antenna figures, so a long
+# top net into one of its inputs could break the rule unseen. Each input port gets
+# a diode beside each of the first four cells that it drives, placed after timing
+# repair so that it stands beside any hold buffer that repair put on the port net.
+# Placed before, they left link_next_in[11] at a Metal4 ratio of 226 in the third
+# routed pass.
+set antenna_diode sg13g2_antennanp
+set diodes 0
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+foreach port [[block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach load [lrange $loads 0 3] {
+    lassign [$load getAvgXY] found x y
+    set diode [odb::dbInst_create [block] $diode_master port_diode_[incr diodes]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+}
+puts "port diodes $diodes"
+global_connect
 detailed_placement
+check_placement -verbose
 global_route -end_incremental
 
 # ANTENNAS

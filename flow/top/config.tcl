@@ -98,4 +98,8 @@ set route_threads 5
 set trim_buffer sg13g2_buf_2
 set fanout_buffer sg13g2_buf_8
 set antenna_rounds 2
+set routed_setup_margin 0.2   ;# extracted timing of the second routed top read 0.29 ns worse than the route estimate on ts_ready
+set routed_hold_margin 0.1    ;# the same run missed hold into the output SRAM by 24 ps after a 50 ps margin
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 set balance_guard 0.3         ;# ns held back at placement, where the hub tree reads short

@@ -5,7 +5,9 @@ set build $::env(TOP_BUILD)
 set reports $build/reports
 
 set ::clock_tree_built 1
-load_top $build/9_route.odb
+# The routed database is the ECO's, or the router's where the ECO is left out.
+set routed [expr {[info exists ::env(TOP_ROUTED)] ? $::env(TOP_ROUTED) : "9_route"}]
+load_top $build/$routed.odb
 
 # VIEWS
 # The database and the DEF are written ahead of extraction, which drops the

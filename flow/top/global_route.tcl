@@ -100,8 +100,8 @@ lassign [balance_hub global_routing $build/lane/${lane_master}_slow.lib 0.0] pad
 puts "balance on global routes: $padding padding and $trims trim buffers"
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 edge_diodes
 puts "edge diodes after repair $diodes"
 global_connect

@@ -323,6 +323,28 @@ foreach net [[block] getNets] {
 }
 puts "clock fanout buffers $split"
 
+# GATED ROOTS
+# A clock gate is a one-fold cell, and the tree builder put the first buffer of a
+# gated tree at its sinks' centre, up to 240 um away, which cost 254 ps of clock
+# slew at the packer's registers. Each first buffer is moved beside its gate.
+set moved_roots 0
+foreach name $gated {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} continue
+  set gate [[$net getFirstOutput] getInst]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {[[$root getMaster] isBlock] || ![string match clkbuf* [$root getName]]} continue
+  set box [$gate getBBox]
+  $root setLocation [$box xMax] [$box yMin]
+  incr moved_roots
+}
+puts "gated roots moved $moved_roots"
+
 # BALANCE
 # The hub's tree is padded to the lane's latency, and its SRAMs and gated branches
 # are trimmed into the lanes' window. Placement estimates run short of the routed
@@ -344,6 +366,7 @@ puts $report "balance_guard_ns $balance_guard"
 puts $report "hub_padding_buffers $padding"
 puts $report "skew_trim_buffers $trims"
 puts $report "fanout_buffers $split"
+puts $report "gated_roots_moved $moved_roots"
 dict for {name leg} $legs {
   set second [dict get $leg second]
   set box [$second getBBox]

@@ -41,7 +41,10 @@ foreach unit [split [string trim $units] "\n"] {
 }
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc
+# State machines keep the RTL's encoding (-nofsm): recoded, the ring node's state
+# register had no partner in the RTL and the sign-off comparison of registers
+# with the RTL failed on every register behind it.
+synth -top $top -flatten -noabc -nofsm
 opt_clean -purge
 
 # FLOPS
