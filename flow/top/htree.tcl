@@ -325,8 +325,8 @@ puts "clock fanout buffers $split"
 
 # GATED ROOTS
 # A clock gate is a one-fold cell, and the tree builder put the first buffer of a
-# gated tree at its sinks' centre, up to 240 um away, which cost 254 ps of clock
-# slew at the packer's registers. Each first buffer is moved beside its gate.
+# gated tree at its sinks' centre, up to 240 um away. Each first buffer is moved
+# beside its gate, so that the gate drives a short net.
 set moved_roots 0
 foreach name $gated {
   set net [[block] findNet $name]
