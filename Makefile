@@ -19,7 +19,7 @@ include $(wildcard scripts/checks.mk scripts/scan.mk tests/coverage/coverage.mk)
 bench: bench-lane bench-top
 
 bench-lane:
-	signoff run signoff/cba_lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane-bench --only lock,design,bench
+	signoff run signoff/cba_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane-bench --only lock,design,bench
 
 bench-top:
 	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-bench --only lock,design,bench
@@ -35,7 +35,7 @@ function-ci:
 early: early-lane early-top
 
 early-lane: $(LANE_BUILD)/6_dpl.odb
-	signoff run signoff/cba_lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane-early --early $(LANE_BUILD)/6_dpl.odb
+	signoff run signoff/cba_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane-early --early $(LANE_BUILD)/6_dpl.odb
 
 early-top-synth: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-early-synth --early $(TOP_BUILD)/1_synth.v
