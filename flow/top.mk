@@ -145,18 +145,24 @@ $(eval $(call top_stamp,route,$(TOP_SETUP) flow/top/detail_route.tcl $(TOP_BUILD
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/detail_route.tcl,route)
 
+# DIODE NAMES AND EXTRACTION
+$(eval $(call top_stamp,named,$(TOP_SETUP) flow/top/eco_extract.tcl $(TOP_BUILD)/9_route.odb $(TOP_VIEWS)))
+$(TOP_BUILD)/9_named.odb: $(TOP_BUILD)/stamps/named
+	$(call top_run,$(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract)
+
 # ECO
 # Timing and electrical repair on the extracted routed database, then the router
-# joins the changed nets again.
-$(eval $(call top_stamp,eco,$(TOP_SETUP) flow/top/eco_extract.tcl flow/top/eco.tcl $(TOP_SDC) $(TOP_BUILD)/9_route.odb $(TOP_CORNER_VIEWS)))
+# joins the changed nets again. Its detailed route left four of the H-tree's legs
+# open on the third routed top, so the final views are made from the database
+# before it until the tree's wires are held.
+$(eval $(call top_stamp,eco,$(TOP_SETUP) flow/top/eco.tcl $(TOP_SDC) $(TOP_BUILD)/9_named.odb $(TOP_CORNER_VIEWS)))
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(call top_run,$(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract)
 	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/eco.tcl,eco)
 
 # FINAL VIEWS
-$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_eco.odb $(TOP_VIEWS)))
+$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_named.odb $(TOP_VIEWS)))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/stamps/final
-	$(call top_run,TOP_ROUTED=9_eco $(TOP_OPENROAD) flow/top/final.tcl,final)
+	$(call top_run,TOP_ROUTED=9_named $(TOP_OPENROAD) flow/top/final.tcl,final)
 	$(call top_run,TOP_MODE=func $(TOP_OPENROAD) flow/top/final_timing.tcl,final_func)
 	$(call top_run,TOP_MODE=shift TOP_SDC=constraints/cba_top_shift.sdc $(TOP_OPENROAD) flow/top/final_timing.tcl,final_shift)
 	$(call top_run,TOP_CORNER=slow TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final.spef $(TOP_TAPS),taps_final_slow)

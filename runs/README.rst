@@ -128,6 +128,15 @@ and fill excluded.
      - 0
      - 0 router, 1 antenna net, drc pass
      - 654,525 um2, 32,729 cells without fill
+   * - Fourth routed lane (Lane routing to GDS, fourth pass)
+     - lane
+     - GDS
+     - -0.136 (sign-off)
+     - -0.645
+     - +0.049 (fast, sign-off)
+     - 0
+     - 0 router, 0 antenna nets, drc pass
+     - 654,240 um2, 32,643 cells without fill
    * - H-tree and repair after the tree (placed lane's view)
      - top
      - repair after the tree
@@ -155,8 +164,36 @@ and fill excluded.
      - 0
      - 0 router, 0 antenna nets
      - hub 735,835 um2, hold buffers 1.86%
+   * - Top trial on the third lane, gated roots (Routing the top, third routed top)
+     - top
+     - GDS
+     - +0.175 (sign-off -0.350)
+     - 0.000
+     - +0.034
+     - 0
+     - 0 router, 0 antenna nets
+     - hub 733,003 um2, hold buffers 2.08%
+   * - Third routed top on the fourth lane, ECO (Routing the top, third routed top)
+     - top
+     - ECO, left out (4 legs open)
+     - +0.172
+     - 0.000
+     - +0.053
+     - 0
+     - 0 router, 0 antenna nets, 4 opens (lvs)
+     - hub 734,010 um2, hold buffers 2.18%
+   * - Third routed top on the fourth lane, final from the routed database (Routing the top, third routed top)
+     - top
+     - GDS
+     - +0.039
+     - 0.000
+     - -0.139
+     - 0
+     - 0 router, 0 antenna nets
+     - hub 732,266 um2
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top
 is timed with propagated clocks, and routed rows are read from the SPEF of the
-extracted top at the slow corner only.
+extracted top at the slow corner only. Where a sign-off figure differs from
+the flow's, both are given.

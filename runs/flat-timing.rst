@@ -64,6 +64,70 @@ Insertion delay, skew and tap spread are judged at the slow corner, as the
 specification states them. The fast corner's figures are reported only.
 Setup and hold are judged at both.
 
+Fourth routed lane and the third routed top
+-------------------------------------------
+
+``make flat-timing`` on the netlists and parasitics of the whole sign-off
+runs of the fourth routed lane (``build/signoff/lane``) and of the third
+routed top built on it (``build/signoff/top``, after its ECO stage), both
+from commit eb31b66. The run fails, with 13 items missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Target
+   * - setup WNS, ``func``, all paths (ns)
+     - -0.249 (TNS -0.965), inside ``u_merge``
+     - met
+     - >= 0
+   * - hold WNS, all paths (ns)
+     - +0.080, into the output SRAM's data inputs
+     - +0.038
+     - >= 0
+   * - every top-to-lane, lane-to-top and lane-to-lane group
+     - setup and hold met; worst hold +0.263 ns (``u_lane3`` to ``u_ring``)
+     - met
+     - >= 0
+   * - tap spread (ns)
+     - 0.200 (miss)
+     - 0.119
+     - <= 0.1 at slow
+   * - insertion delay (ns)
+     - 3.289
+     - 1.509
+     - <= 5.1
+   * - skew through the hierarchy (ns)
+     - 0.902 (miss)
+     - 0.490
+     - <= 0.6 at slow
+   * - lane output budgets
+     - met in all four placements
+     -
+     - >= 0
+   * - lane input budget of ``dsc_ready`` (ns)
+     - -0.011 to -0.165 (miss)
+     -
+     - >= 0
+
+- The 8x output buffers of the third and fourth lanes met every output
+  budget that the second lane missed (``link_out`` was -1.714 ns).
+- The ``dsc_ready`` input misses in every placement, the same port on which
+  the lane's own sign-off misses setup.
+- Four H-tree nets (``clk_leg_u_lane1`` to ``clk_leg_u_lane3`` and
+  ``clk_tap_hub``) are only partly annotated in the top's extraction, as in
+  the top's own ``parasitics`` check, so the tap and skew figures rest on
+  incomplete wires for those legs. The cause is not yet found. None of the
+  tree's 2,448 cells moved in the top's ECO stage (the databases before and
+  after it compared), and the four nets have their wires and their
+  double-width rule; ``clk_leg_u_lane0`` has the same rule and is fully
+  annotated. The 2,182 unannotated drivers drive nothing.
+- The taps spread by 0.200 ns, ``u_lane0``'s the latest and the hub's the
+  earliest. The latest sinks (in ``u_lane0``) come 0.95 ns after the
+  earliest (in the hub).
+
 Second routed lane and the top on it
 ------------------------------------
 
@@ -255,8 +319,8 @@ Checks of the script
 Not done
 --------
 
-- The lane's output budgets and its ``dsc_ready`` input budget are not met,
-  so the budgets are not proven in any placement.
+- The lane's ``dsc_ready`` input budget is not met, so the budgets are not
+  proven in any placement (the output budgets now are).
 - The typical corner is not run.
 - The run was made on copies of the sign-off runs' netlists and parasitics
   (``build/checks/inputs2``), taken when each run had written them, not by

@@ -154,6 +154,57 @@ power, ir, gatesim, coverage and bench pass:
   FSM recoding should clear it, but we have not tried it.
 - Mutants are the testbench's. Every miss stands in ``signoff/pending``.
 
+Fourth pass
+-----------
+
+The fourth pass (commit eb31b66) answers the third pass's sign-off misses
+with changes to synthesis and to the global route stage. The outline and the
+pins are unchanged.
+
+- Synthesis keeps the RTL's state encodings (``-nofsm``), since the rtl
+  comparison failed on every register behind the ring node's recoded state.
+- Every one-fold cell that drives an SRAM input becomes two-fold before
+  global routing (5 cells, among them the read enable's ``sg13g2_nor2b_1``).
+- The port diodes go in after timing repair, one beside each of the first
+  four loads of a port net (191 diodes), so that a hold buffer that repair
+  puts on a port net gets its own diode.
+- The antenna rounds after detailed routing work to a 20% margin.
+
+Global route read -0.011 ns after repair (slow, estimated), with no
+overflow. Detailed routing and its antenna rounds reached 0 violations and 0
+antenna nets. The whole flow ran in 44 min at five threads from the clock
+tree on, and synthesis, placement and the tree took 5 min.
+
+The whole sign-off run (``--record``, every group, both modes) gave
+``SIGNOFF FAIL`` with 23 groups passing:
+
+.. code-block:: text
+
+   PASS  placement, grid, crossings, macros, parasitics, corners, bench, power,
+         equiv, constrained, clocks, exceptions, sdc, lvs, routing, coverage,
+         ir, drc, gatesim (24 of 24)
+   FAIL  antenna      fail pending/nets: nothing fails under the pending row cba_lane:antenna:nets: remove the row
+   FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_queue/_2258_/X 335.4 fF (at most 300), u_queue/_2257_/X 307.3 fF (at most 300)
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -0.13636 ns (at least 0), dsc_ready to u_link/link_out[7]_reg/D; 13 of 11754 endpoints miss, by 0.6448 ns in all
+   FAIL  mutants      fail pending/all: nothing fails under the pending row cba_lane:mutants:all: remove the row
+   OPEN  rtl          fail registers: 115 of 5832 registers' next states differ from the RTL: u_acq.u_corr.metric[0], ...
+   FAIL  record       fail pending/run: nothing fails under the pending row cba_lane:record:run: remove the row
+
+- The antenna net and the read enable's slew are gone. The stale rows for
+  them, for the mutants (now 28 of 30 and 18 of 20, after the bench's new
+  ``decode`` run) and for the record are removed from ``signoff/pending``.
+  The run wrote the lane's figures to ``runs/signoff.csv``.
+- Setup misses by 0.136 ns on the ``dsc_ready`` input to ``link_out``, the
+  same port path that the second pass missed, and two drivers in the queue
+  carry 7 to 12% more than their 300 fF. Both want the repair on extracted
+  parasitics that the lane flow does not have yet (the top has it, as
+  ``flow/top/eco.tcl``).
+- The rtl comparison still fails, now on 115 registers: the ring node's
+  ``state`` has a partner name on both sides but is not paired, and the
+  correlator's ``plus_*`` and the decoder's ``first_round`` registers were
+  merged by synthesis. Keeping the state encoding did not clear it, so the
+  cause is still open. ``equiv`` against the synthesized netlist passes.
+
 Figures
 -------
 
@@ -168,15 +219,19 @@ fill and the SRAMs, and the share is of the core less the SRAMs.
      - First pass
      - Second pass
      - Third pass
+     - Fourth pass
    * - setup WNS, ``func`` slow (ns)
      - +0.137
      - -0.107 (TNS -0.813)
      - +0.105
+     - -0.136 (TNS -0.645)
    * - hold WNS, fast (ns)
      - -0.037
      - +0.010
      - +0.022
+     - +0.049
    * - global route overflow
+     - 0
      - 0
      - 0
      - 0
@@ -184,22 +239,32 @@ fill and the SRAMs, and the share is of the core less the SRAMs.
      - 0, 7
      - 0, 0
      - 0, 1
+     - 0, 0
    * - electrical misses
      - 5 pins
      - 1 pin
      - 1 pin
+     - 2 pins (capacitance)
    * - cells, cell area
      - not counted
      - 32,623, 649,971 um2 (60.6%)
      - 32,729, 654,525 um2 (61.1%)
+     - 32,643, 654,240 um2 (61.0%)
    * - static drop, VDD
      - 0.08% (0.97 mV)
      - not run
      - 0.08% (0.96 mV)
+     - 0.11% (1.27 mV)
    * - drc, lvs
      - pass, pass
      - not run, pass
      - pass, pass
+     - pass, pass
+
+Further figures of the fourth pass from its sign-off run: mean clock
+arrival of ``clk`` 2.095 ns slow and 0.926 ns fast, clock skew 0.510 ns,
+skew of the port registers 0.177 ns, clock slew 75 ps (typical), power
+33.7 mW (12.2 mW in the clock), 1,459,789 um of signal wire.
 
 Further figures of the third pass from the sign-off run: mean clock arrival
 of ``clk`` 2.232 ns slow and 0.984 ns fast, clock skew 0.366 ns, skew of the
@@ -216,9 +281,11 @@ Not checked
 
 - Density rules (``[decks] density``) are not run, and the GDS has no metal
   fill beyond the fill cells.
-- The flat timing of both levels has not been run on the third pass, so the
-  effect of the 8x output buffers on the lane's output budgets is not yet
-  measured.
-- No ECO stage exists yet for the read enable's slew and the antenna net.
+- The flat timing of both levels was not run on the third pass. On the
+  fourth it is in "Flat timing across the hierarchy".
+- The lane has no ECO stage yet for the setup and capacitance misses of the
+  fourth pass.
+- The third pass's database is kept only outside the repository. The top's
+  trial on it (runs/top-route.rst) is not repeatable from the committed flow.
 - The sign-off runs of the first two passes were stopped early, the first in
   mutants and the second before drc and the function checks.

@@ -19,6 +19,16 @@ clock tree and routing stages of both flows, which were not yet committed:
 The first routed lane and top passed the same runs with the same chain
 lengths. Figures said to be from the first routed pair come from that run.
 
+Fourth routed lane and third routed top
+---------------------------------------
+
+``make scan-sim`` on the databases of commit eb31b66 passes: every chain of
+both levels traced in the routed databases, and a pattern shifted through
+all 20 chains of the routed top with the routed lane's netlist linked in,
+with no mismatch. The lane's chains are 1,890, 1,890 and 1,889 flops on
+``clk`` and 103 on ``ring_clk`` (105 before, since synthesis now keeps the
+ring node's two-bit state), the hub's 1,851, 1,851, 1,851 and 103.
+
 Method
 ------
 

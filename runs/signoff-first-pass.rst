@@ -84,6 +84,32 @@ are not yet diagnosed.
 
 Coverage and mutants of the top run in CI (both pass).
 
+Whole runs on the fourth lane and the third top
+-----------------------------------------------
+
+Both levels were built again from the frozen RTL with commit eb31b66 (records
+in Lane routing to GDS, fourth pass, and Routing the top, third routed top),
+and ``signoff`` ran whole on each, every group and both modes, with
+``--record``, the lane first. These runs replace the partial ones above.
+
+Lane (``build/signoff/lane``, 1 h 16 min at four threads): ``SIGNOFF FAIL``,
+23 groups passing, among them placement, grid, crossings, macros,
+parasitics, corners, bench, power (33.7 mW), equiv, constrained, clocks,
+exceptions, sdc, lvs, routing, coverage, ir (0.11%), drc and gatesim (24 of
+24). The failures:
+
+.. code-block:: text
+
+   FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_queue/_2258_/X 335.4 fF (at most 300)
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -0.13636 ns (at least 0), dsc_ready to u_link/link_out[7]_reg/D; 13 of 11754 endpoints miss
+   OPEN  rtl          fail registers: 115 of 5832 registers' next states differ from the RTL
+   FAIL  antenna, mutants, record: only rows of the pending list under which nothing fails any more
+
+The antenna net, the SRAM read enable's slew and the mutants (now 28 of 30
+and 18 of 20, ``build/signoff/h-lane-mutants``) are mended. The run wrote
+the lane's main figures to ``runs/signoff.csv``, and the stale rows are
+gone from ``signoff/pending``.
+
 Not run
 -------
 

@@ -5,7 +5,7 @@ The top now runs past the tree to a routed database: ``8_grt`` (edge diodes,
 global route, repair and balance on the routes, antenna repair), ``8_fill``
 (``sg13g2_fill_*`` only, ahead of detailed routing), ``9_route`` (with antenna
 rounds), ``6_final`` (database, DEF, netlist and SPEF, timed from the SPEF)
-and ``6_final.gds``, streamed by ``flow/top/stream.py`` with the lanes' GDS
+and ``6_final.gds``, streamed by ``flow/stream.py`` with the lanes' GDS
 merged in.
 
 First routed run, on the placed lane's views
@@ -192,11 +192,110 @@ bumps, read 39.6 mW and 0.33% (4.0 mV) of static drop against the 1.5% limit
 133 clock pins in ``u_pack`` had up to 216 ps of slew at the typical corner,
 against 150 ps.
 
+Third routed top, on the fourth lane
+------------------------------------
+
+The top was built again from synthesis (commit eb31b66) on the fourth routed
+lane's views, with these changes against the misses above:
+
+- Synthesis keeps the RTL's state encodings (``-nofsm``).
+- The tree builder had put the first buffer of each gated tree at its sinks'
+  centre, up to 240 um from the one-fold clock gate that drives it. The H-tree
+  script now moves each of these 58 buffers beside its gate.
+- The repair on global routes works to 0.2 ns of setup and 0.1 ns of hold
+  margin (was 0.05 ns for both).
+- A new ECO stage works on the routed database. ``flow/top/eco_extract.tcl``
+  gives the edge diodes plain names (``edge_diode_N``), saves the database
+  and extracts it in a session of its own, since the extractor alters the
+  wires that a later router reads (an ECO that extracted in its own session
+  stopped in detailed routing with DRT-1010, non-orthogonal wires).
+  ``flow/top/eco.tcl`` reads that SPEF at both corners, runs
+  ``repair_design`` and setup and hold repair, legalizes, strips the wires
+  of every net on a new, moved or resized cell and routes them again, with
+  antenna rounds.
+
+A trial of the same flow on the third lane's views, without the ECO stage,
+showed the gated roots' effect and the remaining faults. Its taps spread by
+86 ps slow and 60 ps fast, and its skew with OCV was 0.714 ns (was 0.879).
+``--only parasitics,power,ir,electrical,slack,clocks,rtl,macros``
+(``build/signoff/topA-check``) found that the diode names with brackets
+(``u_lane0_drx_data[0]_diode``) still cost 614 nets their parasitics and
+stopped power and IR, 121 slews up to 3.84 ns on long ``u_fetch`` nets and
+123 capacitances up to 861 fF on input port buffers, a setup miss of
+-0.350 ns inside ``u_merge`` where the flow's extraction read +0.175 ns, and
+a typical clock slew of 211.9 ps at 111 of the packer's clock pins (was
+253.8 ps at 116), so moving the gated roots did not cure that. The diode
+names and the electrical misses are why the ECO stage renames the diodes and
+repairs on extracted parasitics.
+
+The third routed top, stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - H-tree, placement estimate
+     - taps spread 60 ps slow, 44 ps fast; 89 trim buffers, 1 pad
+   * - repair after the tree
+     - setup +0.036 ns, hold +0.050 ns, 2.35% of cell area added
+   * - global route and repair
+     - no overflow; setup +0.211 ns, hold +0.076 ns (estimated); 1,898 edge diodes
+   * - detailed route
+     - 0 violations, 0 antenna nets
+   * - diode names and extraction (``9_named``)
+     - 1,143 diodes renamed; setup +0.029 ns, hold -0.139 ns slow and -0.017 ns fast
+   * - ECO repair (``9_eco``, left out, see below)
+     - 66 slew, 102 capacitance and 2 fanout misses found; 108 buffers in 120 nets, 12 resized, 14 hold buffers; 235 cells changed, 370 nets rerouted; 0 router violations, 0 antenna nets; flow's extracted timing setup +0.172 ns, hold +0.053 ns
+   * - final, from ``9_named`` (flow's view)
+     - setup +0.039 ns, hold -0.139 ns (slow), 198 electrical report lines, cell area 732,266 um2
+
+The flow from synthesis took 58 min to the routed database, and the diode
+names, final views and GDS 8 min, at four and five threads.
+
+The ECO left four of the H-tree's legs open. A whole sign-off run on the
+ECO's database (``build/signoff/topB-eco-run``, stopped after lvs) failed
+lvs with 4 opens, ``clk_leg_u_lane1``, ``clk_leg_u_lane2``,
+``clk_leg_u_lane3`` and ``clk_tap_hub``, each in two pieces with the small
+one at the leg's first buffer at the branch point, and ``parasitics`` with
+the same four nets partly annotated. In the SPEF of ``9_named`` all five
+legs are connected, and in the ECO's final SPEF those four are not; none of
+the tree's 2,448 cells moved in the ECO. The router reported no violation.
+The tap report on the ECO's database (spread 0.178 ns) had been read on the
+open legs. The final views are therefore made from ``9_named``, and the ECO
+stage stays in the flow as ``make top-eco`` until it holds the tree's
+wires, as the notes on ECOs describe (the held nets made special in a
+scratch session). Its repairs are what the sign-off misses below still
+need.
+
+The tap report on the routed, extracted top (``9_named``):
+
+.. code-block:: text
+
+   corner slow_1p08V_125C, 5558 hub sinks, extracted parasitics, 5% OCV
+   tap u_lane0  late 0.918 early 0.831 leg 0.434
+   tap u_lane1  late 0.934 early 0.845 leg 0.450
+   tap u_lane2  late 0.895 early 0.810 leg 0.411
+   tap u_lane3  late 0.888 early 0.804 leg 0.404
+   tap hub      late 0.895 early 0.810 leg 0.412
+   tap_spread_ns 0.084 target 0.100 met
+   insertion_ns 3.268 target 5.100 met
+   skew_ns 0.569 skew_with_ocv_ns 0.848 target 0.600 MISSED
+   corner fast_1p32V_m40C
+   tap_spread_ns 0.069 target 0.100 met
+   skew_ns 0.348 skew_with_ocv_ns 0.446 target 0.600 met
+
+The taps now meet their spread at both corners, as in the trial on the third
+lane (86 ps). The skew with OCV misses at the slow corner: the lane's own
+tree spreads by 0.51 ns in the fourth pass.
+
 Not checked
 -----------
 
 * The second routed lane (00:13) arrived while the top was being streamed.
   The routed top was built on the views of the first, and its GDS may hold
   either. Both have the same outline. ``make top`` rebuilds from the views.
-* The hold misses that remain (-0.066 ns at the output SRAM's data inputs)
-  were found only after routing, and no ECO was run.
+* The hold misses of the second routed top (-0.066 ns at the output SRAM's
+  data inputs) were found only after routing; the third has the ECO stage.
+* The trial on the third lane's views (``build/cba_topA``) is not repeatable
+  from the committed flow, which builds on the fourth lane.
