@@ -77,7 +77,7 @@ HOLD_LANE_ODB ?= build/cba_lane/6_final.odb
 HOLD_TOP_ODB ?= build/cba_top/6_final.odb
 
 check-hold:
-	@status=0; \
+	@mkdir -p $(CHECKS_BUILD); status=0; \
 	for level in lane top; do \
 	  layout=$$([ $$level = lane ] && echo $(HOLD_LANE_ODB) || echo $(HOLD_TOP_ODB)); \
 	  rm -rf $(CHECKS_BUILD)/hold_$$level; \
@@ -93,6 +93,7 @@ UTIL_ODB ?= build/cba_lane/5_gpl.odb
 
 check-util:
 	rm -rf $(CHECKS_BUILD)/util
+	mkdir -p $(CHECKS_BUILD)
 	@TMPDIR=/tmp UTIL_LAYOUT=$(UTIL_ODB) UTIL_OUT=$(CHECKS_BUILD)/util \
 	  $(CHECKS_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_BUILD)/util.log 2>&1; status=$$?; \
 	tail -n 1 $(CHECKS_BUILD)/util.log; \
