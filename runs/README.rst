@@ -182,12 +182,12 @@ and fill excluded.
      - 0
      - 0 router, 0 antenna nets, 4 opens (lvs)
      - hub 734,010 um2, hold buffers 2.18%
-   * - Third routed top on the fourth lane, final from the routed database (Routing the top, third routed top)
+   * - Third routed top on the fourth lane, final from the routed database (Routing the top, third routed top; whole sign-off run in First sign-off pass at both levels)
      - top
      - GDS
-     - +0.039
-     - 0.000
-     - -0.139
+     - +0.039 (sign-off -0.243)
+     - 0.000 (sign-off -0.971)
+     - -0.139 (sign-off -0.125)
      - 0
      - 0 router, 0 antenna nets
      - hub 732,266 um2

@@ -69,8 +69,10 @@ Fourth routed lane and the third routed top
 
 ``make flat-timing`` on the netlists and parasitics of the whole sign-off
 runs of the fourth routed lane (``build/signoff/lane``) and of the third
-routed top built on it (``build/signoff/top``, after its ECO stage), both
-from commit eb31b66. The run fails, with 13 items missed:
+routed top built on it (``build/signoff/top``, final views from the routed
+database without the ECO stage, commit 429f193). Every driven net is
+annotated in every session (the 2,182 unannotated drivers drive nothing).
+The run fails, with 11 items missed:
 
 .. list-table::
    :header-rows: 1
@@ -80,53 +82,51 @@ from commit eb31b66. The run fails, with 13 items missed:
      - Fast
      - Target
    * - setup WNS, ``func``, all paths (ns)
-     - -0.249 (TNS -0.965), inside ``u_merge``
-     - met
+     - -0.243 (TNS -0.976), inside ``u_merge``
+     - +2.649
      - >= 0
    * - hold WNS, all paths (ns)
-     - +0.080, into the output SRAM's data inputs
-     - +0.038
+     - -0.125 (TNS -0.144), into the output SRAM's data inputs
+     - -0.027, the same pins
      - >= 0
    * - every top-to-lane, lane-to-top and lane-to-lane group
-     - setup and hold met; worst hold +0.263 ns (``u_lane3`` to ``u_ring``)
-     - met
+     - setup and hold met
+     - met; worst hold +0.074 ns (``u_lane3`` to ``u_ring``)
      - >= 0
    * - tap spread (ns)
-     - 0.200 (miss)
-     - 0.119
-     - <= 0.1 at slow
+     - 0.098
+     - 0.066
+     - <= 0.1
    * - insertion delay (ns)
-     - 3.289
-     - 1.509
+     - 3.383
+     - 1.544
      - <= 5.1
    * - skew through the hierarchy (ns)
-     - 0.902 (miss)
-     - 0.490
-     - <= 0.6 at slow
+     - 0.903 (miss)
+     - 0.431
+     - <= 0.6
    * - lane output budgets
      - met in all four placements
-     -
+     - met
      - >= 0
    * - lane input budget of ``dsc_ready`` (ns)
-     - -0.011 to -0.165 (miss)
-     -
+     - -0.012 to -0.159 (miss)
+     - met
      - >= 0
 
 - The 8x output buffers of the third and fourth lanes met every output
   budget that the second lane missed (``link_out`` was -1.714 ns).
 - The ``dsc_ready`` input misses in every placement, the same port on which
   the lane's own sign-off misses setup.
-- Four H-tree nets (``clk_leg_u_lane1`` to ``clk_leg_u_lane3`` and
-  ``clk_tap_hub``) are only partly annotated in the top's extraction, as in
-  the top's own ``parasitics`` check, so the tap and skew figures rest on
-  incomplete wires for those legs. The cause is not yet found. None of the
-  tree's 2,448 cells moved in the top's ECO stage (the databases before and
-  after it compared), and the four nets have their wires and their
-  double-width rule; ``clk_leg_u_lane0`` has the same rule and is fully
-  annotated. The 2,182 unannotated drivers drive nothing.
-- The taps spread by 0.200 ns, ``u_lane0``'s the latest and the hub's the
-  earliest. The latest sinks (in ``u_lane0``) come 0.95 ns after the
-  earliest (in the hub).
+- The hub's hold misses into the output SRAM and its setup miss in
+  ``u_merge`` are the ones that the top's ECO stage repaired and that stay
+  open while it is left out.
+- The latest sinks come 0.95 ns after the earliest, before the common trunk
+  is taken off. The lanes' own trees spread by 0.51 ns.
+
+An earlier run on the ECO's database of the same top, whose four legs were
+open, read a tap spread of 0.200 ns and partly annotated legs. That is how
+the opens were first seen in flat timing.
 
 Second routed lane and the top on it
 ------------------------------------

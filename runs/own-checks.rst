@@ -37,15 +37,16 @@ second. Flat timing, the fourth check, has its own record
 Fourth routed lane and third routed top
 ---------------------------------------
 
-The checks were run again on the databases of commit eb31b66, the fourth
-routed lane and the third routed top (after its ECO stage), and on the
-netlists of their whole sign-off runs. All pass:
+The checks were run again on the databases of commit 429f193, the fourth
+routed lane and the third routed top (final views from the routed database,
+without the ECO stage), and on the netlists of their whole sign-off runs.
+All pass:
 
 .. code-block:: text
 
    PASS lane_utilization 51.98% against 52.0+-0.5%: 554031 um2 in 26078 cells over 1593805 um2 of core less 527892 um2 in 2 SRAMs, 0 fill cells left out, 5_gpl.odb
    PASS hold_buffers_lane 1.99% of the cell area against under 8.0%: 12966 um2 in 794 cells named hold* over 652672 um2 in 32355 cells, 41535 fill, decap and antenna cells left out, 0 delay cells under other names, 6_final.odb
-   PASS hold_buffers_top 3.04% of the cell area against under 8.0%: 21931 um2 in 1343 cells named hold* over 722269 um2 in 38064 cells, 217108 fill, decap and antenna cells left out, 0 delay cells under other names, 6_final.odb
+   PASS hold_buffers_top 3.01% of the cell area against under 8.0%: 21702 um2 in 1329 cells named hold* over 720700 um2 in 37942 cells, 217125 fill, decap and antenna cells left out, 0 delay cells under other names, 6_final.odb
    PASS xcheck_control_outputs: 19 control outputs known in all 428 samples, 400 cycles after reset, ending with drx_ready 1111 dtx_valid 0000 ts_valid 0 ring_out_valid 0, build/signoff/top/layout/final.v and build/signoff/lane/layout/final.v
 
 The self-test was not run again, since none of the scripts changed.

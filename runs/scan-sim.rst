@@ -22,7 +22,7 @@ lengths. Figures said to be from the first routed pair come from that run.
 Fourth routed lane and third routed top
 ---------------------------------------
 
-``make scan-sim`` on the databases of commit eb31b66 passes: every chain of
+``make scan-sim`` on the databases of commit 429f193 (the top's final views from the routed database) passes: every chain of
 both levels traced in the routed databases, and a pattern shifted through
 all 20 chains of the routed top with the routed lane's netlist linked in,
 with no mismatch. The lane's chains are 1,890, 1,890 and 1,889 flops on

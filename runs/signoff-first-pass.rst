@@ -1,7 +1,7 @@
 First sign-off pass at both levels
 ==================================
 
-We ran ``signoff`` on the routed lane and on the routed top, every group and
+``signoff`` ran on the routed lane and on the routed top, every group and
 both modes, to see each class of violation before closure. Nothing is signed
 off. Every failure has a row in ``signoff/pending``.
 
@@ -87,34 +87,62 @@ Coverage and mutants of the top run in CI (both pass).
 Whole runs on the fourth lane and the third top
 -----------------------------------------------
 
-Both levels were built again from the frozen RTL with commit eb31b66 (records
-in Lane routing to GDS, fourth pass, and Routing the top, third routed top),
-and ``signoff`` ran whole on each, every group and both modes, with
-``--record``, the lane first. These runs replace the partial ones above.
+Both levels were built from a clean build folder by the flow of commit
+429f193 (the frozen RTL; records in Lane routing to GDS, fourth pass, and
+Routing the top, third routed top), and ``signoff`` ran whole on each, every
+group and both modes, with ``--record``, the lane first. The rebuilt
+databases gave the same flow figures as the earlier build of the same
+commit (lane synthesis 24,485 cells; top taps 84 ps slow and 69 ps fast,
+flow setup +0.039 ns and hold -0.139 ns, cell area 732,266 um2).
 
-Lane (``build/signoff/lane``, 1 h 16 min at four threads): ``SIGNOFF FAIL``,
-23 groups passing, among them placement, grid, crossings, macros,
-parasitics, corners, bench, power (33.7 mW), equiv, constrained, clocks,
-exceptions, sdc, lvs, routing, coverage, ir (0.11%), drc and gatesim (24 of
-24). The failures:
+Lane (``build/signoff/lane``, 44 min at four threads): ``SIGNOFF OPEN``, 25
+groups passing, among them drc, lvs, antenna, crossings, power (33.67 mW),
+ir (0.11%), gatesim (24 of 24), coverage and mutants. The open groups, each
+under its row in ``signoff/pending``:
 
 .. code-block:: text
 
-   FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_queue/_2258_/X 335.4 fF (at most 300)
-   FAIL  slack        fail setup/func/slow_1p08V_125C: -0.13636 ns (at least 0), dsc_ready to u_link/link_out[7]_reg/D; 13 of 11754 endpoints miss
-   OPEN  rtl          fail registers: 115 of 5832 registers' next states differ from the RTL
-   FAIL  antenna, mutants, record: only rows of the pending list under which nothing fails any more
+   OPEN  electrical   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_queue/_2258_/X 335.4 fF (at most 300) (and shift)
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.13636 ns (at least 0), dsc_ready to u_link/link_out[7]_reg/D; 13 of 11754 endpoints miss
+   OPEN  rtl          fail registers: 116 of 5818 registers' next states differ from the RTL
 
-The antenna net, the SRAM read enable's slew and the mutants (now 28 of 30
-and 18 of 20, ``build/signoff/h-lane-mutants``) are mended. The run wrote
-the lane's main figures to ``runs/signoff.csv``, and the stale rows are
-gone from ``signoff/pending``.
+Top (``build/signoff/top``, 43 min at six threads): ``SIGNOFF OPEN``, 25
+groups passing, among them drc, lvs (12 of 12), antenna, parasitics,
+crossings, power (173.06 mW, each lane at its own run's 33.67 mW), ir
+(0.33%, 3.9 mV, at the 72 VDD and 58 VSS points of the power sources),
+gatesim (24 of 24), coverage, mutants and macros. The open groups:
 
-Not run
--------
+.. code-block:: text
 
-- drc, rtl, gatesim and levels of the top, and power and ir of the top on
-  this database, are listed below as far as they finished.
-- The top's database mixes the two lane passes: stages up to the tree were
-  rebuilt on the second lane's views, and routing comes from the first. Both
-  lanes have the same outline and pins.
+   OPEN  electrical   fail slew/func/slow_1p08V_125C: 166 pins over; worst u_hub/u_fetch/_1346_/B 3.953 ns (at most 2.507)
+                      fail capacitance/func/slow_1p08V_125C: 139 pins over; worst input4967/X 871.4 fF (at most 600)
+                      (108 at typical, 70 at fast; the same in shift)
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.24287 ns, u_hub/u_merge/_6183_/Q to u_hub/u_merge/_5889_/D; 13 of 12281 endpoints miss
+                      fail hold/func/slow_1p08V_125C: -0.12543 ns, u_hub/u_obuf/u_stage/_2113_/Q to u_hub/u_obuf/u_sram.u_macro/A_DIN[49]
+                      (typical -0.050 ns, fast -0.027 ns; the same in shift)
+   OPEN  clocks       fail slew/func/typ_1p20V_25C: 220.6 ps (at most 150), u_hub/u_pack/u_buffer/_10648_/CLK; 108 of 5662 pins over (and shift)
+   OPEN  rtl          fail outputs: 3 of 259 outputs differ from the RTL: ts_keep[5], ts_keep[6], ts_keep[7]
+                      fail registers: 45 of 5674 registers' next states differ from the RTL
+   OPEN  levels       fail cba_lane: build/signoff/lane/report.json says OPEN
+
+Both runs wrote their figures to ``runs/signoff.csv``.
+
+A first top run of this build was started beside the lane's run and was
+stopped: its lvs reported ``nothing shows that this macro is clean`` for
+``cba_lane``, since the lane's run had not yet finished, and its clocks group
+failed without a pending row. The row was added and the top ran again once
+the lane had finished; that is the run above. The order lane first, then top,
+is the one ``make signoff`` keeps.
+
+The figures behind the open rows:
+
+- The top's setup and hold misses and its electrical misses are those that
+  the top's ECO stage repaired (Routing the top, third routed top). It stays
+  out of the flow until it keeps the H-tree's wires whole. Why sign-off reads
+  the ``u_merge`` path 0.28 ns slower than the flow's own extraction is not
+  yet diagnosed.
+- The packer's gated tree breaks the typical corner's 150 ps clock slew
+  limit; moving the gated roots beside their gates did not cure it.
+- Both ``rtl`` failures sit behind registers that synthesis merged or
+  re-encoded (``ts_keep``, the ring node's state, the correlator's sums),
+  while ``equiv`` against the synthesized netlist passes at both levels.

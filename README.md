@@ -18,43 +18,55 @@ the H-tree's legs, and the hub with its SRAMs along the south edge.
 
 ## Status
 
-Both levels are routed to GDS, and `signoff` has run whole on each, in both
-modes. Neither level is signed off yet: every miss stands in
+Both levels are routed to GDS from the frozen RTL by the flow of commit
+429f193, and `signoff` has run whole on each, every group in both modes,
+with `--record`, the lane first: the fourth routed lane (`SIGNOFF OPEN`, 25
+groups passing) and the third routed top, which is built on that lane's
+views (`SIGNOFF OPEN`, 25 groups passing). Neither level is signed off yet. Every miss stands in
 `signoff/pending` with its figure, and the run records in `runs/` give the
-causes. The figures below come from the second routed pass, built from the
-frozen RTL (commit edaf14a). The committed lane flow now builds a third pass,
-with stronger output port buffers against the flat run's budget misses, on
-which no sign-off run has been made yet. Figures that rest on the lane's abstract or on
-the SRAMs' Liberty models are estimates in that sense.
+causes. Figures that rest on the lane's abstract or on the SRAMs' Liberty
+models are estimates in that sense.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup -0.107 ns (`dsc_ready` to `link_out`), hold met; top: setup -0.131 ns (`ts_ready`), hold -0.024 ns (output buffer SRAM) | sign-off runs of the lane and the top, runs/lane-route.rst, runs/top-route.rst |
-| Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | sign-off runs |
-| Modes | func and shift | both timed at both levels and corners | sign-off runs |
-| Insertion delay | at most 5.1 ns | 3.359 ns (H-tree report), 3.504 ns (flat) | runs/top-route.rst, runs/flat-timing.rst |
-| Partition taps | spread at most 100 ps | H-tree report on the routed top: 122 ps slow (miss, `u_lane1`'s leg 90 ps early), 97 ps fast; flat run on the sign-off extraction: 95 ps slow, 53 ps fast | runs/top-route.rst, runs/flat-timing.rst |
-| Skew through the hierarchy | at most 0.6 ns | 0.879 ns slow, 0.443 ns fast (H-tree report); 0.958 ns slow (flat). Miss: the lane's own spread is 0.30 ns, and the hub's sinks reach 3.50 ns against the lanes' earliest 2.50 ns | runs/top-route.rst, runs/flat-timing.rst |
-| Top-to-lane and lane-to-lane paths | setup and hold met at slow and fast | met; worst hold +0.175 ns hub to lane, +0.615 ns lane to lane | runs/flat-timing.rst |
-| Lane port budgets in all four placements | met | miss: `link_out` up to -1.714 ns, `dsc_ready` -0.145 to -0.297 ns | runs/flat-timing.rst |
-| Hold buffers | under 8% of cell area | lane 1.93%, top 2.44% | runs/own-checks.rst |
-| Lane starting utilization | 52% | 51.78% after global placement | runs/own-checks.rst |
-| Static IR drop | 1.5% per level (3% per rail) | lane passes (first routed pass); top 0.33% on the earlier routed top, not run on the final one (instance names) | runs/signoff-first-pass.rst |
-| I/O budgets | sym 4.0, decoder 3.5, ts 5.5, ring 20 ns | in the SDC at both levels; top setup miss on `ts_ready` | sign-off run of the top |
-| Scan | 3 chains on clk, 1 on ring_clk per instance | lane 1,890/1,890/1,889 and 105; hub 1,853/1,852/1,852 and 105; shift simulation passes on all 20 chains of the routed top | runs/scan-sim.rst |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup -0.136 ns (`dsc_ready` to `link_out`), hold +0.049 ns; top: setup -0.243 ns inside `u_merge` (the flow's own extraction read +0.039 ns), hold -0.125 ns slow, -0.050 ns typical and -0.027 ns fast into the output buffer's SRAM data input | whole sign-off runs, runs/signoff-first-pass.rst |
+| Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | whole sign-off runs |
+| Modes | func and shift | both timed at both levels and corners | whole sign-off runs |
+| Insertion delay | at most 5.1 ns | 3.383 ns slow, 1.544 ns fast (flat), 3.268 ns (H-tree report) | runs/flat-timing.rst, runs/top-route.rst |
+| Partition taps | spread at most 100 ps | H-tree report 84 ps slow, 69 ps fast; flat run 98 ps slow, 66 ps fast | runs/top-route.rst, runs/flat-timing.rst |
+| Skew through the hierarchy | at most 0.6 ns | 0.903 ns slow (miss) and 0.431 ns fast (flat); 0.848 ns slow with OCV in the H-tree report. Miss: the lane's own tree spreads by 0.51 ns | runs/flat-timing.rst, runs/top-route.rst |
+| Top-to-lane and lane-to-lane paths | setup and hold met at slow and fast | met in both modes at slow and fast; worst hold +0.074 ns (`u_lane3` to `u_ring`, fast) | runs/flat-timing.rst |
+| Lane port budgets in all four placements | met | outputs met; the `dsc_ready` input misses by 0.012 to 0.159 ns | runs/flat-timing.rst |
+| Hold buffers | under 8% of cell area | lane 1.99%, top 3.01% | runs/own-checks.rst |
+| Lane starting utilization | 52% | 51.98% after global placement | runs/own-checks.rst |
+| Static IR drop | 1.5% per level (3% per rail) | lane 0.11%; top 0.33% (3.9 mV), with the lanes' own runs' power | whole sign-off runs |
+| I/O budgets | sym 4.0, decoder 3.5, ts 5.5, ring 20 ns | in the SDC at both levels | whole sign-off runs |
+| Scan | 3 chains on clk, 1 on ring_clk per instance | lane 1,890/1,890/1,889 and 103; hub 1,851/1,851/1,851 and 103; shift simulation passes on all 20 chains of the routed top | runs/scan-sim.rst |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
 | Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | coverage in CI |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI, tb/README.rst |
-| Lane size | 16,000 cells (estimate) | 24,559 cells at synthesis, CORR_TERMS 25 | runs/lane-trial-synthesis.rst |
-| Hub size | 14,000 cells (estimate) | 23,819 cells at synthesis | runs/top-trial.rst |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20 (CI); lane 28 of 30 and 18 of 20 | CI, tb/README.rst |
+| Lane size | 16,000 cells (estimate) | 24,485 cells at synthesis, buffers and ties left out, CORR_TERMS 25 | lane flow of commit eb31b66 |
+| Hub size | 14,000 cells (estimate) | 24,229 cells at synthesis, buffers and ties left out | top flow of commit eb31b66, reports/synth_summary.txt |
 
 Open items are listed in `signoff/pending`. The main ones:
 
-- Skew through the hierarchy (0.958 ns) and the lanes' output budgets on
-  `link_out`, both from flat timing.
-- Small setup and hold misses at both levels (above), the top's
-  parasitics, power and IR (instance names of the edge diodes), and the
-  top's comparison with the RTL (runs/signoff-first-pass.rst).
+- Top setup -0.243 ns inside `u_merge` and hold -0.125 ns into the output
+  buffer's SRAM, which the flow's own extraction reads as +0.039 ns and
+  -0.139 ns. The top's ECO stage repaired both, and the electrical misses,
+  but opened four H-tree legs, so it is left out until it holds the tree's
+  wires (runs/top-route.rst).
+- Top electrical: 166 slews (worst 3.953 ns on a `u_fetch` net) and up to
+  139 capacitances (worst 871 fF on an input port buffer) at the slow corner.
+- The packer's gated clock tree at the typical corner: 220.6 ps of slew
+  against 150 ps at 108 pins.
+- Skew through the hierarchy, 0.903 ns against 0.6 ns (flat timing); the
+  lane's own tree spreads by 0.51 ns.
+- Lane setup -0.136 ns from `dsc_ready`, and the `dsc_ready` input budget in
+  flat timing; two lane capacitances of 335 fF and 307 fF against 300 fF.
+- `rtl` at both levels: registers whose next states the comparison with the
+  RTL does not prove (116 in the lane, 45 in the top, and three `ts_keep`
+  outputs), while equiv against the synthesized netlist passes.
+- The top's `levels` check stays open until the lane is signed off.
 - The lane and the hub are about 1.5 and 1.7 times their cell estimates. The
   locked `cells` limits (32,000 for the lane and 28,000 for the top) are twice
   the specification's estimates of 16,000 and 14,000.
