@@ -25,7 +25,7 @@ gave:
    FAIL  slack        38 of 39 items passed
            fail setup/func/slow_1p08V_125C: -0.1065 ns (at least 0), dsc_ready to u_link/link_out[9]_reg/D
 
-The second run stopped in its drc group when the session's processes ended,
+The second run stopped in its drc group when its processes were stopped,
 so power, ir, drc, gatesim, mutants and rtl have no result on the second
 pass. On the first pass power, ir, drc and lvs passed, and gatesim failed on
 a start-up weakness of the bench that has since been mended: the lane's
@@ -55,7 +55,7 @@ lane. The flow now names them without the slash, but the top has not been
 routed again. The unbuffered nets that lane pins drive across the channels
 give the slew and capacitance failures.
 
-That run also stopped when the session's processes ended, after lvs. The
+That run also stopped when its processes were stopped, after lvs. The
 groups it had not reached ran again on the same database with ``--only``:
 
 .. code-block:: text
