@@ -583,8 +583,8 @@ bits 21 to 0 hold the counter of the newest descriptor. ``LINK_PREV`` and
 ``LINK_NEXT`` give the difference of the lane's own counter less the
 neighbour's, modulo 2**22, with a flag that both have a counter.
 
-The counter is updated when a descriptor that has one is raised on
-``dsc_valid``. A descriptor without a counter leaves bits 22 to 0 unchanged.
+The counter is updated one cycle after a descriptor that has one is raised
+on ``dsc_valid``. A descriptor without a counter leaves bits 22 to 0 unchanged.
 ``lane_locked`` and bit 23 come from one register, which follows the frame
 synchronizer's LOCKED state one cycle later. Each neighbour's ``link_*_in`` is
 taken into a port register and the difference into a skew register, so

@@ -343,8 +343,21 @@ module cba_frx (
     {dsc_has_counter, dsc_counter, dsc_words} <= descriptor[descriptor_head];
   end
 
-  assign counter_valid = move & descriptor[descriptor_head][32];
-  assign counter = descriptor[descriptor_head][31:10];
+  // LINK COUNTER
+  // The link takes the counter from the port register a cycle after the descriptor is raised, so
+  // dsc_ready, which arrives late from the hub, reaches only the queue flops and the port's gate.
+  logic counter_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_taken <= 1'b0;
+    end else begin
+      counter_taken <= move & descriptor[descriptor_head][32];
+    end
+  end
+
+  assign counter_valid = counter_taken;
+  assign counter = dsc_counter;
 
   // QUEUE WRITES
   assign write_valid = write_word;
