@@ -6,7 +6,7 @@ THREADS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
 TOP_ENV = TMPDIR=/tmp TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) LANE_ODB=$(LANE_ODB) TOP_RTL="$(TOP_RTL)"
-TOP_SETUP = flow/common/openroad.tcl flow/common/platform.tcl flow/common/cells.tcl flow/top/config.tcl flow/top/load.tcl
+TOP_SETUP = flow/common/openroad.tcl flow/common/platform.tcl flow/common/cells.tcl flow/common/parasitics.tcl flow/top/config.tcl flow/top/load.tcl
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 TOP_VIEWS = $(TOP_BUILD)/lane/cba_lane.lef $(TOP_BUILD)/lane/cba_lane_slow.lib
 TOP_CORNER_VIEWS = $(TOP_VIEWS) $(TOP_BUILD)/lane/cba_lane_fast.lib
@@ -161,12 +161,12 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco
 
 # FINAL VIEWS
 $(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_named.odb $(TOP_VIEWS)))
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/stamps/final
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef &: $(TOP_BUILD)/stamps/final
 	$(call top_run,TOP_ROUTED=9_named $(TOP_OPENROAD) flow/top/final.tcl,final)
 	$(call top_run,TOP_MODE=func $(TOP_OPENROAD) flow/top/final_timing.tcl,final_func)
 	$(call top_run,TOP_MODE=shift TOP_SDC=constraints/cba_top_shift.sdc $(TOP_OPENROAD) flow/top/final_timing.tcl,final_shift)
-	$(call top_run,TOP_CORNER=slow TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final.spef $(TOP_TAPS),taps_final_slow)
-	$(call top_run,TOP_CORNER=fast TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final.spef $(TOP_TAPS),taps_final_fast)
+	$(call top_run,TOP_CORNER=slow TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final $(TOP_TAPS),taps_final_slow)
+	$(call top_run,TOP_CORNER=fast TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final $(TOP_TAPS),taps_final_fast)
 	grep -h -A40 '^corner ' $(TOP_BUILD)/logs/taps_final_slow.log $(TOP_BUILD)/logs/taps_final_fast.log | grep -v '^\[' > $(TOP_BUILD)/reports/htree_taps_final.txt
 
 # GDS

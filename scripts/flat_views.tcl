@@ -18,7 +18,8 @@ foreach lib [split [expr {[info exists ::env(VIEW_EXTRA_LIBS)] ? $::env(VIEW_EXT
 # Placement estimates serve only the development run of flat timing, which never
 # passes.
 read_db $odb
-source $rc_file
+source flow/common/parasitics.tcl
+source_scaled_rc :slow
 estimate_parasitics -placement -spef_file $spef.tmp
 write_verilog $netlist.tmp
 file rename -force $spef.tmp $spef

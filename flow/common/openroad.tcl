@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/cells.tcl
+source flow/common/parasitics.tcl
 set_thread_count 4
 
 proc read_libraries {macros} {
@@ -45,7 +46,7 @@ proc load_checkpoint {odb macros sdc} {
   read_libraries $macros
   read_db $odb
   read_constraints $sdc
-  source $::rc_file
+  source_scaled_rc :slow
 }
 
 proc save_checkpoint {odb} {

@@ -12,7 +12,7 @@ proc load_corners {odb} {
   }
   read_db $odb
   read_constraints $::env(LANE_SDC)
-  source $::rc_file
+  source_scaled_rc {slow fast}
 }
 
 # SLACK SUMMARY

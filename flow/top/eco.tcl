@@ -11,12 +11,7 @@ set_routing_layers -signal $min_routing_layer-[lindex $tree_layers end] -clock [
 
 # EXTRACTED PARASITICS
 # Repair here works on the routed wires, from the SPEF of the session before.
-# Both corners read the one extraction.
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $build/9_named.spef] 1]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/9_named.spef
-}
-sta::set_path_divider /
+read_corner_spefs $build/9_named {slow fast}
 proc slack_lines {} {
   set lines {}
   foreach corner {slow fast} {

@@ -23,6 +23,4 @@ save_checkpoint $build/9_named.odb
 # EXTRACTION
 # The extractor alters the wires of the database that it reads, which stops a
 # later router, so it runs in this session of its own after the database is saved.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/9_named.spef
+write_corner_spefs $build/9_named {slow fast}

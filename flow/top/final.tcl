@@ -17,6 +17,4 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_corner_spefs $build/6_final {slow typ fast}

@@ -10,9 +10,7 @@ set mode $::env(TOP_MODE)
 # clock tree.
 set ::clock_tree_built 1
 load_top $build/6_final.odb
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $build/6_final.spef] 1]
-read_spef $build/6_final.spef
-sta::set_path_divider /
+read_corner_spefs $build/6_final slow
 
 # SUMMARY
 set cells 0.0

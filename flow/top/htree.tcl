@@ -275,7 +275,7 @@ for {set round 0} {$round < 5} {incr round} {
 # clock gates. The ring clock gets an ordinary tree of its own. Clock wires are
 # estimated as Metal5, since the upper levels route there. The gated nets are
 # renamed first, because the tree builder cannot find a name with escaped brackets.
-source $rc_file
+source_scaled_rc :slow
 set_wire_rc -clock -layer Metal5
 set gated {}
 foreach gate [instances_of sg13g2_slgcp_1] {

@@ -13,7 +13,7 @@ foreach macro $lane_macros {
 }
 read_db $::env(LANE_ODB)
 read_constraints flow/top/lane_view.sdc
-source $rc_file
+source_scaled_rc :$view
 
 # PARASITICS
 # A routed lane is extracted, a placed one estimated.
@@ -25,15 +25,10 @@ foreach net [[block] getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   # Read back from the SPEF, as sign-off does. Timed straight from the extractor,
   # the top's clock tree came out a third faster.
-  set spef $views/${lane_master}_$view.spef
-  write_spef $spef
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef $spef
-  sta::set_path_divider /
+  write_corner_spefs $views/$lane_master $view
+  read_corner_spefs $views/$lane_master $view
 } else {
   estimate_parasitics -placement
 }

@@ -4,7 +4,7 @@ proc load_top {odb} {
   read_liberty $::env(TOP_BUILD)/lane/${::lane_master}_slow.lib
   read_db $odb
   read_constraints $::env(TOP_SDC)
-  source $::rc_file
+  source_scaled_rc :slow
 }
 
 # The repair stages see the slow and the fast corner at once, each with its own
@@ -20,5 +20,5 @@ proc load_top_corners {odb} {
   }
   read_db $odb
   read_constraints $::env(TOP_SDC)
-  source $::rc_file
+  source_scaled_rc {slow fast}
 }

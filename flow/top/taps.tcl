@@ -14,11 +14,9 @@ read_liberty $lane_lib
 read_db $::env(TOP_TAPS_ODB)
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
-source $rc_file
+source_scaled_rc :$corner
 if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(TOP_SPEF)] 1]
-  read_spef $::env(TOP_SPEF)
-  sta::set_path_divider /
+  read_corner_spefs $::env(TOP_SPEF) $corner
   set parasitics "extracted"
 } else {
   set_wire_rc -clock -layer Metal5

@@ -18,23 +18,27 @@ GATE_MODEL := rtl/cba_clock_gate.sv scripts/sg13g2_slgcp_1.sv
 unit: unit-acq unit-lanedata unit-hub unit-pack
 
 unit-acq:
+	mkdir -p $(UNIT_BUILD)
 	$(UNIT_VERILATOR) -Mdir $(UNIT_BUILD)/acq --top-module acq_tb -GCORR_TERMS=25 -o acq_tb tests/unit/acq_tb.sv $(ACQ_RTL) $(GATE_MODEL) > $(UNIT_BUILD)-acq.log 2>&1 || { tail -30 $(UNIT_BUILD)-acq.log; exit 1; }
 	$(UNIT_BUILD)/acq/acq_tb | tee $(UNIT_BUILD)-acq-run.log
 	grep -q PASS $(UNIT_BUILD)-acq-run.log && ! grep -Eq 'FAIL|ERROR' $(UNIT_BUILD)-acq-run.log
 
 unit-lanedata:
+	mkdir -p $(UNIT_BUILD)
 	$(UNIT_VERILATOR) -Mdir $(UNIT_BUILD)/lanedata --top-module lanedata_tb -o lanedata_tb tests/unit/lanedata_tb.sv $(LANEDATA_RTL) $(GATE_MODEL) \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(UNIT_BUILD)-lanedata.log 2>&1 || { tail -30 $(UNIT_BUILD)-lanedata.log; exit 1; }
 	$(UNIT_BUILD)/lanedata/lanedata_tb | tee $(UNIT_BUILD)-lanedata-run.log
 	grep -q PASS $(UNIT_BUILD)-lanedata-run.log && ! grep -Eq 'FAIL|ERROR' $(UNIT_BUILD)-lanedata-run.log
 
 unit-hub:
+	mkdir -p $(UNIT_BUILD)
 	$(UNIT_VERILATOR) -Mdir $(UNIT_BUILD)/hub --top-module hub_tb -o hub_tb tests/unit/hub_tb.sv $(HUB_RTL) $(GATE_MODEL) \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(UNIT_BUILD)-hub.log 2>&1 || { tail -30 $(UNIT_BUILD)-hub.log; exit 1; }
 	$(UNIT_BUILD)/hub/hub_tb | tee $(UNIT_BUILD)-hub-run.log
 	grep -q PASS $(UNIT_BUILD)-hub-run.log && ! grep -Eq 'FAIL|ERROR' $(UNIT_BUILD)-hub-run.log
 
 unit-pack:
+	mkdir -p $(UNIT_BUILD)
 	$(UNIT_VERILATOR) -Mdir $(UNIT_BUILD)/pack --top-module pack_tb -o pack_tb tests/unit/pack_tb.sv $(PACK_RTL) $(GATE_MODEL) \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(UNIT_BUILD)-pack.log 2>&1 || { tail -30 $(UNIT_BUILD)-pack.log; exit 1; }
 	$(UNIT_BUILD)/pack/pack_tb | tee $(UNIT_BUILD)-pack-run.log
