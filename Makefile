@@ -60,18 +60,74 @@ signoff-top: top
 	signoff run signoff/cba_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/top
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty, netlist, parasitics and constraints of each level, with the
-# H-tree's report of tap arrivals, gathered in one folder.
-HANDOFF := build/handoff
+# The abstract, netlist, parasitics and Liberty of each level are written from its
+# final database, one Liberty session a corner. GDS, constraints and the H-tree's
+# reports of tap arrivals are copied beside them. The top's abstract and Liberty
+# take the lane's.
+HANDOFF ?= build/handoff
+HANDOFF_LANE_ODB ?= $(LANE_BUILD)/6_final.odb
+HANDOFF_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
+HANDOFF_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
+HANDOFF_TOP_GDS ?= $(TOP_BUILD)/6_final.gds
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_OPENROAD = HANDOFF_THREADS=$(THREADS) openroad -no_init -no_splash -exit
+HANDOFF_LANE := $(HANDOFF)/cba_lane
+HANDOFF_TOP := $(HANDOFF)/cba_top
 
-handoff: lane top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/cba_lane $(HANDOFF)/cba_top
-	cp $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.v constraints/cba_lane_func.sdc constraints/cba_lane_shift.sdc $(HANDOFF)/cba_lane/
-	cp $(TOP_BUILD)/lane/cba_lane.lef $(TOP_BUILD)/lane/cba_lane_slow.lib $(TOP_BUILD)/lane/cba_lane_typ.lib $(TOP_BUILD)/lane/cba_lane_fast.lib $(HANDOFF)/cba_lane/
-	cp $(TOP_BUILD)/lane/cba_lane_slow.spef $(TOP_BUILD)/lane/cba_lane_typ.spef $(TOP_BUILD)/lane/cba_lane_fast.spef $(HANDOFF)/cba_lane/
-	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/cba_top/
-	cp constraints/cba_top_func.sdc constraints/cba_top_shift.sdc $(TOP_BUILD)/reports/htree_taps.txt $(TOP_BUILD)/reports/htree_taps_final.txt $(HANDOFF)/cba_top/
+handoff_views = $(1).gds $(1).lef $(1).v $(1)_func.sdc $(1)_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+HANDOFF_FILES := $(addprefix $(HANDOFF_LANE)/,$(call handoff_views,cba_lane)) \
+  $(addprefix $(HANDOFF_TOP)/,$(call handoff_views,cba_top) htree_taps.txt htree_taps_final.txt)
+
+# Each session writes its log, and shows the end of it when it fails.
+handoff_run = mkdir -p $(HANDOFF)/logs && $(1) > $(HANDOFF)/logs/$(2).log 2>&1 || { tail -n 30 $(HANDOFF)/logs/$(2).log; exit 1; }
+
+handoff: $(HANDOFF_FILES)
+	@status=0; \
+	for file in $^; do \
+	  if [ ! -s $$file ]; then echo "hand-off view missing or empty: $$file"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "hand-off views of cba_lane and cba_top in $(HANDOFF)"; \
+	exit $$status
+
+$(HANDOFF_LANE)/cba_lane.lef $(HANDOFF_LANE)/cba_lane.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/cba_lane_$(corner).spef) &: \
+  $(HANDOFF_LANE_ODB) flow/handoff/views.tcl
+	mkdir -p $(HANDOFF_LANE)
+	$(call handoff_run,HANDOFF_LEVEL=cba_lane HANDOFF_ODB=$(HANDOFF_LANE_ODB) HANDOFF_OUT=$(HANDOFF_LANE) \
+	  $(HANDOFF_OPENROAD) flow/handoff/views.tcl,cba_lane_views)
+
+$(HANDOFF_LANE)/cba_lane_%.lib: $(HANDOFF_LANE)/cba_lane_%.spef flow/handoff/liberty.tcl flow/handoff/view.sdc
+	$(call handoff_run,HANDOFF_LEVEL=cba_lane HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_LANE_ODB) HANDOFF_OUT=$(HANDOFF_LANE) \
+	  $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl,cba_lane_$*)
+
+$(HANDOFF_TOP)/cba_top.lef $(HANDOFF_TOP)/cba_top.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/cba_top_$(corner).spef) &: \
+  $(HANDOFF_TOP_ODB) $(HANDOFF_LANE)/cba_lane.lef flow/handoff/views.tcl
+	mkdir -p $(HANDOFF_TOP)
+	$(call handoff_run,HANDOFF_LEVEL=cba_top HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_OUT=$(HANDOFF_TOP) \
+	  HANDOFF_BLOCK_LEFS=$(HANDOFF_LANE)/cba_lane.lef $(HANDOFF_OPENROAD) flow/handoff/views.tcl,cba_top_views)
+
+$(HANDOFF_TOP)/cba_top_%.lib: $(HANDOFF_TOP)/cba_top_%.spef $(HANDOFF_LANE)/cba_lane_%.lib flow/handoff/liberty.tcl flow/handoff/view.sdc
+	$(call handoff_run,HANDOFF_LEVEL=cba_top HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_OUT=$(HANDOFF_TOP) \
+	  HANDOFF_BLOCK_VIEWS=$(HANDOFF_LANE)/cba_lane_CORNER.lib $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl,cba_top_$*)
+
+$(HANDOFF_LANE)/cba_lane.gds: $(HANDOFF_LANE_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/cba_top.gds: $(HANDOFF_TOP_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LANE)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/htree_%.txt: $(TOP_BUILD)/reports/htree_%.txt
+	mkdir -p $(@D)
+	cp $< $@
 
 # CONTINUOUS INTEGRATION
 # The bench and its mutants run beside the lane flow, each on its own cores.
