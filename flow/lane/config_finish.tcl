@@ -8,7 +8,8 @@ set clock_leaf_buffer sg13g2_buf_8
 set clock_cluster_size 8         ;# Liberty fanout limit
 set clock_cluster_diameter 60.0
 set clock_macro_diameter 100.0
-set clock_buffer_distance 100.0
+set clock_buffer_distance 300.0
+set clock_wire_layer Metal4
 set clock_layers Metal4-Metal5
 set setup_margin 0.1
 set hold_margin 0.1

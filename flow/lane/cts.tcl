@@ -8,6 +8,11 @@ set_thread_count $route_threads
 
 load_corners $build/6_dpl.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+# The platform's clock wire has five times the resistance of Metal4, where the
+# clock routes. The tree balanced on it came out 0.25 ns early on long branches
+# once routed and extracted, so clock nets are estimated as Metal4.
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # CLOCK TREES
@@ -76,6 +81,7 @@ global_connect
 # is read again now that the tree exists.
 set ::clock_tree_built 1
 read_constraints $::env(LANE_SDC)
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
