@@ -13,9 +13,9 @@ LANE_FINISH := flow/lane/config_finish.tcl flow/lane/corners.tcl $(LANE_SETUP)
 LANE_FINISH_OPENROAD := openroad -no_init -no_splash -exit -threads 5
 
 .PHONY: lane lane-ci lane-synth lane-floorplan lane-scan lane-macro lane-pdn lane-gpl lane-chains lane-place lane-timing lane-check lane-scan-sim lane-clean lane-force
-.PHONY: lane-cts lane-grt lane-route lane-final
+.PHONY: lane-cts lane-grt lane-route lane-final lane-final-timing
 
-lane: lane-timing lane-check lane-final
+lane: lane-timing lane-check lane-final lane-final-timing
 lane-ci: lane-timing lane-check
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
@@ -30,6 +30,7 @@ lane-cts: $(LANE_BUILD)/7_cts.odb
 lane-grt: $(LANE_BUILD)/8_grt.odb
 lane-route: $(LANE_BUILD)/9_drt.odb
 lane-final: $(LANE_BUILD)/6_final.gds
+lane-final-timing: $(LANE_FINAL_TIMING)
 
 lane-clean:
 	rm -rf $(LANE_BUILD)/stamps $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/*.odb $(LANE_BUILD)/1_synth.v $(LANE_BUILD)/scan_sim
@@ -149,6 +150,20 @@ $(LANE_STAMPS)/10_final: $(LANE_BUILD)/9_drt.odb lane-force
 
 $(LANE_FINAL) &: $(LANE_STAMPS)/10_final
 	$(call lane_run,$(LANE_ENV) $(LANE_FINISH_OPENROAD) flow/lane/final.tcl,10_final)
+
+# Extracted timing of the final database, one session for each mode and corner.
+LANE_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(LANE_BUILD)/reports/6_final_$(mode)_$(corner)_timing.txt))
+
+$(LANE_STAMPS)/10_timing: $(LANE_BUILD)/6_final.odb lane-force
+	$(call lane_stamp,$< flow/lane/final_timing.tcl constraints/cba_lane_func.sdc constraints/cba_lane_shift.sdc $(LANE_FINISH))
+
+$(LANE_FINAL_TIMING) &: $(LANE_STAMPS)/10_timing
+	@echo "lane: 10_timing"
+	@for mode in func shift; do for corner in slow typ fast; do \
+	  $(LANE_ENV) LANE_SDC=constraints/cba_lane_$$mode.sdc LANE_MODE=$$mode LANE_CORNER=$$corner $(LANE_OPENROAD) flow/lane/final_timing.tcl \
+	    > $(LANE_LOGS)/10_timing_$${mode}_$$corner.log 2>&1 || { tail -n 40 $(LANE_LOGS)/10_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(LANE_BUILD)/reports/6_final_*_timing.txt
 
 # The cells and SRAMs come in from the kit's GDS.
 LANE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -160,11 +160,12 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco
 	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/eco.tcl,eco)
 
 # FINAL VIEWS
-$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_named.odb $(TOP_VIEWS)))
+$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_named.odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef &: $(TOP_BUILD)/stamps/final
 	$(call top_run,TOP_ROUTED=9_named $(TOP_OPENROAD) flow/top/final.tcl,final)
-	$(call top_run,TOP_MODE=func $(TOP_OPENROAD) flow/top/final_timing.tcl,final_func)
-	$(call top_run,TOP_MODE=shift TOP_SDC=constraints/cba_top_shift.sdc $(TOP_OPENROAD) flow/top/final_timing.tcl,final_shift)
+	for mode in func shift; do for corner in slow typ fast; do \
+	  $(call top_run,TOP_MODE=$$mode TOP_CORNER=$$corner TOP_SDC=constraints/cba_top_$$mode.sdc $(TOP_OPENROAD) flow/top/final_timing.tcl,final_$${mode}_$$corner); \
+	done; done
 	$(call top_run,TOP_CORNER=slow TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final $(TOP_TAPS),taps_final_slow)
 	$(call top_run,TOP_CORNER=fast TOP_TAPS_ODB=$(TOP_BUILD)/6_final.odb TOP_SPEF=$(TOP_BUILD)/6_final $(TOP_TAPS),taps_final_fast)
 	grep -h -A40 '^corner ' $(TOP_BUILD)/logs/taps_final_slow.log $(TOP_BUILD)/logs/taps_final_fast.log | grep -v '^\[' > $(TOP_BUILD)/reports/htree_taps_final.txt

@@ -11,3 +11,7 @@ read_db $build/9_drt.odb
 save_checkpoint $build/6_final.odb
 write_verilog -remove_cells $fill_cells $build/6_final.v
 write_def $build/6_final.def
+
+# EXTRACTION
+# After the views are saved, since the extractor drops the router's patches.
+write_corner_spefs $build/6_final {slow typ fast}
