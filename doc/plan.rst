@@ -269,9 +269,42 @@ this plan.
   a rail blocked that rail's via stack to TopMetal1 (run record "Lane power
   grid with Metal5 straps over the cells"). The static drop of the routed
   lane is 0.08% against its 1.5%.
-- The lane's tree takes 2.18 to 2.48 ns from its ``clk`` pin to its flops
-  and SRAMs at the slow corner with estimated parasitics (run record "Lane
-  clock tree"), against the 1.5 ns planned, so 2.6 ns of the 5.1 ns insertion
-  limit is left to the trunk and legs. The sign-off run of the routed lane
-  gives a mean arrival of 2.23 ns (slow) and 0.98 ns (fast) and 0.37 ns of
-  skew, which uses most of the 0.6 ns skew limit of the main domain.
+- The first routed lanes' trees took 2.2 to 2.5 ns from the ``clk`` pin to
+  the flops at the slow corner, against the 1.5 ns planned, and their sinks
+  spread by 0.51 ns once routed and extracted. The lane clock tree below
+  replaces that tree.
+
+Lane clock tree
+~~~~~~~~~~~~~~~
+
+The lane's ``clk`` has 5,672 flops, 2 SRAM clock pins and 49 clock gates.
+The gates carry 4,713 of the flops, and four of them carry more than 500 each
+(the decoder's line, 1,235, the correlator's line, 702, the decoder's chain,
+576, and the forward line, 531). ``ring_clk`` has 106 flops and its own small
+tree.
+
+- Fanout. Liberty's limit of 8 holds on clock nets too, so a leaf buffer
+  drives at most eight flops, clustered within 60 um. The largest gated
+  group then needs 155 leaves and three levels above them, and the whole
+  lane about 710 leaves. A balanced tree is therefore the gate plus four or
+  five buffer stages, not the eleven to sixteen of the first trees.
+- Buffers. Leaves are ``sg13g2_buf_8``, whose slew into eight clock pins is
+  about 60 ps at the typical corner, well inside the 150 ps limit. Levels
+  above the leaves and the root are ``sg13g2_buf_16``. A stage costs about
+  0.12 to 0.15 ns at the slow corner.
+- Wire. Clock nets route on Metal4 and Metal5, about 0.5 ohm and 0.17 fF per
+  um. A ``buf_16`` drives 300 um of that with under 20 ps of wire delay, so
+  repeaters stand 300 um apart. At 100 um every level of the tree builder's
+  H-tree got two or three repeaters.
+- Estimates. The tree is balanced on estimated parasitics, so clock nets are
+  estimated as Metal4. The platform's clock wire has five times Metal4's
+  resistance, and a tree balanced on it came out up to 0.25 ns early on its
+  long branches once routed.
+- OCV. Sign-off derates each side of a path by 5% of its own insertion, so
+  every 0.5 ns taken out of the lane's tree takes about 50 ps off the skew
+  through the hierarchy.
+
+With these settings the tree stage gives 1.56 to 1.91 ns (mean 1.76 ns) at
+the slow corner with estimated parasitics, against 2.18 to 2.48 ns before
+(run record "Lane clock tree", third tree). The hub's tree is balanced to the
+lane's view, so its padding falls by the same amount.

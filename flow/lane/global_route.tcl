@@ -84,7 +84,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repaired.rpt
+# The incremental router can stop on a congested spot that a whole route clears,
+# as on the lane with the 300 um tree, so such a case is routed again in full.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repaired.rpt} message]} {
+  puts "incremental global route stopped: $message; routing every net again"
+  global_route -congestion_report_file $reports/8_grt_congestion_repaired.rpt -verbose
+}
 
 # ELECTRICAL REPAIR
 # The reroute after repair can send a net round an SRAM through the strip at the
