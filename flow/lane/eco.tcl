@@ -1,0 +1,132 @@
+source flow/common/openroad.tcl
+source flow/lane/config.tcl
+source flow/lane/config_finish.tcl
+source flow/lane/eco_common.tcl
+set build $::env(LANE_BUILD)
+set reports $build/reports
+
+set ::clock_tree_built 1
+load_lane_eco $build/9_drt.odb $::env(LANE_SDC)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+read_corner_spefs $build/9_drt [dict keys $eco_corners]
+set before [eco_summary]
+
+# HELD CLOCK TREE
+# Every clock net and the cells that drive it stay as routed. Repair may not
+# touch them, and their wires are snapshotted so that the router can be held to
+# them.
+lassign [clock_network {clk ring_clk}] held_nets held_insts
+foreach object [concat [dict values $held_nets] [dict values $held_insts]] {
+  $object setDoNotTouch 1
+}
+set held_wires [held_shapes $held_nets]
+puts "held clock nets [dict size $held_nets] cells [dict size $held_insts]"
+
+# CELLS BEFORE
+set placed [dict create]
+foreach inst [[block] getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# REPAIR
+# Both test controls are freed, so that the shift mode's scan and reset bypass
+# paths are repaired with the functional clock, which is the stricter of the two.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set hold_buffer_percent 6
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set after [eco_summary]
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lrange [dict get $placed $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed $name]} {
+    $inst setPlacementStatus [lindex [dict get $placed $name] 2]
+  }
+}
+check_placement -verbose
+
+# CHANGED NETS
+# Every net on a new or resized cell loses its wires, so that the router joins it
+# again from the new pins. A held net is never among them.
+set added 0
+set rewired [dict create]
+foreach inst $changed {
+  if {![dict exists $placed [$inst getName]]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[dict exists $held_nets [$net getName]]} {
+      error "held net [$net getName] is on changed cell [$inst getName]"
+    }
+    dict set rewired [$net getName] $net
+  }
+}
+dict for {name net} $rewired {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco cells changed [llength $changed] added $added nets rewired [dict size $rewired]"
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+
+# DETAILED ROUTE
+# The held wires are marked FIXED again before each run, since the router writes
+# every net back as ROUTED.
+proc route_held {report} {
+  dict for {name net} $::held_nets {
+    fix_wire $net
+  }
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+route_held $reports/9_eco_drc.rpt
+
+# ANTENNAS
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  global_connect
+  route_held $reports/9_eco_drc_$round.rpt
+}
+check_antennas -report_file $reports/9_eco_antenna.txt
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# HELD NET CHECK
+lassign [check_held $held_nets $held_wires] moved open
+set report [open $reports/9_eco_summary.txt w]
+puts $report "extracted parasitics of 9_drt, func mode with free test controls, before repair\n$before"
+puts $report "\nafter repair, extracted parasitics on untouched nets, estimates on the rest\n$after"
+puts $report "\ncells changed [llength $changed], added $added, nets rerouted [dict size $rewired]"
+puts $report "held clock nets [dict size $held_nets], wires changed [llength $moved], open [llength $open]"
+foreach line [concat $moved $open] {
+  puts $report "  $line"
+}
+close $report
+if {[llength $moved] || [llength $open]} {
+  error "clock nets changed by the ECO route: [llength $moved] rerouted, [llength $open] open"
+}
+
+save_checkpoint $build/9_eco_routed.odb
