@@ -40,10 +40,11 @@ opt_clean -purge
 
 # FLOPS
 # Flops take the name of the register that they hold, so that reports, scan and
-# later patches can find them.
+# later patches can find them. They are named before mapping, since a flop that
+# resets to one is mapped as an inverted reset flop whose output net has no name.
+yosys rename -wire -suffix _reg {*/t:$_*DFF*}
 dfflibmap -liberty $liberty {*}$dont_use_args
 opt
-yosys rename -wire -suffix _reg */t:sg13g2_df*
 
 # GATES
 setundef -zero

@@ -48,6 +48,10 @@ synth -top $top -flatten -noabc -nofsm
 opt_clean -purge
 
 # FLOPS
+# Flops take the name of the register that they hold. They are named before
+# mapping, since a flop that resets to one is mapped as an inverted reset flop
+# whose output net has no name.
+yosys rename -wire -suffix _reg {*/t:$_*DFF*}
 dfflibmap -liberty $liberty {*}$dont_use_args
 opt
 
