@@ -210,11 +210,11 @@ module cba_obuf (
   // WORD POSITION
   logic [4:0]  position;
   logic [63:0] next_data;
-  logic [12:0] next_side;          // keep, sop, eop, stream, err
+  logic [5:0]  next_side;          // lower keep half, sop, eop, stream, err
 
   assign meta_read = prefetch_pop && (position == 5'd23);
   assign next_data = prefetch[prefetch_read_ptr];
-  assign next_side = {(position == 5'd23) ? 8'hF0 : 8'hFF, position == 5'd0, position == 5'd23, meta_head};
+  assign next_side = {position != 5'd23, position == 5'd0, position == 5'd23, meta_head};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,17 +225,23 @@ module cba_obuf (
   end
 
   // TRANSPORT REGISTER AND SKID
+  // ts_keep is 8'hFF or 8'hF0 on every word, so each half is one register. The
+  // upper half is set by the first word after reset and needs no skid copy.
   logic [63:0] skid_data;
-  logic [12:0] skid_side;
+  logic [5:0]  skid_side;
   logic        main_free;
+  logic        keep_upper;
+  logic        keep_lower;
 
   assign main_free = !ts_valid || ts_ready;
+  assign ts_keep   = {{4{keep_upper}}, {4{keep_lower}}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_valid   <= 1'b0;
       skid_valid <= 1'b0;
-      ts_keep    <= '0;
+      keep_upper <= 1'b0;
+      keep_lower <= 1'b0;
       ts_sop     <= 1'b0;
       ts_eop     <= 1'b0;
       ts_stream  <= '0;
@@ -243,10 +249,12 @@ module cba_obuf (
     end else if (main_free) begin
       if (skid_valid) begin
         skid_valid <= 1'b0;
-        {ts_keep, ts_sop, ts_eop, ts_stream, ts_err} <= skid_side;
+        keep_upper <= 1'b1;
+        {keep_lower, ts_sop, ts_eop, ts_stream, ts_err} <= skid_side;
       end else if (prefetch_pop) begin
-        ts_valid <= 1'b1;
-        {ts_keep, ts_sop, ts_eop, ts_stream, ts_err} <= next_side;
+        ts_valid   <= 1'b1;
+        keep_upper <= 1'b1;
+        {keep_lower, ts_sop, ts_eop, ts_stream, ts_err} <= next_side;
       end else begin
         ts_valid <= 1'b0;
       end
