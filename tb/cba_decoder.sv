@@ -24,6 +24,7 @@ module cba_decoder #(
   bit     holding = 0;                 // drx_valid is high and waits for drx_ready
   bit     bursting = 0;
   Rng     rng;
+  LaneSetup setup;                     // env.lane[LANE], taken once
 
   initial rng = new(32'hDEC0_0000 + 32'(LANE));
 
@@ -36,10 +37,9 @@ module cba_decoder #(
 
   always @(posedge clk) begin
     BbFrame f;
-    LaneSetup setup;
     cycle++;
     if (env != null) begin
-      setup = env.lane[LANE];
+      if (setup == null) setup = env.lane[LANE];
 
       if (!rst_n || !env.resets_acted) begin
         frames.delete();
@@ -80,9 +80,11 @@ module cba_decoder #(
         if (setup.burst > 0 && frames.size() >= setup.burst) bursting = 1;
         if (frames.size() == 0) bursting = 0;
         if (!holding) begin
-          if (current == null && frames.size() > 0 && due[0] <= cycle && (setup.burst == 0 || bursting)) begin
+          if (current == null && frames.size() > 0 && due[0] <= cycle && (setup.burst == 0 || bursting)
+              && frames[0] != env.held) begin
             current = frames.pop_front();
             void'(due.pop_front());
+            current.started = 1;
             word_index = 0;
           end
           if (current != null && !rng.chance(setup.bubble_percent)) offer();
@@ -90,6 +92,7 @@ module cba_decoder #(
         end
       end
       env.decoder_pending[LANE] = frames.size() + ((current != null) ? 1 : 0);
+      if (frames.size() > 0 && frames[frames.size() - 1] == env.held) env.decoder_pending[LANE]--;
     end else begin
       drx_valid <= 1'b0;
       drx_data <= 64'h0;

@@ -68,6 +68,7 @@ module cba_frontend #(
   int          point_i [64];
   int          point_q [64];
   Rng          rng;
+  LaneSetup    setup;                     // env.lane[LANE], taken once
 
   // VECTOR PLAYBACK
   logic [32:0] vector_symbols [LOG_SIZE];
@@ -79,7 +80,8 @@ module cba_frontend #(
   int          frame_count;
   int          frame_target;
   logic [7:0]  frame_code;
-  int          candidates[$];
+  int          candidates [WINDOW];       // symbol numbers that the frame may start on
+  int          candidate_count = 0;
   int          sof_cycle;
   bit          continuous;
   bit          mismatch_reported;
@@ -112,8 +114,6 @@ module cba_frontend #(
   function automatic logic [31:0] channel(input int x, input int y);
     int rotated_i;
     int rotated_q;
-    LaneSetup setup;
-    setup = env.lane[LANE];
     rotated_i = (x * rotation_c - y * rotation_s) >>> 14;
     rotated_q = (x * rotation_s + y * rotation_c) >>> 14;
     rotated_i += gaussian(setup.noise);
@@ -125,7 +125,7 @@ module cba_frontend #(
     int p;
     int a;
     p = int'(rng.next() & 32'h3F);
-    a = env.lane[LANE].amplitude;
+    a = setup.amplitude;
     return channel(point_i[p] * a / AMPLITUDE, point_q[p] * a / AMPLITUDE);
   endfunction
 
@@ -136,8 +136,6 @@ module cba_frontend #(
     int a;
     bit flip;
     logic [7:0] sent_code;
-    LaneSetup setup;
-    setup = env.lane[LANE];
     a = setup.amplitude;
     if (n < HEADER_SYMBOLS && !blank) begin
       flip = header[n];
@@ -175,11 +173,9 @@ module cba_frontend #(
 
   // LOCK PREDICTION
   function automatic int predict(input bit seen);
-    LaneSetup setup;
     int verify_hits;
     int lock_misses;
     int result;
-    setup = env.lane[LANE];
     verify_hits = (setup.verify_hits == 0) ? 1 : setup.verify_hits;
     lock_misses = (setup.lock_misses == 0) ? 1 : setup.lock_misses;
     result = 0;
@@ -217,9 +213,7 @@ module cba_frontend #(
   endfunction
 
   function automatic void start_frame();
-    LaneSetup setup;
     frame_record_t record;
-    setup = env.lane[LANE];
     code = setup.next_code();
     code_valid = pl_length(code) != 0;
 
@@ -275,7 +269,7 @@ module cba_frontend #(
     int found;
     logic [7:0] wanted;
     in_frame = 0;
-    if (candidates.size() == 0) return;
+    if (candidate_count == 0) return;
     n0 = candidates[0];
     if (env.vector_mode) begin
       if (env.pls_expected[LANE].size() == 0) begin
@@ -288,7 +282,7 @@ module cba_frontend #(
       return;
     end
     found = -1;
-    foreach (candidates[c])
+    for (int c = 0; c < candidate_count; c++)
       foreach (records[r])
         if (found < 0 && records[r].start + HEADER_SYMBOLS == candidates[c]) begin
           found = r;
@@ -320,7 +314,7 @@ module cba_frontend #(
 
   function automatic void check_dtx();
     logic [31:0] value;
-    int kept[$];
+    int kept;
     value = {dtx_i, dtx_q};
     if (dtx_sof) begin
       if (in_frame)
@@ -337,9 +331,9 @@ module cba_frontend #(
       sof_cycle = cycle;
       mismatch_reported = 0;
       continuous = recent_valid(24);
-      candidates.delete();
+      candidate_count = 0;
       for (int n = sent - 1; n >= 0 && n >= sent - WINDOW; n--)
-        if (symbol_log[n % LOG_SIZE] == value) candidates.push_back(n);
+        if (symbol_log[n % LOG_SIZE] == value) candidates[candidate_count++] = n;
     end else begin
       if (!in_frame) begin
         env.fail($sformatf("lane %0d: dtx_valid outside a forwarded frame", LANE));
@@ -347,12 +341,13 @@ module cba_frontend #(
       end
       if (dtx_pls != frame_code)
         env.fail($sformatf("lane %0d: dtx_pls changed from %02h to %02h inside a frame", LANE, frame_code, dtx_pls));
-      foreach (candidates[c])
+      kept = 0;
+      for (int c = 0; c < candidate_count; c++)
         if (candidates[c] + frame_count < sent && symbol_log[(candidates[c] + frame_count) % LOG_SIZE] == value)
-          kept.push_back(candidates[c]);
-      candidates = kept;
+          candidates[kept++] = candidates[c];
+      candidate_count = kept;
     end
-    if (candidates.size() == 0 && !mismatch_reported) begin
+    if (candidate_count == 0 && !mismatch_reported) begin
       mismatch_reported = 1;
       env.fail($sformatf("lane %0d: forwarded symbol %0d of a frame (code %02h) is not the symbol sent", LANE,
                          frame_count, frame_code));
@@ -368,8 +363,6 @@ module cba_frontend #(
 
   // SYMBOL SOURCE
   function automatic bit next_symbol(output logic [31:0] value);
-    LaneSetup setup;
-    setup = env.lane[LANE];
     value = {rng.next()};
     if (env.vector_mode) begin
       if (!setup.running || vector_index >= env.vector_cycles) return 0;
@@ -405,10 +398,11 @@ module cba_frontend #(
     if (env != null) begin
       if (!loaded) begin
         loaded = 1;
-        rotation_c = int'(16384.0 * $cos(6.283185307 * real'(env.lane[LANE].phase) / 64.0));
-        rotation_s = int'(16384.0 * $sin(6.283185307 * real'(env.lane[LANE].phase) / 64.0));
-        turn_c = int'(16384.0 * $cos(6.283185307 * real'(env.lane[LANE].pls_turn) / 64.0));
-        turn_s = int'(16384.0 * $sin(6.283185307 * real'(env.lane[LANE].pls_turn) / 64.0));
+        setup = env.lane[LANE];
+        rotation_c = int'(16384.0 * $cos(6.283185307 * real'(setup.phase) / 64.0));
+        rotation_s = int'(16384.0 * $sin(6.283185307 * real'(setup.phase) / 64.0));
+        turn_c = int'(16384.0 * $cos(6.283185307 * real'(setup.pls_turn) / 64.0));
+        turn_s = int'(16384.0 * $sin(6.283185307 * real'(setup.pls_turn) / 64.0));
         if (env.vector_mode) $readmemh($sformatf("%s/sym%0d.hex", env.case_dir, LANE), vector_symbols);
       end
 
@@ -429,7 +423,7 @@ module cba_frontend #(
         env.predicted_state[LANE] = 0;
       end else if (dtx_valid) begin
         check_dtx();
-      end else if (in_frame && !env.vector_mode && env.lane[LANE].idle_percent == 0 && continuous
+      end else if (in_frame && !env.vector_mode && setup.idle_percent == 0 && continuous
                    && recent_valid(LATENCY)) begin
         env.fail($sformatf("lane %0d: gap on dtx_valid inside a frame", LANE));
         in_frame = 0;

@@ -11,7 +11,7 @@ module cba_ring_master (
   import cba_tb_pkg::*;
   import cba_tb_env_pkg::*;
 
-  localparam int RESPONSE_TIMEOUT = 200;   // ring cycles
+  localparam int RESPONSE_TIMEOUT = 48;    // ring cycles, 18 at most seen
 
   logic [7:0] collected[$];
   logic [55:0] received[$];
@@ -41,6 +41,7 @@ module cba_ring_master (
       received.push_back(packet);
       received_length.push_back(collected.size());
       collected.delete();
+      if (!busy) env.fail($sformatf("ring: packet %014h on ring_out with no request outstanding", packet));
     end
   end
 

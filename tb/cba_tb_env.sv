@@ -110,6 +110,8 @@ package cba_tb_env_pkg;
     logic [3:0] bond_mask;
     BbFrame stream_frames[4][$];
     BbFrame group_history[$];
+    BbFrame newest_group;        // newest group frame that a lane will queue
+    BbFrame held;                // kept back by the decoder emulators until released
     PackerModel model[4];
 
     // vector case
@@ -178,6 +180,8 @@ package cba_tb_env_pkg;
       vector_mode = 0;
       loose = 0;
       bond_mask = 4'h0;
+      newest_group = null;
+      held = null;
       for (int k = 0; k < 4; k++) begin
         lane[k] = new(k);
         model[k] = new(k);
@@ -257,6 +261,8 @@ package cba_tb_env_pkg;
         model[s].clear();
       end
       group_history.delete();
+      newest_group = null;
+      held = null;
       bond_mask = 4'h0;
       counts_clear();
     endfunction
@@ -339,8 +345,21 @@ package cba_tb_env_pkg;
         return f;
       end
       accept(k, f, stream);
-      if (bonded(k)) group_history.push_back(f);
+      if (bonded(k)) begin
+        group_history.push_back(f);
+        newest_group = f;
+      end
       return f;
+    endfunction
+
+    // The group's last heads keep the MERGE_TIMEOUT of the traffic, which can run for thousands of
+    // cycles. Keeping the newest group frame back until the time-out is lowered gives the group a
+    // head with the short time-out. Every other frame has a smaller counter, so taking them first
+    // is the merge order.
+    function bit hold_newest_group();
+      if (newest_group == null || newest_group.started) return 0;
+      held = newest_group;
+      return 1;
     endfunction
 
     // a frame that the lane will write to its queue and the hub will take for this stream

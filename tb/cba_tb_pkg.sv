@@ -264,6 +264,7 @@ package cba_tb_pkg;
     int syncd;
     bit has_counter;
     int counter;
+    bit started;                            // the decoder emulator began to send it
     bit delivered;
     int delivered_cycle;
 

@@ -2,6 +2,7 @@
   localparam int RUN_TIMEOUT = 8000;     // MERGE_TIMEOUT during traffic, above the longest wait of a head
 
   task automatic wait_until(input int target);
+    if (target - cycle > 8) wait_cycles(target - cycle - 4);
     while (cycle < target) @(posedge clk);
   endtask
 
@@ -26,12 +27,29 @@
   endtask
 
   // The group's last frames leave only on the time-out. A head may keep the time-out it started with,
-  // so the wait runs until no expected word is owed rather than for a fixed time.
+  // so the wait runs until no expected word is owed, or in the loose check until every lane queue is
+  // empty, rather than for a fixed time. A frame held back by hold_newest_group is sent after the
+  // write.
   task automatic flush_group();
     int waited;
+    logic [31:0] value;
+    bit empty;
     write_register(HOP_HUB, H_MERGE_TIMEOUT, 32'd100);
+    env.held = null;
     if (env.loose) begin
-      wait_output_idle(RUN_TIMEOUT + 1000, 30000);
+      wait_decoders_empty(10000);
+      empty = 0;
+      waited = 0;
+      while (!empty && waited < RUN_TIMEOUT + 10000) begin
+        wait_cycles(200);
+        waited += 200;
+        empty = 1;
+        for (int k = 0; k < 4; k++) begin
+          read_register(k, L_QUEUE_STATUS, value);
+          if (value != 32'h0000_0800) empty = 0;
+        end
+      end
+      wait_output_idle(600, 20000);
       return;
     end
     waited = 0;
@@ -98,6 +116,7 @@
     stop_lanes();
     env.ready_mode = 0;
     for (int k = 0; k < 4; k++) env.lane[k].burst = 0;
+    if ($countones(env.bond_mask) >= 2) void'(env.hold_newest_group());
     wait_decoders_empty(30000);
     wait_cycles(200);
     if ($countones(env.bond_mask) >= 2) flush_group();
@@ -714,6 +733,7 @@
     // a gap beyond half the counter range: the last counter must go void after MERGE_GAP
     $display("merge: gap from cycle %0d", cycle);
     for (int k = 0; k < 3; k++) env.lane[k].returns = 0;
+    void'(env.hold_newest_group());
     wait_decoders_empty(10000);
     wait_cycles(200);
     flush_group();
@@ -731,6 +751,7 @@
     // every bonded lane loses lock, lane 0 last holding one frame that must be dropped as late
     $display("merge: lock loss from cycle %0d", cycle);
     for (int k = 0; k < 3; k++) env.lane[k].returns = 0;
+    void'(env.hold_newest_group());
     wait_decoders_empty(10000);
     wait_cycles(200);
     flush_group();

@@ -209,8 +209,16 @@ module cba_top_tb;
   endtask
 
   // TIMING HELPERS
+  // A long wait sleeps from the first edge to a quarter period before the last one, so the process
+  // is not resumed at every edge in between.
   task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
+    if (count < 4) begin
+      repeat (count) @(posedge clk);
+      return;
+    end
+    @(posedge clk);
+    #(real'(count - 2) * clk_period + 0.75 * clk_period);
+    @(posedge clk);
   endtask
 
   // A lane is safe when no header is within margin symbols, so a reset or a pause there leaves the
@@ -344,7 +352,7 @@ module cba_top_tb;
   end
 
   initial begin
-    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    wait_cycles(WATCHDOG_CYCLES);
     env.fail($sformatf("watchdog: run %s still going after %0d cycles", env.test, WATCHDOG_CYCLES));
     report();
     $finish;
