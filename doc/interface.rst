@@ -583,8 +583,11 @@ bits 21 to 0 hold the counter of the newest descriptor. ``LINK_PREV`` and
 ``LINK_NEXT`` give the difference of the lane's own counter less the
 neighbour's, modulo 2**22, with a flag that both have a counter.
 
-The counter is updated one cycle after a descriptor that has one is raised
-on ``dsc_valid``. A descriptor without a counter leaves bits 22 to 0 unchanged.
+A descriptor that has a counter and is loaded onto ``dsc_*`` at edge e (the
+edge at which ``dsc_valid`` rises, or at which a new descriptor follows the
+last one) shows its counter on ``link_out[22:0]`` after edge e + 1, whatever
+``dsc_ready`` does meanwhile. After ``rst_n`` bits 22 to 0 are zero, and a
+reset between the two edges loses the update. A descriptor without a counter leaves bits 22 to 0 unchanged.
 ``lane_locked`` and bit 23 come from one register, which follows the frame
 synchronizer's LOCKED state one cycle later. Each neighbour's ``link_*_in`` is
 taken into a port register and the difference into a skew register, so

@@ -192,6 +192,17 @@ uncertainty) goes to the channel and the top's register. The die budgets in
 hold in all four placements, which the flat run with both levels' parasitics
 proves.
 
+Three inputs steer a handshake and so pass a short cone before their
+registers: ``dsc_ready`` (eight cells on its worst path, 2.37 ns at the slow
+corner on the placed lane, into the descriptor queue's counters and the port's
+clock gate), ``drx_valid`` (five cells, 1.91 ns, into ``drx_ready``) and
+``drx_last`` (four cells, 1.40 ns). Every other input reaches its register
+through one cell, and the ring inputs, timed against their 20 ns budget, pass
+up to fourteen. ``scripts/lane_port_depth.tcl`` lists the cones, and the flat
+run checks these budgets like all others. ``dsc_ready`` used to steer the
+link's 23 counter registers as well, which missed its budget by up to
+0.159 ns, so the link now takes the counter a cycle later.
+
 Clocking
 --------
 
@@ -208,11 +219,12 @@ the root of the hub's own tree.
   the same buffer count and type, with wire lengths matched by the script and
   trims on the short legs.
 - The budget for the insertion delay of 5.1 ns is 1.8 ns of trunk and legs
-  plus 1.5 ns inside a lane, which leaves 1.8 ns of margin. The hub's tree is
+  plus 2.0 ns inside a lane (the lane clock tree below), which leaves 1.3 ns
+  of margin. The hub's tree is
   balanced to the lane's internal latency taken from its Liberty view.
-- Lane-to-lane links and top-to-lane paths see about 2 ns of unshared clock
-  path on each side (a leg and a lane's tree), so 5% OCV costs about 0.2 ns of
-  hold. It is repaired in the top's channels, where the flat run sees both
+- Lane-to-lane links and top-to-lane paths see about 2.4 ns of unshared
+  clock path on each side (a leg and a lane's tree), so 5% OCV costs about
+  0.24 ns of hold. It is repaired in the top's channels, where the flat run sees both
   clocks.
 - ``ring_clk`` enters on the west edge and gets an ordinary tree.
 
