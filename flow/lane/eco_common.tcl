@@ -1,7 +1,8 @@
 # CLOCK NETWORK
 # Nets from the clock ports through buffers, inverters and clock gates, down to
 # the register, SRAM and partition clock pins. The instances that drive them are
-# returned with them.
+# returned with them, the tree builder's dummy loads (clkload*, outputs open)
+# included.
 set clock_pass_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
 
 proc clock_network {ports} {
