@@ -10,6 +10,7 @@ all: lane top
 
 include flow/lane.mk
 include flow/top.mk
+include flow/eco.mk
 include refmodel/refmodel.mk
 include model/model.mk
 include tests/unit/unit.mk

@@ -145,7 +145,7 @@ $(LANE_BUILD)/9_drt.odb: $(LANE_STAMPS)/9_drt
 # that DEF with the kit's layer map.
 LANE_FINAL := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.def
 
-$(LANE_STAMPS)/10_final: $(LANE_BUILD)/9_drt.odb lane-force
+$(LANE_STAMPS)/10_final: $(LANE_BUILD)/9_eco.odb lane-force
 	$(call lane_stamp,$< flow/lane/final.tcl $(LANE_FINISH))
 
 $(LANE_FINAL) &: $(LANE_STAMPS)/10_final
