@@ -70,6 +70,7 @@ HANDOFF_LANE_ODB ?= $(LANE_BUILD)/6_final.odb
 HANDOFF_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
 HANDOFF_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
 HANDOFF_TOP_GDS ?= $(TOP_BUILD)/6_final.gds
+HANDOFF_REPORTS ?= $(TOP_BUILD)/reports
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_OPENROAD = HANDOFF_THREADS=$(THREADS) openroad -no_init -no_splash -exit
 HANDOFF_LANE := $(HANDOFF)/cba_lane
@@ -126,7 +127,7 @@ $(HANDOFF_TOP)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/htree_%.txt: $(TOP_BUILD)/reports/htree_%.txt
+$(HANDOFF_TOP)/htree_%.txt: $(HANDOFF_REPORTS)/htree_%.txt
 	mkdir -p $(@D)
 	cp $< $@
 

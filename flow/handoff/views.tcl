@@ -137,9 +137,10 @@ set outline [outline_rectangles]
 
 # ABSTRACT
 # The writer's own obstruction covers the box of the shapes on each layer that it
-# finds occupied. Each such layer is blocked over the whole outline instead, and an
-# outline that is no rectangle goes on the OVERLAP layer as well, so the notch of
-# the top stays open to the chip.
+# finds occupied. Each such routing layer is blocked over the whole outline instead,
+# and the base layers that the writer lists for the top are left out. An outline
+# that is no rectangle goes on the OVERLAP layer as well, so the notch of the top
+# stays open to the chip.
 set required [dict get {
   cba_lane {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
   cba_top {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -154,8 +155,12 @@ file delete $out/$level.lef.raw
 if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
   error "the abstract of $level has no obstructions"
 }
-set occupied [regexp -all -inline {LAYER (\S+) ;} $obstructions]
-set occupied [lmap {match layer} $occupied {set layer}]
+set occupied {}
+foreach {match layer} [regexp -all -inline {LAYER (\S+) ;} $obstructions] {
+  if {[[[ord::get_db_tech] findLayer $layer] getType] eq "ROUTING"} {
+    lappend occupied $layer
+  }
+}
 foreach layer $required {
   if {$layer ni $occupied} {
     error "the abstract of $level leaves $layer open"
