@@ -65,6 +65,9 @@ set scan_pass_height 30.0                  ;# one pass of a chain's snake
 # PLACEMENT
 set place_density 0.45
 set place_overflow 0.25
+set input_port_buffer sg13g2_buf_4
+set lane_output_buffer sg13g2_buf_4
+set legal_displacement {700 700}    ;# um, half a lane's side
 
 # ROUTING
 set min_routing_layer Metal2
@@ -89,6 +92,7 @@ set cts_buffer_distance 200
 set setup_margin 0.05
 set hold_margin 0.05
 set hold_buffer_percent 6        ;# of instances, which keeps hold buffers under 8% of cell area
+set sram_hold_uncertainty 0.25   ;# ns at the SRAM clock pins during hold repair, against 0.05 elsewhere
 
 # ROUTING
 set antenna_cell sg13g2_antennanp
@@ -100,6 +104,8 @@ set fanout_buffer sg13g2_buf_8
 set antenna_rounds 2
 set routed_setup_margin 0.2   ;# extracted timing of the second routed top read 0.29 ns worse than the route estimate on ts_ready
 set routed_hold_margin 0.1    ;# the same run missed hold into the output SRAM by 24 ps after a 50 ps margin
+set routed_slew_margin 20     ;# percent, for detours of the detailed routes
+set routed_cap_margin 20      ;# percent
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set balance_guard 0.3         ;# ns held back at placement, where the hub tree reads short

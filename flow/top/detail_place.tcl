@@ -24,7 +24,43 @@ foreach blockage [[block] getBlockages] {
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # PORT BUFFERS
-buffer_ports -inputs -outputs
+# Die inputs cross the band to the far lanes, and a port buffer of the smallest
+# size met 871 fF there at sign-off. Inputs start at a size that carries such a
+# net, and repair sizes them from there.
+buffer_ports -inputs -buffer_cell $input_port_buffer
+buffer_ports -outputs
+
+# LANE OUTPUT BUFFERS
+# A lane output pin drives its net across the band or a channel to the hub, the
+# notch or the next lane, and repair left such nets unbuffered in the routed top.
+# Every lane output gets a buffer just outside the keep-out in front of its pin,
+# so that repair sees a cell driving the long net.
+set lane_buffer_master [[ord::get_db] findMaster $lane_output_buffer]
+set lane_buffers 0
+foreach name $lanes {
+  set lane [[block] findInst $name]
+  set box [$lane getBBox]
+  set step [dbu [expr {$lane_halo + 2.0}]]
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {[$box xMin] - $step}] }
+      1 { set x [expr {[$box xMax] + $step}] }
+      2 { set y [expr {[$box yMin] - $step}] }
+      3 { set y [expr {[$box yMax] + $step}] }
+    }
+    insert_buffer -net [get_nets -of_objects [get_pins $name/[[$iterm getMTerm] getName]]] -buffer_cell $lane_output_buffer \
+      -location [list [microns $x] [microns $y]] -buffer_name ${name}_output_ -net_name ${name}_output_net_
+    incr lane_buffers
+  }
+}
+puts "lane output buffers $lane_buffers"
 
 # ELECTRICAL REPAIR
 repair_design
@@ -37,7 +73,9 @@ repair_design
 repair_timing -setup -setup_margin 0.1
 
 # LEGALIZATION
-detailed_placement
+# Repair puts repeaters on the nets' Steiner points, some of them over a lane, and
+# the legalizer's default reach of 100 rows left one in the middle of u_lane1.
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 

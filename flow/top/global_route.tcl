@@ -5,8 +5,23 @@ source flow/top/balance.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 
+# CORNERS
+# Sign-off holds slew, capacitance and hold to every corner, and the typical one
+# missed on its own at the output SRAM's data inputs. This stage loads all three,
+# each with its own views, so that repair sees them together.
 set ::clock_tree_built 1
-load_top_corners $build/7_shift.odb
+set corner_names [list slow $slow_corner typ typ_1p20V_25C fast fast_1p32V_m40C]
+define_corners {*}[dict keys $corner_names]
+dict for {corner name} $corner_names {
+  read_liberty -corner $corner [stdcell_lib $name]
+  foreach macro $srams {
+    read_liberty -corner $corner [sram_lib $macro $name]
+  }
+  read_liberty -corner $corner $build/lane/${lane_master}_$corner.lib
+}
+read_db $build/7_shift.odb
+read_constraints $::env(TOP_SDC)
+source_scaled_rc [dict keys $corner_names]
 
 # EDGE DIODES
 # The lane's abstract carries no antenna areas, so the router cannot see the gates
@@ -99,9 +114,12 @@ global_route -start_incremental
 lassign [balance_hub global_routing $build/lane/${lane_master}_slow.lib 0.0] padding trims
 puts "balance on global routes: $padding padding and $trims trim buffers"
 
-repair_design
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+set sram_clocks [get_pins [lmap sram [instances_of $srams] {string cat [$sram getName] /A_CLK}]]
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+unset_clock_uncertainty -hold $sram_clocks
 edge_diodes
 puts "edge diodes after repair $diodes"
 global_connect
@@ -118,6 +136,16 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+
+# ELECTRICAL
+set electrical [dict create]
+foreach corner [dict keys $corner_names] {
+  set file $reports/8_grt_electrical_$corner.txt
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $file
+  set handle [open $file]
+  dict set electrical $corner [llength [regexp -all -inline {\(VIOLATED\)} [read $handle]]]
+  close $handle
+}
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/8_grt_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/8_grt_hold_paths.txt
 set report [open $reports/8_grt_timing.txt w]
@@ -128,6 +156,11 @@ puts $report "hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_sl
 puts $report "edge_diodes $diodes"
 puts $report "balance_padding_buffers $padding"
 puts $report "balance_trim_buffers $trims"
+foreach corner [dict keys $corner_names] {
+  set path [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1] 0]
+  puts $report "hold_wns_${corner}_ns [format %.3f [get_property $path slack]]"
+  puts $report "electrical_misses_$corner [dict get $electrical $corner]"
+}
 close $report
 
 save_checkpoint $build/8_grt.odb

@@ -316,7 +316,7 @@ foreach net [[block] getNets] {
   for {set start 0} {$start < $count} {incr start $size} {
     set group [lmap entry [lrange $keyed $start [expr {$start + $size - 1}]] {lindex $entry 1}]
     set box [[[lindex $group 0] getInst] getBBox]
-    insert_buffer -buffer_cell $fanout_buffer -load_pins [get_pins [lmap iterm $group {pin_name $iterm}]] \
+    insert_buffer -buffer_cell $fanout_buffer -load_pins [lmap iterm $group {pin_of $iterm}] \
       -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name clk_split_$split -net_name clk_split_net_$split
     incr split
   }
@@ -345,6 +345,48 @@ foreach name $gated {
 }
 puts "gated roots moved $moved_roots"
 
+# LEAF PLACES
+# The flops of one packer word share a clock gate but lie wherever their data bit
+# takes them, across 1.1 mm of the hub. The tree builder left many leaf buffers
+# of such trees far from their sinks, so that one leaf net of four flops ran 1.4
+# mm and the flops' clock slew missed 150 ps at the typical corner. Every buffer
+# that drives only register clock pins is moved to the centre of its loads, so
+# the long wire runs between buffers instead.
+set leaf_distance 20.0           ;# um from the centre of the loads
+set moved_leaves 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {![llength $loads]} continue
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set x ""
+      break
+    }
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$x eq ""} continue
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set box [$leaf getBBox]
+  if {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) < [dbu $leaf_distance]} continue
+  $leaf setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  incr moved_leaves
+}
+puts "leaf buffers moved $moved_leaves"
+
 # BALANCE
 # The hub's tree is padded to the lane's latency, and its SRAMs and gated branches
 # are trimmed into the lanes' window. Placement estimates run short of the routed
@@ -367,6 +409,7 @@ puts $report "hub_padding_buffers $padding"
 puts $report "skew_trim_buffers $trims"
 puts $report "fanout_buffers $split"
 puts $report "gated_roots_moved $moved_roots"
+puts $report "leaf_buffers_moved $moved_leaves"
 dict for {name leg} $legs {
   set second [dict get $leg second]
   set box [$second getBBox]

@@ -33,10 +33,15 @@ if {$mode eq "func"} {
 
 # SETUP AND HOLD
 # Hold buffers are capped below the share of cell area that the specification
-# allows, counted in instances of the smallest delay cell.
+# allows, counted in instances of the smallest delay cell. The SRAMs' inputs are
+# repaired to a wider hold margin, given as uncertainty at their clock pins for
+# the repair alone.
 set before [dict get [utilization] cell_area]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+set sram_clocks [get_pins [lmap sram [instances_of $srams] {string cat [$sram getName] /A_CLK}]]
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_clock_uncertainty -hold $sram_clocks
 set after [dict get [utilization] cell_area]
 
 # LEGALIZATION
