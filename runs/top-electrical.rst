@@ -103,7 +103,22 @@ figure comes from a build on an older lane view (``build/h_top/pre``).
      - 311, 2.61% of cell area added with setup repair
 
 The repair on global routes met 72 slews and 38 capacitances and put in 90
-buffers, then 414 hold buffers. The floorplan check passed (93 items).
+buffers, then 414 hold buffers. The floorplan check passed (93 items), and
+the placed timing report (``make top-place``) found no ``check_setup`` item,
+with setup at -0.071 ns on ideal clocks.
+
+Failed attempt
+--------------
+
+A second tree run placed each skew trim at the clock pin that it drives, not
+at the corner of the pin's instance, and let leaf buffers that drive clock
+gates move as well. The SRAM clock pins then left the list of slow clock pins
+(21 pins over 150 ps), but the trims overshot: 231 trim buffers (165 in the
+second round), hub sinks up to 5.961 ns from the pin at the slow corner and
+3.241 ns of skew, against 3.119 ns and 0.647 ns in the run above. A trim
+beside its pin measures a short stage, so the next round adds too many. The
+run was stopped at the repair after the tree, and both changes were taken
+out again.
 
 Open and not checked
 --------------------
