@@ -131,7 +131,7 @@ $(TOP_BUILD)/7_shift.odb: $(TOP_BUILD)/stamps/shift
 	$(call top_run,TOP_MODE=shift TOP_SDC=constraints/cba_top_shift.sdc $(TOP_OPENROAD) flow/top/tree_repair.tcl,shift)
 
 # GLOBAL ROUTE
-$(eval $(call top_stamp,grt,$(TOP_SETUP) flow/top/global_route.tcl flow/top/balance.tcl $(TOP_SDC) $(TOP_BUILD)/7_shift.odb $(TOP_CORNER_VIEWS)))
+$(eval $(call top_stamp,grt,$(TOP_SETUP) flow/top/global_route.tcl flow/top/balance.tcl $(TOP_SDC) $(TOP_BUILD)/7_shift.odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
 $(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/stamps/grt
 	$(call top_run,$(TOP_OPENROAD) flow/top/global_route.tcl,grt)
 
@@ -151,13 +151,7 @@ $(TOP_BUILD)/9_named.odb: $(TOP_BUILD)/stamps/named
 	$(call top_run,$(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract)
 
 # ECO
-# Timing and electrical repair on the extracted routed database, then the router
-# joins the changed nets again. Its detailed route left four of the H-tree's legs
-# open on the third routed top, so the final views are made from the database
-# before it until the tree's wires are held.
-$(eval $(call top_stamp,eco,$(TOP_SETUP) flow/top/eco.tcl $(TOP_SDC) $(TOP_BUILD)/9_named.odb $(TOP_CORNER_VIEWS)))
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/eco.tcl,eco)
+# The ECO stage on the named database is in flow/eco.mk.
 
 # FINAL VIEWS
 $(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_named.odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
