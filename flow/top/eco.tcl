@@ -1,39 +1,36 @@
 source flow/common/openroad.tcl
 source flow/top/config.tcl
 source flow/top/load.tcl
+source flow/lane/eco_common.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
-set_thread_count $route_threads
 
 set ::clock_tree_built 1
-load_top_corners $build/9_named.odb
+load_top_eco $build/9_named.odb
 set_routing_layers -signal $min_routing_layer-[lindex $tree_layers end] -clock [join $tree_layers -]
+read_corner_spefs $build/9_named [dict keys $eco_corners]
+set before [eco_summary]
 
-# EXTRACTED PARASITICS
-# Repair here works on the routed wires, from the SPEF of the session before.
-read_corner_spefs $build/9_named {slow fast}
-proc slack_lines {} {
-  set lines {}
-  foreach corner {slow fast} {
-    foreach kind {max min} {
-      set worst [sta::time_sta_ui [sta::worst_slack_scene $corner $kind]]
-      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $kind]]
-      lappend lines [format "%s %s wns_ns %.3f tns_ns %.3f" $corner [expr {$kind eq "max" ? "setup" : "hold"}] $worst $total]
-    }
-  }
-  return [join $lines \n]
+# HELD CLOCK TREE
+# The H-tree, the hub's tree and the ring clock's tree stay as routed. Repair may
+# not touch them, and their wires are snapshotted so that the router can be held
+# to them.
+lassign [clock_network {clk ring_clk}] held_nets held_insts
+foreach object [concat [dict values $held_nets] [dict values $held_insts]] {
+  $object setDoNotTouch 1
 }
-set before [slack_lines]
+set held_wires [held_shapes $held_nets]
+puts "held clock nets [dict size $held_nets] cells [dict size $held_insts]"
 
 # CELLS BEFORE
 set placed [dict create]
 foreach inst [[block] getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
 # REPAIR
-# The test controls are freed as in the earlier repairs, so that scan and reset
-# bypass paths keep their hold buffers.
+# Both test controls are freed, so that the shift mode's scan and reset bypass
+# paths are repaired with the functional clock, which is the stricter of the two.
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -41,23 +38,43 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-set after [slack_lines]
+set after [eco_summary]
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lrange [dict get $placed $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
 detailed_placement
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed $name]} {
+    $inst setPlacementStatus [lindex [dict get $placed $name] 2]
+  }
+}
 check_placement -verbose
 
 # CHANGED NETS
-# Every net on a cell that is new, moved or resized loses its wires, so that the
-# router joins it again from the new pins.
-set changed 0
-set rewired {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  incr changed
+# Every net on a new or resized cell loses its wires, so that the router joins it
+# again from the new pins. A held net is never among them.
+set added 0
+set rewired [dict create]
+foreach inst $changed {
+  if {![dict exists $placed [$inst getName]]} {
+    incr added
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[dict exists $held_nets [$net getName]]} {
+      error "held net [$net getName] is on changed cell [$inst getName]"
+    }
     dict set rewired [$net getName] $net
   }
 }
@@ -67,27 +84,46 @@ dict for {name net} $rewired {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco cells $changed nets rewired [dict size $rewired]"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+puts "eco cells changed [llength $changed] added $added nets rewired [dict size $rewired]"
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-  if {![check_antennas]} break
-  set repaired [repair_antennas $antenna_cell -iterations 3 -ratio_margin 10]
-  if {!$repaired} break
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1
+# The held wires are marked FIXED again before each run, since the router writes
+# every net back as ROUTED.
+proc route_held {report} {
+  dict for {name net} $::held_nets {
+    fix_wire $net
+  }
+  detailed_route -output_drc $report -verbose 1
 }
-check_antennas -report_file $reports/antennas_eco.txt
+route_held $reports/9_eco_drc.rpt
+
+# ANTENNAS
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+  global_connect
+  route_held $reports/9_eco_drc_$round.rpt
+}
+check_antennas -report_file $reports/9_eco_antenna.txt
+
+# FILL
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# REPORT
-set report [open $reports/9_eco_timing.txt w]
-puts $report "extracted parasitics of the routed top, before repair\n$before"
-puts $report "\nafter repair, with routed parasitics on the nets left untouched\n$after"
-puts $report "cells changed $changed, nets rewired [dict size $rewired]"
+# HELD NET CHECK
+lassign [check_held $held_nets $held_wires] moved open
+set report [open $reports/9_eco_summary.txt w]
+puts $report "extracted parasitics of 9_named, func mode with free test controls, before repair\n$before"
+puts $report "\nafter repair, extracted parasitics on untouched nets, estimates on the rest\n$after"
+puts $report "\ncells changed [llength $changed], added $added, nets rerouted [dict size $rewired]"
+puts $report "held clock nets [dict size $held_nets], wires changed [llength $moved], open [llength $open]"
+foreach line [concat $moved $open] {
+  puts $report "  $line"
+}
 close $report
+if {[llength $moved] || [llength $open]} {
+  error "clock nets changed by the ECO route: [llength $moved] rerouted, [llength $open] open"
+}
 
-save_checkpoint $build/9_eco.odb
+save_checkpoint $build/9_eco_routed.odb
