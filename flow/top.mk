@@ -146,7 +146,7 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/detail_route.tcl,route)
 
 # DIODE NAMES AND EXTRACTION
-$(eval $(call top_stamp,named,$(TOP_SETUP) flow/top/eco_extract.tcl $(TOP_BUILD)/9_route.odb $(TOP_VIEWS)))
+$(eval $(call top_stamp,named,$(TOP_SETUP) flow/top/eco_extract.tcl flow/lane/eco_common.tcl $(TOP_BUILD)/9_route.odb $(TOP_VIEWS)))
 $(TOP_BUILD)/9_named.odb: $(TOP_BUILD)/stamps/named
 	$(call top_run,$(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract)
 
@@ -154,9 +154,9 @@ $(TOP_BUILD)/9_named.odb: $(TOP_BUILD)/stamps/named
 # The ECO stage on the named database is in flow/eco.mk.
 
 # FINAL VIEWS
-$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_named.odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
+$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_eco.odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef &: $(TOP_BUILD)/stamps/final
-	$(call top_run,TOP_ROUTED=9_named $(TOP_OPENROAD) flow/top/final.tcl,final)
+	$(call top_run,TOP_ROUTED=9_eco $(TOP_OPENROAD) flow/top/final.tcl,final)
 	for mode in func shift; do for corner in slow typ fast; do \
 	  $(call top_run,TOP_MODE=$$mode TOP_CORNER=$$corner TOP_SDC=constraints/cba_top_$$mode.sdc $(TOP_OPENROAD) flow/top/final_timing.tcl,final_$${mode}_$$corner); \
 	done; done

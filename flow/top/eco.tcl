@@ -34,7 +34,7 @@ foreach inst [[block] getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
