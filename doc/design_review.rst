@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each row is a failing case
 that they showed, the fix that went into the plan, and the test or run that
-covers it. Rows R13 to R17 come from a second reading of the plan. Every
+covers it. Rows R13 to R17 come from a second reading of the plan, and rows
+R18 to R27 from a reading of the changed lane clock tree and lane link. Every
 bench run named here passes on the RTL (run record of the bench in the
 README's table). The rows on layout rest on the first routed pass: the top's
 global route had no overflow (R7, Routing the top), the H-tree report and the
@@ -167,3 +168,79 @@ the flat run (R12), which still shows the output budget misses listed there.
        the fetch unit reserves against its input FIFO. Checked packets pass to
        the output buffer under valid/ready.
      - Bench runs ``pack`` and ``workload``.
+   * - R18
+     - The lane's new clock tree spreads its sinks by about 0.35 ns on the
+       estimate. With 5% OCV on each side and the tap spread, the skew through
+       the hierarchy can pass 0.6 ns, and routing widened the spread before.
+     - serious
+     - The lane's tree budget is derived in the plan (lane clock tree). The
+       skew through the hierarchy is judged on routed, extracted data only.
+     - Flat run of the closure pass (skew item) and the routed lane's sink
+       spread in the record "Closure pass". Open while the flat skew misses.
+   * - R19
+     - The plan's insertion budget still said 1.5 ns inside a lane, and the
+       hold cost of the unshared clock path rose with the lane's latency.
+     - minor
+     - Clocking now budgets 2.0 ns inside a lane and 0.24 ns of OCV hold on
+       lane-edge paths.
+     - Flat run of the closure pass (insertion and boundary hold items).
+   * - R20
+     - Clock nets estimated as Metal4 may be early over the SRAMs, where only
+       Metal5 is free, and the tree's balance rests on the estimate.
+     - minor
+     - The routed lane's sink arrivals are compared with the tree stage's.
+     - Record "Closure pass": estimated against extracted arrivals of the
+       routed lane.
+   * - R21
+     - Clock slew was argued at the typical corner only.
+     - minor
+     - Sign-off checks the clock pin slew at typical and Liberty's slew at
+       every corner.
+     - Lane and top whole sign-off runs of the closure pass (clocks and
+       electrical checks).
+   * - R22
+     - A clock gate sits several stages above its flops, so its enable path
+       loses that time, and ``dsc_ready`` now ends at one.
+     - minor
+     - No change to the tree. Gate enables are timed like every endpoint.
+     - Lane whole sign-off run of the closure pass (setup at every corner).
+   * - R23
+     - The SRAM clock pins' place in the tree against the read data register
+       is not stated, and skew there eats the read path's 2 ns margin.
+     - minor
+     - No change. The read path is timed with propagated clocks.
+     - Lane whole sign-off run of the closure pass (setup); flow's final
+       timing reports of the lane.
+   * - R24
+     - The hub's tree is balanced to the lane's timing view, which must come
+       from the routed lane with the new tree.
+     - serious
+     - The top's views are made from the routed lane by the top's make
+       rules, whose stamps follow the lane database's content.
+     - Tap report of the closure pass's top (lane_clock_tree_path) and the
+       flat run's boundary groups.
+   * - R25
+     - Hold repair grows with the spread, most on scan shift paths between
+       gated groups, against the 8% area limit.
+     - minor
+     - Hold is repaired with the test controls free at every stage and in
+       both ECO stages.
+     - Own check of hold-buffer area and the whole sign-off runs (hold in
+       shift and func) of the closure pass.
+   * - R26
+     - "One cycle after the descriptor is raised" did not say which edge when
+       ``dsc_ready`` stays low or descriptors follow back to back, nor the
+       value after reset.
+     - minor
+     - The interface specification gives the edge (e + 1 after the load at
+       edge e), the reset value and the reset case.
+     - Unit bench ``lanedata`` checks that ``link_out`` carries the newest
+       counter. No bench checks the exact edge, so that part is not covered.
+   * - R27
+     - ``dsc_ready`` still drives logic ahead of its registers, against the
+       plan's rule that every lane port is registered.
+     - minor
+     - The plan lists the three handshake inputs with short cones and their
+       depths, and the link no longer hangs on ``dsc_ready``.
+     - Flat run of the closure pass (lane budgets in all four placements) and
+       ``scripts/lane_port_depth.tcl``.
