@@ -11,6 +11,7 @@ LANE_ENV := TMPDIR=/tmp LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC)
 LANE_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 LANE_FINISH := flow/lane/config_finish.tcl flow/lane/corners.tcl $(LANE_SETUP)
 LANE_FINISH_OPENROAD := openroad -no_init -no_splash -exit -threads 5
+LANE_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(LANE_BUILD)/reports/6_final_$(mode)_$(corner)_timing.txt))
 
 .PHONY: lane lane-ci lane-synth lane-floorplan lane-scan lane-macro lane-pdn lane-gpl lane-chains lane-place lane-timing lane-check lane-scan-sim lane-clean lane-force
 .PHONY: lane-cts lane-grt lane-route lane-final lane-final-timing
@@ -152,7 +153,6 @@ $(LANE_FINAL) &: $(LANE_STAMPS)/10_final
 	$(call lane_run,$(LANE_ENV) $(LANE_FINISH_OPENROAD) flow/lane/final.tcl,10_final)
 
 # Extracted timing of the final database, one session for each mode and corner.
-LANE_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(LANE_BUILD)/reports/6_final_$(mode)_$(corner)_timing.txt))
 
 $(LANE_STAMPS)/10_timing: $(LANE_BUILD)/6_final.odb lane-force
 	$(call lane_stamp,$< flow/lane/final_timing.tcl constraints/cba_lane_func.sdc constraints/cba_lane_shift.sdc $(LANE_FINISH))
