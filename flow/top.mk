@@ -154,9 +154,14 @@ $(TOP_BUILD)/9_named.odb: $(TOP_BUILD)/stamps/named
 # The ECO stage on the named database is in flow/eco.mk.
 
 # FINAL VIEWS
-$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/9_eco.odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
+# The ECO stage stopped on the closure top, whose held-net check found one gated
+# clock leaf net (clknet_4_1__leaf_clk_gated_48) left unrouted by its detailed
+# route, so the final views come from the named database until it holds every
+# clock net. make top-eco runs it alone, and TOP_ROUTED=9_eco takes its result.
+TOP_ROUTED ?= 9_named
+$(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef &: $(TOP_BUILD)/stamps/final
-	$(call top_run,TOP_ROUTED=9_eco $(TOP_OPENROAD) flow/top/final.tcl,final)
+	$(call top_run,TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD) flow/top/final.tcl,final)
 	for mode in func shift; do for corner in slow typ fast; do \
 	  $(call top_run,TOP_MODE=$$mode TOP_CORNER=$$corner TOP_SDC=constraints/cba_top_$$mode.sdc $(TOP_OPENROAD) flow/top/final_timing.tcl,final_$${mode}_$$corner); \
 	done; done
