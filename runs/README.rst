@@ -191,6 +191,33 @@ and fill excluded.
      - 0
      - 0 router, 0 antenna nets
      - hub 732,266 um2
+   * - Trial lane with the 300 um clock tree (Closure pass, lane clock tree)
+     - lane
+     - GDS
+     - not timed at sign-off
+     - not timed
+     - not timed
+     - 0 after a full reroute
+     - not counted
+     - routed clock spread 0.462 ns (was 0.535)
+   * - Closure lane, ECO stage (Closure pass; ECO stages)
+     - lane
+     - GDS, whole sign-off run SIGNOFF PASS
+     - +0.248 (sign-off +0.213)
+     - 0.000
+     - +0.314 slow, +0.065 fast (sign-off +0.314, +0.078)
+     - 0
+     - 0 router, 0 DRC
+     - 650,029 um2, hold buffers 1.53% at the tree
+   * - Closure top on the closure lane, final from the routed database (Closure pass)
+     - top
+     - GDS, whole sign-off run SIGNOFF FAIL (clocks on a stale pending row; electrical open)
+     - +0.577 (sign-off +0.534)
+     - 0.000
+     - +0.036 fast (sign-off +0.078)
+     - 0
+     - 0 router, 0 DRC
+     - 752,858 um2, hold buffers 5.21%
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

@@ -55,7 +55,19 @@ is zero in both at every corner and mode.
      - +7.001 / +6.987
      - +0.065 / +0.078
 
-TOP_CORRELATION_TABLE
+On the closure top the flow's final timing (``reports/6_final_*_timing.txt``)
+reads setup +0.577 ns slow and hold +0.036 ns fast in func; the whole
+sign-off run's figures are in the table below. The ``u_merge`` path that
+sign-off read at -0.243 ns on the third routed top is no longer among the
+worst: the repairs before routing now see the scaled capacitance and the
+cut resistances.
+
+The whole sign-off run of the top passed ``slack`` at every corner and mode
+(39 of 39 items): worst setup +0.534 ns (flow +0.577 ns) and worst hold
++0.078 ns (flow +0.036 ns at the fast corner), so the two agree within 43 ps.
+The top's other figures: power 167.1 mW, static drop 0.31% (VDD) and 0.25%
+(VSS), die 12,530,000 um2 against the 12,700,000 um2 goal, lvs 12 of 12,
+drc, gatesim 24 of 24, rtl, coverage, mutants and levels pass.
 
 Lane boundary
 -------------
@@ -161,4 +173,98 @@ Other classes
   The RTL's simulation is about 90% of the time, so the 40 s margin is not
   met by the bench alone.
 
-WHOLE_RUNS
+Top
+---
+
+The top was rebuilt on the closure lane's views with the new top stages
+(record "Top electrical repair"). Stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - global route and repair, scaled estimates, three corners
+     - setup -0.055 ns, hold +0.332 / +0.189 / +0.095 ns slow / typical /
+       fast; electrical misses 4 / 2 / 0; 13 trim buffers; no overflow
+   * - detailed route, diode names, extraction (``9_named``)
+     - setup +0.577 ns, hold +0.201 / +0.105 / +0.036 ns; 58 slews,
+       8 capacitances and 2 fanouts at the slow corner, nearly all on
+       ``u_fetch`` nets that the global-route estimate had within limits
+   * - ECO stage
+     - repair done (hold +0.209 / +0.139 / +0.078 ns after repair, 65 cells
+       changed, 138 nets rerouted), then its held-net check stopped the
+       stage: ``clknet_4_1__leaf_clk_gated_48`` was left unrouted by the
+       detailed route, 1 of 2,093 held clock nets
+   * - final views, from ``9_named``
+     - cell area 752,858 um2, hold buffers 2.88%
+
+The ECO stage held every clock net of the baseline top (record "ECO
+stages") but not this one, so the check did its work and the final views come
+from the database before it. Finding why the router left that leaf unrouted
+is the next step; until then the top's electrical misses stay open.
+
+The tap report of the routed, extracted top:
+
+.. code-block:: text
+
+   corner slow_1p08V_125C, 5558 hub sinks, extracted parasitics, 5% OCV
+   lane_clock_tree_path min 1.135 max 1.581
+   tap_spread_ns 0.071 target 0.100 met
+   longest_leg_ns 0.452 target 0.500 met
+   hub_sink_arrival_ns min 2.263 max 3.200
+   insertion_ns 3.200 target 5.100 met
+   skew_ns 0.937 skew_with_ocv_ns 1.187 target 0.600 MISSED
+   corner fast_1p32V_m40C
+   tap_spread_ns 0.043 target 0.100 met
+   skew_ns 0.476 skew_with_ocv_ns 0.561 target 0.600 met
+
+The taps meet with 29 ps of margin at the slow corner. The hub's own sinks
+now spread over 0.94 ns (2.263 to 3.200 ns), against 0.53 ns on the trial
+top before the new top stages. Which sinks are late was not traced in this
+pass. The first suspect is the move of every leaf buffer to the centre of its
+loads, which cured the packer's clock slew after the tree had been balanced.
+The skew through the hierarchy is therefore worse than on the third routed
+top, and the hub's tree, not only the lane's, is the next work for it.
+
+Whole runs
+----------
+
+Both runs were started from a worktree of the commit named in the run table,
+lane first (``signoff run signoff/cba_lane.toml -j 4 --record``, 51 min under
+the load of the top's build), then the top (``-j 8 --record``).
+
+.. code-block:: text
+
+   SIGNOFF PASS cba_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL cba_top (not signed off): 27 passed; failed: clocks; open: electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+The top's ``clocks`` check failed only on its pending row: the row was
+written from the flow's own count of clock pins over 150 ps at the typical
+corner, which included the lanes' and SRAMs' clock pins (nine pins), and
+sign-off does not judge those. Nothing failed under the row, so the check
+failed, as it must. The row is gone, and a run with ``--only clocks`` after
+it (``build/signoff/top-clocks``) passes, 16 of 16 items.
+
+Flat run
+--------
+
+``make flat-timing`` on the two runs' netlists and parasitics: every
+boundary group met in both modes at slow and fast, taps 75 ps slow and 45 ps
+fast, insertion 3.200 ns, lane budgets met in all four placements (worst
+``dsc_ready`` +0.261 ns, was -0.159 ns). Misses: skew 1.167 ns at the slow
+corner (latest late 3.200 ns at a hub flop, earliest early 1.986 ns), and
+hold -0.009 ns at the fast corner from ``scan_in[16]`` into the packer, which
+the top's own run passes. Own checks: lane utilization 51.80%, hold buffers
+1.72% (lane) and 5.21% (top), four-state check passes, scan shift simulation
+passes on all 20 chains of the routed top.
+
+Not run or not checked
+----------------------
+
+- The top's ECO stage's result is not signed off: it stopped on its own
+  held-net check.
+- The cause of the hub's 0.94 ns spread was not traced.
+- The hand-off target (``make handoff``) was not run on these databases.
+- The lane's skew budget (0.32 ns routed) that the review asked for is not
+  met; see row R18 of the design review.

@@ -18,58 +18,58 @@ the H-tree's legs, and the hub with its SRAMs along the south edge.
 
 ## Status
 
-Both levels are routed to GDS from the frozen RTL by the flow of commit
-429f193, and `signoff` has run whole on each, every group in both modes,
-with `--record`, the lane first: the fourth routed lane (`SIGNOFF OPEN`, 25
-groups passing) and the third routed top, which is built on that lane's
-views (`SIGNOFF OPEN`, 25 groups passing). Neither level is signed off yet. Every miss stands in
-`signoff/pending` with its figure, and the run records in `runs/` give the
-causes. Figures that rest on the lane's abstract or on the SRAMs' Liberty
-models are estimates in that sense.
+The design is not signed off. In the closure pass (record
+`runs/closure.rst`) both levels were rebuilt from the RTL to GDS and `signoff`
+ran whole on each, every group in both modes, with `--record`, the lane
+first. The lane, `cba_lane`, gives **SIGNOFF PASS** (28 groups). The top,
+`cba_top`, is open on its electrical misses on the hub's fetch nets
+(its whole run reads SIGNOFF FAIL: electrical open, and clocks failed only on a stale pending row that has since gone; a clocks-only run then passes). The flat run
+still misses the skew through the hierarchy. Figures that rest on the lane's
+abstract or on the SRAMs' Liberty models are estimates in that sense.
+
+Figures from the closure pass (commit 371277e for the runs; record
+`runs/closure.rst`, whole runs in `build/signoff/lane` and `build/signoff/top`,
+flat run with `make flat-timing` on their netlists and parasitics):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup -0.136 ns (`dsc_ready` to `link_out`), hold +0.049 ns; top: setup -0.243 ns inside `u_merge` (the flow's own extraction read +0.039 ns), hold -0.125 ns slow, -0.050 ns typical and -0.027 ns fast into the output buffer's SRAM data input | whole sign-off runs, runs/signoff-first-pass.rst |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.213 ns, hold +0.078 ns (fast); top: setup +0.534 ns, hold +0.078 ns, met at every corner and mode (the flow reads +0.577 ns and +0.036 ns) | whole sign-off runs |
+| Flow against sign-off | within a few tens of ps | lane within 36 ps on setup and 13 ps on hold at every corner and mode; top within 43 ps on setup and 42 ps on hold | runs/closure.rst |
 | Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | whole sign-off runs |
-| Modes | func and shift | both timed at both levels and corners | whole sign-off runs |
-| Insertion delay | at most 5.1 ns | 3.383 ns slow, 1.544 ns fast (flat), 3.268 ns (H-tree report) | runs/flat-timing.rst, runs/top-route.rst |
-| Partition taps | spread at most 100 ps | H-tree report 84 ps slow, 69 ps fast; flat run 98 ps slow, 66 ps fast | runs/top-route.rst, runs/flat-timing.rst |
-| Skew through the hierarchy | at most 0.6 ns | 0.903 ns slow (miss) and 0.431 ns fast (flat); 0.848 ns slow with OCV in the H-tree report. Miss: the lane's own tree spreads by 0.51 ns | runs/flat-timing.rst, runs/top-route.rst |
-| Top-to-lane and lane-to-lane paths | setup and hold met at slow and fast | met in both modes at slow and fast; worst hold +0.074 ns (`u_lane3` to `u_ring`, fast) | runs/flat-timing.rst |
-| Lane port budgets in all four placements | met | outputs met; the `dsc_ready` input misses by 0.012 to 0.159 ns | runs/flat-timing.rst |
-| Hold buffers | under 8% of cell area | lane 1.99%, top 3.01% | runs/own-checks.rst |
-| Lane starting utilization | 52% | 51.98% after global placement | runs/own-checks.rst |
-| Static IR drop | 1.5% per level (3% per rail) | lane 0.11%; top 0.33% (3.9 mV), with the lanes' own runs' power | whole sign-off runs |
-| I/O budgets | sym 4.0, decoder 3.5, ts 5.5, ring 20 ns | in the SDC at both levels | whole sign-off runs |
-| Scan | 3 chains on clk, 1 on ring_clk per instance | lane 1,890/1,890/1,889 and 103; hub 1,851/1,851/1,851 and 103; shift simulation passes on all 20 chains of the routed top | runs/scan-sim.rst |
+| Modes | func and shift | both timed at both levels and all three corners | whole sign-off runs |
+| Insertion delay | at most 5.1 ns | 3.200 ns slow, 1.488 ns fast (flat) | flat run |
+| Partition taps | spread at most 100 ps | flat 75 ps slow, 45 ps fast; H-tree report 71 ps slow, 43 ps fast | flat run, runs/closure.rst |
+| Skew through the hierarchy | at most 0.6 ns | 1.167 ns slow (miss), 0.552 ns fast; the hub's sinks spread 0.94 ns, the lane's 0.475 ns | flat run |
+| Top-to-lane and lane-to-lane paths | setup and hold met at slow and fast | met in both modes; worst hold +0.326 ns (`u_lane3` to `u_ring`, slow) | flat run |
+| Hold through the hierarchy | met | -0.009 ns at fast from `scan_in[16]` into the packer (miss; the top alone passes) | flat run |
+| Lane port budgets in all four placements | met | met; worst input `dsc_ready` +0.261 ns (`u_lane3`), outputs +1.920 ns | flat run |
+| Hold buffers | under 8% of cell area | lane 1.72%, top 5.21% | make check-hold |
+| Lane starting utilization | 52% | 51.80% after global placement | make check-util |
+| Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,000 um2 | whole sign-off runs |
+| Static IR drop | 1.5% per level (3% per rail) | lane 0.07% (0.84 mV); top 0.31% VDD, 0.25% VSS (2.97 mV) | whole sign-off runs |
+| Power | reported | lane 32.19 mW; top 167.1 mW | whole sign-off runs |
+| Scan | 3 chains on clk, 1 on ring_clk per instance | lane 1,890/1,890/1,890 and 103; shift simulation passes on all 20 chains of the routed top | make scan-sim |
+| Unknown outputs after reset | none | 19 control outputs known in all 428 samples | make xcheck |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
-| Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | coverage in CI |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20 (CI); lane 28 of 30 and 18 of 20 | CI, tb/README.rst |
-| Lane size | 16,000 cells (estimate) | 24,485 cells at synthesis, buffers and ties left out, CORR_TERMS 25 | lane flow of commit eb31b66 |
-| Hub size | 14,000 cells (estimate) | 24,229 cells at synthesis, buffers and ties left out | top flow of commit eb31b66, reports/synth_summary.txt |
+| Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | whole sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20 | lane whole run |
+| Lane size | 16,000 cells (estimate) | 24,676 cells at synthesis, buffers and ties left out | lane whole run |
 
-Open items are listed in `signoff/pending`. The main ones:
+Open items, each in `signoff/pending` with its figure:
 
-- Top setup -0.243 ns inside `u_merge` and hold -0.125 ns into the output
-  buffer's SRAM, which the flow's own extraction reads as +0.039 ns and
-  -0.139 ns. The top's ECO stage repaired both, and the electrical misses,
-  but opened four H-tree legs, so it is left out until it holds the tree's
-  wires (runs/top-route.rst).
-- Top electrical: 166 slews (worst 3.953 ns on a `u_fetch` net) and up to
-  139 capacitances (worst 871 fF on an input port buffer) at the slow corner.
-- The packer's gated clock tree at the typical corner: 220.6 ps of slew
-  against 150 ps at 108 pins.
-- Skew through the hierarchy, 0.903 ns against 0.6 ns (flat timing); the
-  lane's own tree spreads by 0.51 ns.
-- Lane setup -0.136 ns from `dsc_ready`, and the `dsc_ready` input budget in
-  flat timing; two lane capacitances of 335 fF and 307 fF against 300 fF.
-- `rtl` at both levels: registers whose next states the comparison with the
-  RTL does not prove (116 in the lane, 45 in the top, and three `ts_keep`
-  outputs), while equiv against the synthesized netlist passes.
-- The top's `levels` check stays open until the lane is signed off.
-- The lane and the hub are about 1.5 and 1.7 times their cell estimates. The
-  locked `cells` limits (32,000 for the lane and 28,000 for the top) are twice
-  the specification's estimates of 16,000 and 14,000.
+- Top electrical: 58 slews (worst 3.389 ns on a `u_fetch` net against
+  2.507 ns) and 8 capacitances (worst 363.8 fF against 300 fF) at the slow
+  corner. The top's ECO stage repairs them but its own held-net check stopped
+  it on this top (one gated clock leaf left unrouted), so the final views come
+  from the routed database before it.
+- Skew through the hierarchy (flat run): the lane's tree spreads by 0.475 ns
+  routed (0.535 ns before) and the hub's sinks by 0.94 ns.
+- The bench's simulation takes about 17 s of the 40 s budget in the lane's
+  whole run (`rtl_simulation_s`), but about 90% of it is the RTL, so the bench
+  alone cannot widen the margin much further (record "Bench run time").
+- The locked `cells` limits (32,000 for the lane and 28,000 for the top) are
+  twice the specification's estimates of 16,000 and 14,000; no check fails on
+  them, so no pending row was written.
 
 ## RTL freeze
 
@@ -77,6 +77,12 @@ The RTL is frozen from commit edaf14a, the ring node's fix for the main-reset
 race that the bench's reset_main sweep found. A later RTL change needs a
 reason from a run report, a review finding or a failing test, named in its
 commit message and in the run record that asked for it.
+
+Two changes followed, each with its reason in its commit and record:
+`cba_frx` takes the link's counter a cycle later from the descriptor port
+register (c5b185b; the lane's setup and `dsc_ready` budget misses, record
+"Closure pass"), and `cba_obuf` holds each half of `ts_keep` in one register
+(7b608a7; the top's rtl check, record "rtl check").
 
 ## Documents
 
@@ -115,8 +121,9 @@ runs outside CI.
 
 | Target | What it does |
 |---|---|
-| `make lane` | the lane from synthesis to GDS |
-| `make top` | the top from synthesis through the H-tree to GDS |
+| `make lane` | the lane from synthesis through its ECO stage to GDS, with final timing per mode and corner |
+| `make top` | the top from synthesis through the H-tree and its ECO stage to GDS |
+| `make lane-eco`, `make top-eco` | the ECO stage alone on the routed database of each level |
 | `make signoff` | both levels to GDS, `signoff` at both, own checks and scan simulation |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make own-checks` | flat timing, hold-buffer share, lane utilization, unknown outputs after reset |
