@@ -154,11 +154,11 @@ $(TOP_BUILD)/9_named.odb: $(TOP_BUILD)/stamps/named
 # The ECO stage on the named database is in flow/eco.mk.
 
 # FINAL VIEWS
-# The ECO stage stopped on the closure top, whose held-net check found one gated
-# clock leaf net (clknet_4_1__leaf_clk_gated_48) left unrouted by its detailed
-# route, so the final views come from the named database until it holds every
-# clock net. make top-eco runs it alone, and TOP_ROUTED=9_eco takes its result.
-TOP_ROUTED ?= 9_named
+# From the ECO stage's database, which holds every clock net as routed. The stage
+# once stopped on its own held-net check (one gated leaf net left open after the
+# antenna repair had moved a cell on it); the repair now runs with every earlier
+# cell locked. TOP_ROUTED=9_named takes the database before the ECO instead.
+TOP_ROUTED ?= 9_eco
 $(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef &: $(TOP_BUILD)/stamps/final
 	$(call top_run,TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD) flow/top/final.tcl,final)

@@ -86,7 +86,8 @@ set insertion_max_ns 5.1
 set skew_max_ns 0.6
 set hub_delay_buffer sg13g2_buf_8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_buffer_distance 200
+set cts_buffer_distance 400     ;# um between repeaters of the hub's tree; at 200 the register tree
+                                 ;# was 13 buffers deep and 0.68 ns over the lanes' latency (record "Hub clock tree")
 
 # REPAIR AFTER THE TREE
 set setup_margin 0.05

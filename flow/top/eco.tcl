@@ -99,8 +99,33 @@ proc route_held {report} {
 route_held $reports/9_eco_drc.rpt
 
 # ANTENNAS
+# The repair legalizes its diodes, and on the closure top that moved a cell on a
+# held clock net, whose wire the incremental router then took away and, the net
+# being held, never routed again (clknet_4_1__leaf_clk_gated_48 was left open).
+# Every cell that is there before a round is locked for its legalization, so that
+# only the new diodes move.
+proc lock_cells {} {
+  set statuses [dict create]
+  foreach inst [[block] getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if {[$inst isPlaced] && [$inst getPlacementStatus] ne "LOCKED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $statuses
+}
+proc unlock_cells {statuses} {
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+      $inst setPlacementStatus [dict get $statuses $name]
+    }
+  }
+}
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+  set statuses [lock_cells]
   repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+  unlock_cells $statuses
   global_connect
   route_held $reports/9_eco_drc_$round.rpt
 }
