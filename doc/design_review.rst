@@ -234,8 +234,17 @@ the flat run (R12), which still shows the output budget misses listed there.
      - minor
      - The interface specification gives the edge (e + 1 after the load at
        edge e), the reset value and the reset case.
-     - Unit bench ``lanedata`` checks that ``link_out`` carries the newest
-       counter. No bench checks the exact edge, so that part is not covered.
+     - Unit bench ``lanedata`` (``make unit-lanedata``) compares
+       ``link_out[22:0]`` with a model of the specification after every
+       edge, so each counter must be absent after its load edge and present
+       after the next. This covers the exact edge for a descriptor raised
+       after idle, one held while ``dsc_ready`` is low and one that follows
+       a transfer back to back, and it covers descriptors without a counter,
+       the reset value and a reset between the two edges. The bench fails
+       on copies of the RTL that take the counter a cycle early or late
+       (``make unit-lanedata-link-mutants``, record "Link counter edge
+       check"). Longer back-to-back runs, other ``dsc_ready`` patterns and
+       the neighbours' view in the top are not covered.
    * - R27
      - ``dsc_ready`` still drives logic ahead of its registers, against the
        plan's rule that every lane port is registered.

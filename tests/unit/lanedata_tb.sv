@@ -252,6 +252,47 @@ module lanedata_tb;
     end
   endtask
 
+  // LINK COUNTER EDGE
+  // A descriptor loaded at edge e (dsc_valid rising, or a new one after a transfer) must show its
+  // counter on link_out[22:0] from edge e + 1 and not before. Checked after every edge.
+  logic [22:0] link_expected = '0;
+  logic        link_valid_before = 1'b0;  // dsc_valid after the previous edge
+  logic        link_ready_before = 1'b0;  // dsc_ready at the previous edge
+  logic [3:0]  link_loaded = '0;          // idle, back to back, held, no counter
+  int          link_edges [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_expected <= '0;
+      link_valid_before <= 1'b0;
+      link_ready_before <= 1'b0;
+      link_loaded <= '0;
+    end else begin
+      if (link_out[22:0] != link_expected) begin
+        fail($sformatf("link_out[22:0] %h, expected %h", link_out[22:0], link_expected));
+      end
+      for (int kind = 0; kind < 4; kind++) begin
+        if (link_loaded[kind]) begin
+          link_edges[kind]++;
+        end
+      end
+      link_loaded <= '0;
+
+      if (dsc_valid && (!link_valid_before || link_ready_before)) begin
+        if (!dsc_has_counter) begin
+          link_loaded[3] <= 1'b1;
+        end else if ({1'b1, dsc_counter} != link_expected) begin
+          link_expected <= {1'b1, dsc_counter};
+          link_loaded[0] <= !link_valid_before;
+          link_loaded[1] <= link_valid_before;
+          link_loaded[2] <= !dsc_ready;
+        end
+      end
+      link_valid_before <= dsc_valid;
+      link_ready_before <= dsc_ready;
+    end
+  end
+
   task automatic expect_no_descriptor();
     repeat (20) @(posedge clk);
     if (descriptors.size() != 0) begin
@@ -751,6 +792,64 @@ module lanedata_tb;
     link_prev_in = {1'b1, 1'b1, 22'h2A5A00};
     repeat (4) @(negedge clk);
     ring_read_check(ADDR_LINK_PREV, {8'h0, 1'b1, 1'b1, 22'(22'h0ABCDE - 22'h2A5A00)}, 32'hFFFFFFFF);
+
+    // Link counter edge: one descriptor held with dsc_ready low, the next following it back to back
+    step("link counter edge");
+    @(negedge clk);
+    dsc_ready = 1'b0;
+    build_frame(MATYPE_ISSY, 16'd1528, 16'd48, 16'd24, 1'b1, 22'h155555, 0, 60, 1'b0);
+    expect_frame();
+    send_frame(frame_length, 0);
+    build_frame(MATYPE_ISSY, 16'd1528, 16'd48, 16'd24, 1'b1, 22'h2AAAAA, 0, 61, 1'b0);
+    expect_frame();
+    send_frame(frame_length, 0);
+    repeat (10) @(negedge clk);
+    dsc_ready = 1'b1;
+    expect_descriptor(1'b1, 22'h155555, 2);
+    expect_descriptor(1'b1, 22'h2AAAAA, 2);
+    build_frame(MATYPE_PLAIN, 16'd1504, 16'd48, 16'd80, 1'b0, 22'h5, 0, 62, 1'b0);
+    expect_frame();
+    send_frame(frame_length, 0);
+    expect_descriptor(1'b0, 22'h0, 2);
+    repeat (2) @(negedge clk);
+    if (link_out[22:0] != {1'b1, 22'h2AAAAA}) begin
+      fail("descriptor without a counter changed link_out");
+    end
+
+    // Main reset between the load edge and the next one: the counter never shows
+    step("main reset on the link edge");
+    build_frame(MATYPE_ISSY, 16'd1528, 16'd48, 16'd24, 1'b1, 22'h0F0F0F, 0, 63, 1'b0);
+    fork
+      send_frame(frame_length, 0);
+      begin
+        for (int wait_cycles = 0; wait_cycles < 50 && !dsc_valid; wait_cycles++) begin
+          @(negedge clk);
+        end
+        if (!dsc_valid) begin
+          fail("no descriptor for the reset case");
+        end
+        rst_n = 1'b0;
+      end
+    join
+    repeat (3) @(negedge clk);
+    if (link_out[22:0] != '0) begin
+      fail($sformatf("link_out[22:0] %h in main reset", link_out[22:0]));
+    end
+    rst_n = 1'b1;
+    write_base = 0;
+    read_base = 0;
+    descriptors.delete();
+    repeat (10) @(negedge clk);
+    if (link_out[22:0] != '0) begin
+      fail($sformatf("link_out[22:0] %h after a reset on the link edge", link_out[22:0]));
+    end
+    $display("link edges checked: after idle %0d, back to back %0d, held %0d, without counter %0d",
+             link_edges[0], link_edges[1], link_edges[2], link_edges[3]);
+    for (int kind = 0; kind < 4; kind++) begin
+      if (link_edges[kind] == 0) begin
+        fail($sformatf("no link edge of kind %0d checked", kind));
+      end
+    end
 
     repeat (20) @(negedge clk);
     if (reads_checked == 0) begin

@@ -13,7 +13,7 @@ PACK_RTL := rtl/cba_pack.sv rtl/cba_pack_fifo.sv rtl/cba_pack_buffer.sv rtl/cba_
 GATE_MODEL := rtl/cba_clock_gate.sv scripts/sg13g2_slgcp_1.sv
 
 # Every bench ends with $finish, so a run is judged by what it prints.
-.PHONY: unit unit-acq unit-lanedata unit-hub unit-pack
+.PHONY: unit unit-acq unit-lanedata unit-hub unit-pack unit-lanedata-link-mutants
 
 unit: unit-acq unit-lanedata unit-hub unit-pack
 
@@ -29,6 +29,29 @@ unit-lanedata:
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(UNIT_BUILD)-lanedata.log 2>&1 || { tail -30 $(UNIT_BUILD)-lanedata.log; exit 1; }
 	$(UNIT_BUILD)/lanedata/lanedata_tb | tee $(UNIT_BUILD)-lanedata-run.log
 	grep -q PASS $(UNIT_BUILD)-lanedata-run.log && ! grep -Eq 'FAIL|ERROR' $(UNIT_BUILD)-lanedata-run.log
+
+# The link edge check must fail on a lane that shows the counter a cycle early (cba_frx) or late
+# (cba_link). Each copy is patched in the build folder and the bench must report FAIL on link_out.
+LINK_FILE_early := cba_frx
+LINK_SED_early := -e 's/assign counter_valid = counter_taken;/assign counter_valid = move \& descriptor[descriptor_head][32];/' \
+  -e 's/assign counter = dsc_counter;/assign counter = descriptor[descriptor_head][31:10];/'
+LINK_FILE_late := cba_link
+LINK_SED_late := -e "s/^  logic        has_counter;/&\n  logic        counter_late;\n  logic [21:0] counter_late_value;/" \
+  -e "s/^      has_counter <= 1'b0;/&\n      counter_late <= 1'b0;\n      counter_late_value <= '0;/" \
+  -e "s/^      if (counter_valid) begin/      counter_late <= counter_valid;\n      counter_late_value <= counter;\n      if (counter_late) begin/" \
+  -e "s/own_counter <= counter;/own_counter <= counter_late_value;/"
+
+unit-lanedata-link-mutants: unit-lanedata-link-early unit-lanedata-link-late
+
+unit-lanedata-link-%:
+	mkdir -p $(UNIT_BUILD)/link-$*
+	sed $(LINK_SED_$*) rtl/$(LINK_FILE_$*).sv > $(UNIT_BUILD)/link-$*/$(LINK_FILE_$*).sv
+	! cmp -s rtl/$(LINK_FILE_$*).sv $(UNIT_BUILD)/link-$*/$(LINK_FILE_$*).sv
+	$(UNIT_VERILATOR) -Mdir $(UNIT_BUILD)/link-$*/obj --top-module lanedata_tb -o lanedata_tb tests/unit/lanedata_tb.sv \
+	  $(UNIT_BUILD)/link-$*/$(LINK_FILE_$*).sv $(filter-out rtl/$(LINK_FILE_$*).sv,$(LANEDATA_RTL)) $(GATE_MODEL) \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(UNIT_BUILD)/link-$*/build.log 2>&1 || { tail -30 $(UNIT_BUILD)/link-$*/build.log; exit 1; }
+	$(UNIT_BUILD)/link-$*/obj/lanedata_tb | tee $(UNIT_BUILD)/link-$*/run.log
+	grep -q 'BENCH FAIL' $(UNIT_BUILD)/link-$*/run.log && grep -q 'ERROR.*link_out\[22:0\]' $(UNIT_BUILD)/link-$*/run.log
 
 unit-hub:
 	mkdir -p $(UNIT_BUILD)
