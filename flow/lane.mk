@@ -14,7 +14,7 @@ LANE_FINISH_OPENROAD := openroad -no_init -no_splash -exit -threads 5
 LANE_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(LANE_BUILD)/reports/6_final_$(mode)_$(corner)_timing.txt))
 
 .PHONY: lane lane-ci lane-synth lane-floorplan lane-scan lane-macro lane-pdn lane-gpl lane-chains lane-place lane-timing lane-check lane-scan-sim lane-clean lane-force
-.PHONY: lane-cts lane-grt lane-route lane-final lane-final-timing
+.PHONY: lane-cts lane-grt lane-route lane-final lane-final-timing lane-picture
 
 lane: lane-timing lane-check lane-final lane-final-timing
 lane-ci: lane-timing lane-check
@@ -185,3 +185,14 @@ lane-check: $(LANE_BUILD)/6_dpl.odb
 # SCAN SHIFT SIMULATION
 # The simulation itself lives in scripts/scan.mk and takes the newest database.
 lane-scan-sim: scan-sim-lane
+
+# PICTURE
+# Drawn from the final database as it stands, without a prerequisite that could
+# start a stage.
+PICTURE_OUT ?= runs
+LANE_PICTURE_WORK ?= $(LANE_BUILD)/picture
+lane-picture:
+	@mkdir -p $(LANE_PICTURE_WORK)
+	PICTURE_ODB=$(LANE_BUILD)/6_final.odb PICTURE_GEOMETRY=$(LANE_PICTURE_WORK)/geometry.txt PICTURE_LEVEL=lane \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/layout_geometry.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_PICTURE_WORK)/geometry.txt $(PICTURE_OUT)/lane-routed.png 900

@@ -184,8 +184,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	mv $@.tmp.gds $@
 
 # PICTURE
-top-picture: $(TOP_BUILD)/6_final.def
-	$(PYTHON_EXE) scripts/layout_picture.py $< runs/top-routed.png 1200 $(TOP_BUILD)/lane/cba_lane.lef
+# Drawn from the final database as it stands. The rule has no prerequisite, so that
+# asking for a picture never starts a stage of the flow.
+PICTURE_OUT ?= runs
+TOP_PICTURE_WORK ?= $(TOP_BUILD)/picture
+top-picture:
+	@mkdir -p $(TOP_PICTURE_WORK)
+	PICTURE_ODB=$(TOP_BUILD)/6_final.odb PICTURE_GEOMETRY=$(TOP_PICTURE_WORK)/geometry.txt PICTURE_LEVEL=top \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/layout_geometry.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_PICTURE_WORK)/geometry.txt $(PICTURE_OUT)/top-routed.png 900
 
 
 # EARLY SIGN-OFF
