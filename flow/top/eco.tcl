@@ -99,33 +99,23 @@ proc route_held {report} {
 route_held $reports/9_eco_drc.rpt
 
 # ANTENNAS
-# The repair legalizes its diodes, and on the closure top that moved a cell on a
-# held clock net, whose wire the incremental router then took away and, the net
-# being held, never routed again (clknet_4_1__leaf_clk_gated_48 was left open).
-# Every cell that is there before a round is locked for its legalization, so that
-# only the new diodes move.
-proc lock_cells {} {
-  set statuses [dict create]
-  foreach inst [[block] getInsts] {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    if {[$inst isPlaced] && [$inst getPlacementStatus] ne "LOCKED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  return $statuses
-}
-proc unlock_cells {statuses} {
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $statuses $name]} {
-      $inst setPlacementStatus [dict get $statuses $name]
+# The repair reroutes what it changes through the incremental global router, and
+# on the closure top that took away the wire of a held gated leaf net
+# (clknet_4_1__leaf_clk_gated_48), which was then never routed again. Held nets
+# are special while the repair runs, so that the router passes them by.
+proc set_held_special {flag} {
+  dict for {name net} $::held_nets {
+    if {$flag} {
+      $net setSpecial
+    } else {
+      $net clearSpecial
     }
   }
 }
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-  set statuses [lock_cells]
+  set_held_special 1
   repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-  unlock_cells $statuses
+  set_held_special 0
   global_connect
   route_held $reports/9_eco_drc_$round.rpt
 }
