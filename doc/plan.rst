@@ -320,3 +320,42 @@ With these settings the tree stage gives 1.56 to 1.91 ns (mean 1.76 ns) at
 the slow corner with estimated parasitics, against 2.18 to 2.48 ns before
 (run record "Lane clock tree", third tree). The hub's tree is balanced to the
 lane's view, so its padding falls by the same amount.
+
+Hub clock tree
+~~~~~~~~~~~~~~
+
+The hub's ``clk`` has 5,556 flops, two SRAM clock pins and 58 clock gates,
+spread over the band and the area between the south lanes. Its tree starts
+at ``clk_hub_root``, the hub's tap, and should reach the sinks in the lanes'
+own latency (1.14 to 1.58 ns at the slow corner from the lane's view), so
+that lane and hub sinks fall in one window.
+
+- Repeaters. The hub's tree routes on Metal5 and TopMetal1, so a ``buf_16``
+  drives 400 um with little wire delay. At 200 um the register tree was 13
+  buffers deep below the root and its sinks came 0.4 ns after the gated
+  branches. At 400 um the register and gated branches meet within about
+  0.25 ns on the estimate (run record "Hub clock tree").
+- Balance. Buffers after the root pad the hub's mean latency up to the lanes'
+  mean, and trims in front of the SRAM clock pins and early gates bring them
+  into the lanes' window. Nothing can make a late branch earlier, so the tree
+  must come out at or below the lanes' latency before balancing.
+
+Skew budget through the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Skew is the latest late arrival less the earliest early arrival over every
+flop and SRAM clock pin of ``clk``, less the part of the path common to all
+(the trunk). Sign-off's OCV takes 5% off the early side and adds 5% to the
+late side. With D the earliest sink's insertion, S the spread of all sinks and
+c the trunk's credit, all without OCV,
+
+.. math::
+
+   \text{skew} \approx 1.05\,(D + S) - 0.95\,D - c = 0.1\,D + 1.05\,S - c.
+
+At the slow corner D is about 2.1 ns (0.87 ns to the tap and 1.2 ns inside a
+lane) and c about 0.05 ns, so S must stay under about 0.43 ns over the four
+lanes and the hub together for 0.6 ns. The routed lane alone spreads its
+sinks by 0.47 ns, so the lanes by themselves give about 0.69 ns, whatever the
+hub does. Meeting the target needs a lane tree of about 0.35 ns spread, or a
+shorter one.

@@ -259,6 +259,83 @@ the top's own run passes. Own checks: lane utilization 51.80%, hold buffers
 1.72% (lane) and 5.21% (top), four-state check passes, scan shift simulation
 passes on all 20 chains of the routed top.
 
+Hub clock tree
+--------------
+
+The closure top's hub sinks spread over 0.94 ns once routed (2.263 to
+3.200 ns). Tracing every hub sink's clock path on the routed, extracted top
+(slow corner) showed two groups: the gated branches, root, two levels, a leaf,
+the gate and three levels, at 2.5 to 2.7 ns, and the ungated register tree
+``clk_hub_regs`` at 2.9 to 3.2 ns. The tree builder had put a repeater every
+200 um on every level of that register tree, 13 buffers below the hub's root,
+so the tree stage already read the hub 0.68 ns over its latency target
+(``hub tree latency 1.737 ns against 1.058``), and balancing can only add
+delay. The leaf buffers' move to their loads was not the cause.
+
+Trials of the tree stage on the closure top's placed database, slow corner,
+placement estimates with Metal5 wire, hub sinks' late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hub tree setting
+     - Hub latency from its root (ns)
+     - p5 / p50 / p95 / max (ns)
+     - Kept
+   * - repeaters 200 um (closure top)
+     - 1.737
+     - 2.451 / 2.611 / 2.908 / 3.011
+     - replaced
+   * - 200 um with ``-balance_levels``
+     - 1.737
+     - the same
+     - no: no effect
+   * - 300 um
+     - 1.544
+     - 2.369 / 2.486 / 2.595 / 2.693
+     - no
+   * - 400 um
+     - 1.489
+     - 2.333 / 2.419 / 2.578 / 2.650
+     - yes
+   * - 400 um with ``-balance_levels``
+     - 1.489
+     - the same as 400 um
+     - no: no effect
+   * - 600 um
+     - 1.533
+     - 2.274 / 2.517 / 2.697 / 2.834
+     - no
+   * - 900 um
+     - 1.580
+     - 2.353 / 2.520 / 2.696 / 2.834
+     - no
+
+The lanes' sinks lie between 2.06 and 2.51 ns on the same estimate. At
+400 um the register tree is the early group (2.2 ns) and the gated branches
+the late one (2.6 ns, a gate of 0.25 ns and three levels after it). The lane's
+tree stage with ``-balance_levels`` gave the same sinks as without it (1.601 /
+1.825 / 2.019 ns min / median / max on the closure lane's placement), so that
+option was not taken at either level.
+
+The flat run also showed where its hold miss came from: the top's input
+budgets count from the mean clock arrival at the registers, and in the flat
+run that mean includes the lanes' sinks, 0.3 ns earlier than the hub's. A hub
+tree at the lanes' latency takes that difference away.
+
+Top ECO and the antenna repair
+------------------------------
+
+An instrumented copy of the ECO stage on the closure top's database showed
+when the held leaf ``clknet_4_1__leaf_clk_gated_48`` lost its wire: the first
+detailed route kept every held net, then ``repair_antennas`` (8 violations on
+rerouted signal nets, 11 diodes) left that net without a wire, and the router
+never routed it again. Locking every cell for the repair's legalization did
+not change that. With the held nets marked special while the repair runs, the
+same stage ends with ``held clock nets 2093, wires changed 0, open 0`` and no
+antenna violation, and the closure top's ECO gives hold +0.209 / +0.139 /
++0.078 ns at slow / typical / fast on its own estimate after repair.
+
 Not run or not checked
 ----------------------
 
