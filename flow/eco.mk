@@ -67,7 +67,7 @@ TOP_TAP_COMPARE = awk -v limit=0.002 ' \
     if (dl > limit || -dl > limit || de > limit || -de > limit) bad = 1 } \
   END { if (bad || taps == 0 || found != taps) { print "tap arrivals MOVED or missing"; exit 1 } \
     print "tap arrivals unchanged within " limit " ns" }'
-$(eval $(call top_stamp,eco_stage,$(TOP_ECO_SETUP) flow/top/eco.tcl flow/top/taps.tcl $(TOP_BUILD)/9_named.odb $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_ECO_VIEWS) constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
+$(eval $(call top_stamp,eco_stage,$(TOP_ECO_SETUP) flow/top/eco.tcl flow/top/held.tcl flow/top/taps.tcl $(TOP_BUILD)/9_named.odb $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_ECO_VIEWS) constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco_stage
 	rm -f $@
 	$(call top_run,TOP_SDC=constraints/cba_top_func.sdc $(TOP_OPENROAD) flow/top/eco.tcl,eco)

@@ -2,6 +2,7 @@ source flow/common/openroad.tcl
 source flow/top/config.tcl
 source flow/top/load.tcl
 source flow/lane/eco_common.tcl
+source flow/top/held.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 
@@ -88,36 +89,13 @@ puts "eco cells changed [llength $changed] added $added nets rewired [dict size 
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
 # DETAILED ROUTE
-# The held wires are marked FIXED again before each run, since the router writes
-# every net back as ROUTED.
-proc route_held {report} {
-  dict for {name net} $::held_nets {
-    fix_wire $net
-  }
-  detailed_route -output_drc $report -verbose 1
-}
-route_held $reports/9_eco_drc.rpt
+route_held $held_nets $reports/9_eco_drc.rpt
 
 # ANTENNAS
-# The repair reroutes what it changes through the incremental global router, and
-# on the closure top that took away the wire of a held gated leaf net
-# (clknet_4_1__leaf_clk_gated_48), which was then never routed again. Held nets
-# are special while the repair runs, so that the router passes them by.
-proc set_held_special {flag} {
-  dict for {name net} $::held_nets {
-    if {$flag} {
-      $net setSpecial
-    } else {
-      $net clearSpecial
-    }
-  }
-}
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-  set_held_special 1
-  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-  set_held_special 0
+  repair_antennas_held $held_nets $antenna_cell -iterations 3 -ratio_margin 10
   global_connect
-  route_held $reports/9_eco_drc_$round.rpt
+  route_held $held_nets $reports/9_eco_drc_$round.rpt
 }
 check_antennas -report_file $reports/9_eco_antenna.txt
 
