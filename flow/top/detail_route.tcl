@@ -44,13 +44,28 @@ dict for {name net} $tree_nets {
 }
 set tree_wires [held_shapes $tree_nets]
 
+# A new guide goes to the head of its net's list, so the saved guides are created
+# last to first. The global router's antenna repair crashed on guides put back in
+# the reverse order.
+proc guide_list {net} {
+  return [lmap guide [$net getGuides] {
+    list [[$guide getLayer] getName] [[$guide getBox] ll] [[$guide getBox] ur] [$guide isJumper] [$guide isConnectedToTerm]
+  }]
+}
 dict for {name entry} $guides {
   lassign $entry net saved
-  foreach guide $saved {
+  foreach guide [lreverse $saved] {
     lassign $guide layer via_layer box congested jumper term
     set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
     $created setIsJumper $jumper
     $created setIsConnectedToTerm $term
+  }
+  set expected [lmap guide $saved {
+    lassign $guide layer via_layer box congested jumper term
+    list [$layer getName] [$box ll] [$box ur] $jumper $term
+  }]
+  if {[guide_list $net] ne $expected} {
+    error "guides of $name not put back as they were"
   }
 }
 
