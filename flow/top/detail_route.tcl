@@ -75,11 +75,14 @@ route_held $tree_nets $reports/route_drc.rpt
 # ANTENNAS
 # Routed wires differ from the global routes, and the first run left 23 nets over
 # the ratio. Fill is lifted so that the new diodes find room, and put back after
-# the router has joined them.
+# the router has joined them. The tree nets are not made special here as in the
+# ECO stage: the global router starts in this repair, leaves special nets out of
+# its net list, and then crashed on their guides (signal 11 in mergeSegments).
+# The check below still holds every tree wire.
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   if {![check_antennas]} break
   remove_fillers
-  set repaired [repair_antennas_held $tree_nets $antenna_cell -iterations 3 -ratio_margin 10]
+  set repaired [repair_antennas $antenna_cell -iterations 3 -ratio_margin 10]
   if {$repaired} {
     route_held $tree_nets $reports/route_drc_$round.rpt
   }
