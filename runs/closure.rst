@@ -336,6 +336,54 @@ same stage ends with ``held clock nets 2093, wires changed 0, open 0`` and no
 antenna violation, and the closure top's ECO gives hold +0.209 / +0.139 /
 +0.078 ns at slow / typical / fast on its own estimate after repair.
 
+Leg to u_lane1 on the second top
+--------------------------------
+
+The second top (hub tree at 400 um, commit 9b8f9ff to d76624e) routed with
+its taps 175 ps apart at the slow corner (``htree_taps_named.txt``), against
+71 ps on the closure top:
+
+.. code-block:: text
+
+   tap u_lane0  late 0.922 early 0.834 leg 0.422
+   tap u_lane1  late 1.047 early 0.947 leg 0.546
+   tap u_lane2  late 0.921 early 0.833 leg 0.420
+   tap u_lane3  late 0.911 early 0.824 leg 0.410
+   tap hub      late 0.941 early 0.852 leg 0.441
+   tap_spread_ns 0.175 target 0.100 MISSED
+
+The trunk and legs are placed by the same script as before, so the difference
+is in the route. ``clk_leg_u_lane1`` had 891 um of wire with 60 vias, weaving
+between Metal5, Metal4 and Metal3 along y = 1395 um, with a jog at every
+TopMetal1 strap (75.6 um apart), against 833 um and 10 vias on the closure top.
+The hub's new tree puts more clock wire on Metal5 in the band, and the leg,
+routed among all other nets, found no straight track.
+
+Attempts to route the tree first, on the second top's ``8_fill.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - The 13 tree nets routed alone (every other net's guides set aside),
+       trial session
+     - all 13 routed straight, 6 to 12 vias each, no violation, 19 s
+   * - The same in the route stage, tree wires held FIXED through the full
+       route, tree nets special during the antenna repair (4c92f8f)
+     - the global router crashed in the antenna repair (signal 11 in
+       ``mergeSegments``); first with the guides put back in reverse order,
+       then again with them in their first order (9ab2d48)
+   * - The tree nets left plain during the antenna repair (01a8afd)
+     - the repair gave diodes to four tree nets and rerouted them
+       (``clk_tap_u_lane0``, ``clk_leg_u_lane1``, ``clk_leg_hub``,
+       ``clk_tap_hub``), and the stage's own check stopped it
+
+The antenna rules bind the tree nets too (the tap nets run about 850 um on
+Metal3), so a tree routed first needs its diodes in its own route, before
+the rest. That was not done in this pass: the release top is routed as the
+closure top was (420d161), and the tap spread stays open.
+
 Not run or not checked
 ----------------------
 
