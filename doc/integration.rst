@@ -10,8 +10,9 @@ come with the top's, for flat timing and for a look inside the block. Port
 behaviour and the registers are specified in the interface specification.
 These notes give what the chip needs besides it.
 
-Neither level is signed off yet. The open items are listed at the end, and
-every figure names the run record in ``runs/`` that gave it.
+The lane is signed off in the release pass (``runs/release-1.0.rst``). The
+top is not yet, and its open items are listed at the end. Every figure names
+the run record in ``runs/`` or the report that gave it.
 
 Hand-off views
 --------------
@@ -222,18 +223,20 @@ fewer points must check the drop again.
      - Power
      - Run
    * - lane
-     - 0.11% (1.27 mV)
+     - 0.07%
      - 1.5%
-     - 33.7 mW
-     - fourth routed lane, whole sign-off run
+     - 32.19 mW
+     - release lane, whole sign-off run
    * - top
      - 0.33% (3.9 mV)
      - 1.5%
      - 173.1 mW, each lane at its own run's power
      - third routed top, whole sign-off run
 
-Both runs are in the run record "First sign-off pass at both levels". Power
-comes from the bench's sustained workload at 100 MHz.
+The lane's run is in ``runs/release-1.0.rst``. The top's figures are still
+those of the run record "First sign-off pass at both levels", because the
+release top's whole run has not reported its drop and power yet. Power comes
+from the bench's sustained workload at 100 MHz.
 
 Clocks
 ------
@@ -248,8 +251,9 @@ each lane's ``clk`` pin and the root buffer of the hub's own tree
 trim buffers. ``flow/top/taps.tcl`` reports the arrivals, which the hand-off
 carries as ``htree_taps_final.txt``.
 
-Tap arrivals on the routed, extracted top at the slow corner with 5% OCV, in
-ns from the ``clk`` pin (third routed top, run record "Routing the top"):
+Tap arrivals on the routed, extracted release top at the slow corner with
+5% OCV, in ns from the ``clk`` pin (``htree_taps_final.txt`` of the release
+top, run record ``runs/release-1.0.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -259,25 +263,25 @@ ns from the ``clk`` pin (third routed top, run record "Routing the top"):
      - Early
      - Leg from the branch point
    * - ``u_lane0/clk``
-     - 0.918
-     - 0.831
-     - 0.434
+     - 0.922
+     - 0.835
+     - 0.422
    * - ``u_lane1/clk``
-     - 0.934
-     - 0.845
-     - 0.450
+     - 1.048
+     - 0.948
+     - 0.547
    * - ``u_lane2/clk``
-     - 0.895
-     - 0.810
-     - 0.411
+     - 0.921
+     - 0.833
+     - 0.420
    * - ``u_lane3/clk``
-     - 0.888
-     - 0.804
-     - 0.404
+     - 0.911
+     - 0.824
+     - 0.410
    * - ``clk_hub_root/A``
-     - 0.895
-     - 0.810
-     - 0.412
+     - 0.941
+     - 0.852
+     - 0.440
 
 .. list-table::
    :header-rows: 1
@@ -286,34 +290,42 @@ ns from the ``clk`` pin (third routed top, run record "Routing the top"):
      - H-tree report
      - Flat run
      - Target
-   * - tap spread, latest late less earliest early (ps)
-     - 84 (fast 69)
-     - 98 (fast 66)
+   * - tap spread, latest late less earliest early, less the trunk's
+       common OCV (ps)
+     - 176 (fast 124)
+     - 180 (fast 126)
      - at most 100
    * - insertion delay, pin to any flop (ns)
-     - 3.268
-     - 3.383 (fast 1.544)
+     - 2.860 (fast 1.322)
+     - 2.860 (fast 1.352)
      - at most 5.1
    * - skew over every flop and SRAM of ``clk`` (ns)
-     - 0.848
-     - 0.903 (fast 0.431)
+     - 0.873 (fast 0.425)
+     - 0.874 (fast 0.455)
      - at most 0.6
 
-The flat run is recorded in "Flat timing across the hierarchy". Each lane's
-own tree takes 1.794 to 2.172 ns from its pin to its registers at the slow
-corner and 0.830 to 1.005 ns at the fast one (the lane's Liberty views), and
-the hub's tree is balanced to it. The chip balances its clock to the top's
-``clk`` pin. The top's Liberty views give the latest arrival as
-``max_clock_tree_path``, 3.236 ns at the slow corner. Their
-``min_clock_tree_path`` at the slow corner (0.836 ns) stops at
-``u_lane3/clk`` and leaves out the lane's own tree, so it reads low. At the
-typical and fast corners it is the earliest SRAM clock pin.
+The H-tree report is ``htree_taps_final.txt`` of the release top, and the flat
+run is the release flat run (``runs/release-1.0.rst``, section "Flat run").
+The leg to ``u_lane1`` arrives about 0.12 ns after the others, and the spread
+is open (see the last section). Each lane's own tree takes 1.135 to 1.581 ns
+from its pin to its registers at the slow corner and 0.525 to 0.736 ns at the
+fast one (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
+the lane's Liberty views). The hub's tree has a repeater every 400 um, and its
+sinks arrive from 2.143 to 2.860 ns at the slow corner and from 0.969 to
+1.322 ns at the fast one (H-tree report), against 1.981 to 2.824 ns for the
+lanes' sinks at the slow corner in the flat run.
+
+The chip balances its clock to the top's ``clk`` pin. The top's Liberty views
+give the latest arrival as ``max_clock_tree_path``, 2.667 ns at the slow
+corner and 1.239 ns at the fast one. Their ``min_clock_tree_path`` at the slow
+corner (0.811 ns) lies near the tap arrivals and below every register's
+arrival, so it leaves out the lane's own tree and reads low.
 
 ``ring_clk`` enters on the west edge at y = 1,375.50 um and has an ordinary
-tree. It reaches the lanes' ``ring_clk`` pins from 1.06 ns and the hub's ring
-node by 2.01 ns at the slow corner (the top's slow Liberty session of the
-hand-off). It is asynchronous to ``clk``, and every crossing passes a
-``cba_sync``, bounded by ``set_max_delay 10.0 -ignore_clock_latency`` with no
+tree. Its clock tree path is 0.642 to 1.797 ns at the slow corner
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ring_clk`` in the
+top's slow Liberty view). It is asynchronous to ``clk``, and every crossing
+passes a ``cba_sync``, bounded by ``set_max_delay 10.0 -ignore_clock_latency`` with no
 hold check.
 
 In ``shift`` both clocks run at 25 MHz. The uncertainty of ``clk`` (0.3 ns
@@ -477,13 +489,32 @@ decoder ports keep their die budgets at the lane's pins.
 - In ``shift`` ``clk`` runs at 40 ns, so the same budgets leave 30 ns more
   inside the lane.
 
-The flat run that proves them is recorded in ``runs/flat-timing.rst``,
-section "Fourth routed lane and the third routed top". It reads both levels'
-netlists and extracted parasitics and holds each lane input and output to
-its budget from the mean arrival at that lane's registers, with the top's
-own slews and loads. Every output budget is met in all four placements at
-both corners, and hold is met on every port. The ``dsc_ready`` input misses
-in all four placements at the slow corner, by 0.012 to 0.159 ns.
+The run that proves them is the release flat run of ``runs/release-1.0.rst``
+(section "Flat run"), on the release lane and the top built at commit
+420d161. It reads both levels' netlists and extracted parasitics from their
+whole sign-off runs and holds each lane input and output to its budget from
+the mean arrival at that lane's registers, with the top's own slews and
+loads. Every budget is met in all four placements, in both modes, at the
+slow and fast corners (``build/checks/flat/report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack (ns)
+     - Port, placement, corner
+   * - input setup
+     - +0.266
+     - ``dsc_ready``, ``u_lane3``, slow
+   * - input hold
+     - +0.087
+     - ``scan_in[0]``, ``u_lane1``, fast
+   * - output setup
+     - +1.915
+     - ``lane_locked``, ``u_lane1``, slow
+   * - output hold
+     - +0.105
+     - ``ring_out_data[2]``, ``u_lane0``, fast
 
 Test
 ----
@@ -557,39 +588,43 @@ chip must still do the following.
 Open and estimated items
 ------------------------
 
-These items stand in ``signoff/pending`` for the current databases. The
-figures come from the whole sign-off runs of the fourth routed lane and the
-third routed top (run record "First sign-off pass at both levels") and from
-the flat run on them (run record "Flat timing across the hierarchy").
+These items stand in ``signoff/pending`` for the release databases. The
+figures come from the top's whole sign-off run and the release flat run
+(``runs/release-1.0.rst``). The lane's whole run passes all 28 groups, with
+setup +0.213 ns, hold +0.078 ns and a static drop of 0.07%. Of the groups that
+the top's run has reported, slack is the only one open, and electrical passes
+at every corner.
 
-- Top setup: -0.243 ns at the slow corner inside ``u_hub/u_merge``, 13
-  endpoints. The flow's own extraction read +0.039 ns on the same path.
-- Top hold: -0.125 ns (slow), -0.050 ns (typical) and -0.027 ns (fast) into
-  the data inputs of the output buffer's SRAM, 2 endpoints.
-- Top electrical: 166 slews over the limit at the slow corner (worst
-  3.953 ns against 2.507 ns in ``u_hub/u_fetch``) and up to 139 capacitances
-  over it (worst 871.4 fF on an input port buffer against 600 fF).
-- Top clock slew: 220.6 ps at the typical corner against 150 ps at 108 clock
-  pins of the packer's gated tree.
-- Lane setup: -0.136 ns from ``dsc_ready`` to ``u_link/link_out``, and two
-  lane capacitances of 335.4 fF and 307.3 fF against 300 fF.
-- Flat timing: skew through the hierarchy 0.903 ns against 0.6 ns at the
-  slow corner, and the ``dsc_ready`` input budget as above. The setup and
-  hold misses are the top's own.
-- The comparison of each final netlist with the RTL (``rtl``) leaves
-  registers unproven at both levels (116 in the lane, 45 and three
-  ``ts_keep`` outputs in the top), while equivalence with the synthesized
-  netlists passes.
-- The top's ``levels`` check stays open until the lane is signed off.
+- Top setup: -0.010 ns (-0.0098 ns in sign-off) at the slow corner in
+  ``func``, one endpoint, from ``u_hub/u_pack/state[2]_reg`` to
+  ``u_hub/u_pack/region_wdata[48]_reg``. The ECO stage's fanout repair put
+  ``fanout12411`` (``sg13g2_buf_1``, 0.80 ns) into the packer's select tree
+  after its setup repair had read the path on estimated wires. The flat run
+  reads the same -0.010 ns. No second ECO round has been run.
+- Tap spread: 0.180 ns in the flat run and 0.176 ns in the H-tree report at
+  the slow corner, against 0.100 ns (0.126 and 0.124 ns at the fast corner).
+  The leg to ``u_lane1`` takes 0.547 ns from the branch point, against at
+  most 0.5 ns, and 0.12 ns more than the others. Routed among all other nets,
+  it weaves between Metal5, Metal4 and Metal3 with a jog at every TopMetal1
+  strap (60 vias). A route of the tree ahead of the other nets is not in the
+  flow yet. The cause and the attempts are in ``runs/closure.rst``, section
+  "Leg to u_lane1 on the second top".
+- Skew through the hierarchy: 0.874 ns at the slow corner against 0.6 ns in
+  the flat run (0.455 ns at the fast corner). Both ends are hub sinks, the
+  latest late arrival at 2.860 ns and the earliest early one at 1.939 ns,
+  and the lanes' sinks lie between them. The lane's own routed spread is
+  0.475 ns (``runs/release-1.0.rst``, section "Skew through the hierarchy").
 
-The top's ECO stage repaired its setup, hold and electrical misses but
-opened four of the H-tree's legs, so the views come from the database before
-it (run record "Routing the top").
+The ECO stage now holds every clock net through its antenna repair (1,994
+held clock nets, no wire changed, tap arrivals unchanged within 0.002 ns), so
+the hand-off views come from the release top after it.
 
 Some figures rest on models rather than on the layout:
 
-- The top's sign-off times each lane by its Liberty view, so paths inside a
-  lane in its placement are seen only by the flat run.
+- The top's sign-off times each lane by its Liberty view and its abstract, so
+  paths inside a lane in its placement are seen only by the flat run. The
+  top's antenna check does not cover the lanes' inputs, because it found no
+  ``ANTENNAGATEAREA`` for them in the lane's LEF that it reads.
 - SRAM timing comes from the kit's Liberty models, and the fast models are
   characterised at -55 C.
 - The flat run covers the slow and fast corners. The typical corner is not
