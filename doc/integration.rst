@@ -325,8 +325,8 @@ arrival, so it leaves out the lane's own tree and reads low.
 tree. Its clock tree path is 0.642 to 1.797 ns at the slow corner
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ring_clk`` in the
 top's slow Liberty view). It is asynchronous to ``clk``, and every crossing
-passes a ``cba_sync``, bounded by ``set_max_delay 10.0 -ignore_clock_latency`` with no
-hold check.
+passes a ``cba_sync``, bounded by
+``set_max_delay 10.0 -ignore_clock_latency`` with no hold check.
 
 In ``shift`` both clocks run at 25 MHz. The uncertainty of ``clk`` (0.3 ns
 setup, 0.05 ns hold) applies to ``ring_clk`` and to both modes.
