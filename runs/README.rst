@@ -218,6 +218,33 @@ and fill excluded.
      - 0
      - 0 router, 0 DRC
      - 752,858 um2, hold buffers 5.21%
+   * - Second top, hub tree at 400 um repeaters, routed database (Closure pass, hub clock tree; leg to u_lane1)
+     - top
+     - detailed route and extraction (9_named)
+     - +0.236
+     - 0.000
+     - +0.008 fast
+     - 0
+     - 0 router; 63 electrical misses at slow; taps 175 ps
+     - hub sinks 2.143 to 2.860 ns (were 2.263 to 3.200)
+   * - Tree-first route of the second top, three attempts (Closure pass, leg to u_lane1)
+     - top
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - tree nets 6 to 12 vias each; crash in antenna repair (twice), then four tree nets rerouted
+     - not kept
+   * - Release top, ECO stage (Release 1.0 pass)
+     - top
+     - GDS, whole sign-off run: slack open (one packer path), all else pass
+     - -0.010 (sign-off -0.0098)
+     - -0.010
+     - +0.042 fast
+     - 0
+     - 0 router, 0 electrical misses
+     - 747,204 um2, hold buffers 5.29%
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top
