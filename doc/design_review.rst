@@ -176,7 +176,8 @@ the flat run (R12), which still shows the output budget misses listed there.
      - The lane's tree budget is derived in the plan (lane clock tree). The
        skew through the hierarchy is judged on routed, extracted data only.
      - Flat run of the closure pass (skew item) and the routed lane's sink
-       spread in the record "Closure pass". Open while the flat skew misses.
+       spread in the record "Closure pass"; the release flat run reads
+       0.874 ns (record "Release 1.0 pass"). Open while the flat skew misses.
    * - R19
      - The plan's insertion budget still said 1.5 ns inside a lane, and the
        hold cost of the unshared clock path rose with the lane's latency.

@@ -238,7 +238,7 @@ and fill excluded.
      - not kept
    * - Release top, ECO stage (Release 1.0 pass)
      - top
-     - GDS, whole sign-off run: slack open (one packer path), all else pass
+     - GDS, whole sign-off run SIGNOFF OPEN (slack, one packer path; 28 groups pass)
      - -0.010 (sign-off -0.0098)
      - -0.010
      - +0.042 fast

@@ -22,7 +22,9 @@ Verdicts
          to u_hub/u_pack/region_wdata[48]_reg/D; 1 of 12281 endpoints miss
 
 The lane's run started on d76624e; no file that the lane reads changed after
-it. The top's verdict line is in the record's table below once the run ends.
+it. The top's run ended ``SIGNOFF OPEN cba_top (not signed off): 28 passed; open:
+slack``, with drc, lvs, ir (0.29%), power (166.33 mW), gatesim, mutants and
+levels passing.
 
 Top ECO stage
 -------------

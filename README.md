@@ -12,61 +12,94 @@ clock.
 
 ![Routed top](runs/top-routed.png)
 
-The picture shows the routed top: the L-shaped die with the decoder notch at
-the northeast, the four routed lanes in their slots, the band that carries
-the H-tree's legs, and the hub with its SRAMs along the south edge.
+The picture shows the routed release top: the L-shaped die with the empty
+decoder notch at the northeast, the four lanes in their slots, the hub's cells
+as density shading with its two SRAMs on the south edge, and the H-tree in
+red, from the clock pin on the south edge up the trunk to the branch point in
+the band and out along five legs to the lanes' clock pins and the hub's root.
+A picture of the routed lane is in `runs/lane-routed.png`.
 
 ## Status
 
-The design is not signed off. In the closure pass (record
-`runs/closure.rst`) both levels were rebuilt from the RTL to GDS and `signoff`
-ran whole on each, every group in both modes, with `--record`, the lane
-first. The lane, `cba_lane`, gives **SIGNOFF PASS** (28 groups). The top,
-`cba_top`, is open on its electrical misses on the hub's fetch nets
-(its whole run reads SIGNOFF FAIL: electrical open, and clocks failed only on a stale pending row that has since gone; a clocks-only run then passes). The flat run
-still misses the skew through the hierarchy. Figures that rest on the lane's
-abstract or on the SRAMs' Liberty models are estimates in that sense.
+The design is not signed off. The release pass (record
+`runs/release-1.0.rst`) ran `signoff` whole on both levels with `--record`,
+the lane first, then the flat run, the own checks and `make handoff`.
 
-Figures from the closure pass (commit 371277e for the runs; record
-`runs/closure.rst`, whole runs in `build/signoff/lane` and `build/signoff/top`,
-flat run with `make flat-timing` on their netlists and parasitics):
+- `cba_lane`: **SIGNOFF PASS**, 28 groups (closure lane, unchanged).
+- `cba_top`: **SIGNOFF OPEN**, 28 groups pass (drc, lvs, electrical, ir,
+  power, gatesim, mutants, levels among them); `slack` is open on one setup
+  path in the packer, -0.0098 ns at the slow corner, made by the ECO stage's
+  fanout buffer. Electrical, which was open on the closure top, now passes.
+- Flat run: hold met on every boundary in both modes, lane budgets met in all
+  four placements, insertion met; skew 0.874 ns and tap spread 0.180 ns
+  missed.
+
+Figures from the release pass (top built at commit 420d161, whole runs in
+`build/signoff/lane` and `build/signoff/top`, flat run `build/checks/flat`):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.213 ns, hold +0.078 ns (fast); top: setup +0.534 ns, hold +0.078 ns, met at every corner and mode (the flow reads +0.577 ns and +0.036 ns) | whole sign-off runs |
-| Flow against sign-off | within a few tens of ps | lane within 36 ps on setup and 13 ps on hold at every corner and mode; top within 43 ps on setup and 42 ps on hold | runs/closure.rst |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.213 ns, hold +0.078 ns (fast); top: setup -0.0098 ns on one packer path (miss), hold met at every corner and mode | whole sign-off runs |
+| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top setup -0.010 ns in the flow's final timing, -0.0098 ns at sign-off | runs/release-1.0.rst |
 | Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | whole sign-off runs |
 | Modes | func and shift | both timed at both levels and all three corners | whole sign-off runs |
-| Insertion delay | at most 5.1 ns | 3.200 ns slow, 1.488 ns fast (flat) | flat run |
-| Partition taps | spread at most 100 ps | flat 75 ps slow, 45 ps fast; H-tree report 71 ps slow, 43 ps fast | flat run, runs/closure.rst |
-| Skew through the hierarchy | at most 0.6 ns | 1.167 ns slow (miss), 0.552 ns fast; the hub's sinks spread 0.94 ns, the lane's 0.475 ns | flat run |
-| Top-to-lane and lane-to-lane paths | setup and hold met at slow and fast | met in both modes; worst hold +0.326 ns (`u_lane3` to `u_ring`, slow) | flat run |
-| Hold through the hierarchy | met | -0.009 ns at fast from `scan_in[16]` into the packer (miss; the top alone passes) | flat run |
-| Lane port budgets in all four placements | met | met; worst input `dsc_ready` +0.261 ns (`u_lane3`), outputs +1.920 ns | flat run |
-| Hold buffers | under 8% of cell area | lane 1.72%, top 5.21% | make check-hold |
+| Insertion delay | at most 5.1 ns | 2.860 ns slow, 1.352 ns fast | flat run |
+| Partition taps | spread at most 100 ps | 180 ps slow (miss), 126 ps fast; H-tree report 176 ps slow | flat run, H-tree report |
+| Skew through the hierarchy | at most 0.6 ns | 0.874 ns slow (miss), 0.455 ns fast | flat run |
+| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.150 ns (`u_lane3` to the hub's ring node, fast) | flat run |
+| Hold through the hierarchy | met | +0.174 ns slow, +0.052 ns fast | flat run |
+| Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.266 ns, input hold +0.087 ns, output setup +1.915 ns, output hold +0.105 ns | flat run |
+| Hold buffers | under 8% of cell area | lane 1.72%, top 5.29% | make check-hold |
 | Lane starting utilization | 52% | 51.80% after global placement | make check-util |
-| Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,000 um2 | whole sign-off runs |
-| Static IR drop | 1.5% per level (3% per rail) | lane 0.07% (0.84 mV); top 0.31% VDD, 0.25% VSS (2.97 mV) | whole sign-off runs |
-| Power | reported | lane 32.19 mW; top 167.1 mW | whole sign-off runs |
-| Scan | 3 chains on clk, 1 on ring_clk per instance | lane 1,890/1,890/1,890 and 103; shift simulation passes on all 20 chains of the routed top | make scan-sim |
+| Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | whole sign-off runs |
+| Static IR drop | 1.5% per level | lane 0.07%; top 0.29% (3.45 mV) | whole sign-off runs |
+| Power | reported | lane 32.19 mW; top 166.33 mW | whole sign-off runs |
+| Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the routed top | make scan-sim |
 | Unknown outputs after reset | none | 19 control outputs known in all 428 samples | make xcheck |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
 | Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | whole sign-off runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20 | lane whole run |
-| Lane size | 16,000 cells (estimate) | 24,676 cells at synthesis, buffers and ties left out | lane whole run |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20; top 90% of all and 100% of control | whole sign-off runs |
+| Lane size | 16,000 cells (estimate) | 25,963 cells at synthesis | lane whole run |
 
-Open items, each in `signoff/pending` with its figure:
+Figures on the lanes inside the top rest on the lane's abstract and Liberty
+views, and the SRAMs are timed by the kit's Liberty models; both are
+estimates in that sense.
 
-- Top electrical: 58 slews (worst 3.389 ns on a `u_fetch` net against
-  2.507 ns) and 8 capacitances (worst 363.8 fF against 300 fF) at the slow
-  corner. The top's ECO stage repairs them but its own held-net check stopped
-  it on this top (one gated clock leaf left unrouted), so the final views come
-  from the routed database before it.
-- Skew through the hierarchy (flat run): the lane's tree spreads by 0.475 ns
-  routed (0.535 ns before) and the hub's sinks by 0.94 ns.
-- The bench's simulation takes about 17 s of the 40 s budget in the lane's
-  whole run (`rtl_simulation_s`), but about 90% of it is the RTL, so the bench
-  alone cannot widen the margin much further (record "Bench run time").
+### H-tree and flat reports
+
+- `runs/release-1.0.rst`, section "H-tree report": tap arrivals (latest late
+  and earliest early at each tap, slow and fast, with OCV) of the release top.
+  The script is `flow/top/htree.tcl`, the report `flow/top/taps.tcl`.
+- `runs/release-1.0.rst`, section "Flat run": hold on every top-to-lane,
+  lane-to-top and lane-to-lane group, skew, taps and the lane budgets.
+
+### Closed in this pass
+
+- Top electrical: the ECO stage now holds every clock net through its antenna
+  repair and ends with no slew, capacitance or fanout miss at any corner.
+- Hub clock tree: repeaters 400 um apart; the hub's sinks span 0.72 ns, not
+  0.94 ns, and the skew fell from 1.167 to 0.874 ns.
+- Flat hold: met (was -0.009 ns at fast).
+- Review row R26: the unit bench checks the exact edge of the link counter.
+- Layout pictures drawn from the routed databases (`make top-picture`,
+  `make lane-picture`).
+
+### Open
+
+Each is in `signoff/pending` with its figure:
+
+- Top setup, -0.0098 ns on one packer path after the ECO stage; a second
+  ECO round was not run.
+- Tap spread 0.180 ns: the leg to `u_lane1` weaves around the strap via
+  stacks on this route (60 vias). Routing the tree first routes it straight,
+  but the antenna rounds then either crashed the global router or rerouted
+  tree nets, so that route is not in the flow (record "Closure pass").
+- Skew through the hierarchy 0.874 ns: the hub's sinks span 1.939 to
+  2.860 ns and the lanes' 1.981 to 2.824 ns. The lane's own spread (0.475 ns
+  routed) is the larger cause; the plan's skew budget shows that the lane's
+  tree must come to about 0.35 ns.
+- The bench's simulation margin against its 40 s setting (record "Bench run
+  time").
 - The locked `cells` limits (32,000 for the lane and 28,000 for the top) are
   twice the specification's estimates of 16,000 and 14,000; no check fails on
   them, so no pending row was written.
@@ -134,3 +167,5 @@ runs outside CI.
 | `make model` | the Murphi models (outside CI) |
 | `make vectors` | regenerate `tests/cases` from the reference model |
 | `make unit` | the unit benches of the RTL units |
+| `make unit-lanedata-link-mutants` | the lane bench on copies of the RTL that take the link counter a cycle early or late, where it must fail |
+| `make top-picture`, `make lane-picture` | the layout pictures in `runs/` from the final databases |
