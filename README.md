@@ -32,7 +32,7 @@ the lane first, then the flat run, the own checks and `make handoff`.
   fanout buffer. Electrical, which was open on the closure top, now passes.
 - Flat run: hold met on every boundary in both modes, lane budgets met in all
   four placements, insertion met; skew 0.874 ns and tap spread 0.180 ns
-  missed.
+  missed, and setup misses on the same packer path (-0.010 ns).
 
 Figures from the release pass (top built at commit 420d161, whole runs in
 `build/signoff/lane` and `build/signoff/top`, flat run `build/checks/flat`):
