@@ -41,6 +41,14 @@ $(LANE_BUILD)/9_eco.odb: $(LANE_STAMPS)/9_eco
 TOP_ECO_SETUP = $(TOP_SETUP) $(ECO_COMMON) flow/top/eco_extract.tcl
 TOP_ECO_VIEWS = $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib
 top_eco_timing = $(call top_run,TOP_ECO_STEP=timing TOP_ECO_DB=$(1) TOP_MODE=$(2) TOP_SDC=constraints/cba_top_$(2).sdc $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_timing_$(1)_$(2))
+# A round repairs a routed database on its extracted parasitics, routes what it
+# changed with the clock nets held, and extracts the result. The second round
+# repairs what the first one's new nets cost once routed: on the release top the
+# first round's fanout repair read 0.24 ns of setup slack on estimates, and its
+# buffer's routed net left the packer path 10 ps short. The second round's design
+# repair has no margin: it mends only outright slew and capacitance misses.
+top_eco_round = $(call top_run,TOP_SDC=constraints/cba_top_func.sdc TOP_ECO_IN=$(1) TOP_ECO_OUT=$(2) TOP_ECO_TAG=$(3) TOP_ECO_DESIGN_MARGIN=$(4) $(TOP_OPENROAD) flow/top/eco.tcl,$(3)) && \
+  $(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=$(2) $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_$(2))
 top_eco_taps = $(call top_run,TOP_CORNER=$(2) TOP_TAPS_ODB=$(TOP_BUILD)/$(1).odb TOP_SPEF=$(TOP_BUILD)/$(1) $(TOP_TAPS),taps_$(1)_$(2))
 
 # Timing and tap arrivals of the routed top from its SPEF, in both modes. The
@@ -70,14 +78,15 @@ TOP_TAP_COMPARE = awk -v limit=0.002 ' \
 $(eval $(call top_stamp,eco_stage,$(TOP_ECO_SETUP) flow/top/eco.tcl flow/top/held.tcl flow/top/taps.tcl $(TOP_BUILD)/9_named.odb $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_ECO_VIEWS) constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco_stage
 	rm -f $@
-	$(call top_run,TOP_SDC=constraints/cba_top_func.sdc $(TOP_OPENROAD) flow/top/eco.tcl,eco)
-	$(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=9_eco_routed $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_9_eco)
+	$(call top_eco_round,9_named,9_eco1_routed,9_eco1,10)
+	$(call top_eco_timing,9_eco1_routed,func)
+	$(call top_eco_round,9_eco1_routed,9_eco_routed,9_eco2,0)
 	$(call top_eco_timing,9_eco_routed,func)
 	$(call top_eco_timing,9_eco_routed,shift)
 	$(call top_eco_taps,9_eco_routed,slow)
 	$(call top_eco_taps,9_eco_routed,fast)
 	grep -h -A40 '^corner ' $(TOP_BUILD)/logs/taps_9_eco_routed_slow.log $(TOP_BUILD)/logs/taps_9_eco_routed_fast.log | grep -v '^\[' > $(TOP_BUILD)/reports/htree_taps_eco.txt
 	$(TOP_TAP_COMPARE) $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_BUILD)/reports/htree_taps_eco.txt > $(TOP_BUILD)/reports/htree_taps_compare.txt || { cat $(TOP_BUILD)/reports/htree_taps_compare.txt; exit 1; }
-	cat $(TOP_BUILD)/reports/9_eco_summary.txt $(TOP_BUILD)/reports/htree_taps_compare.txt $(foreach db,9_named 9_eco_routed,$(foreach mode,func shift,$(TOP_BUILD)/reports/$(db)_$(mode)_timing.txt)) > $(TOP_BUILD)/reports/9_eco.txt
+	cat $(TOP_BUILD)/reports/9_eco1_summary.txt $(TOP_BUILD)/reports/9_eco2_summary.txt $(TOP_BUILD)/reports/htree_taps_compare.txt $(foreach db,9_named 9_eco_routed,$(foreach mode,func shift,$(TOP_BUILD)/reports/$(db)_$(mode)_timing.txt)) $(TOP_BUILD)/reports/9_eco1_routed_func_timing.txt > $(TOP_BUILD)/reports/9_eco.txt
 	mv $(TOP_BUILD)/9_eco_routed.odb $@
 	cat $(TOP_BUILD)/reports/9_eco.txt

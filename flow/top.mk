@@ -141,7 +141,7 @@ $(TOP_BUILD)/8_fill.odb: $(TOP_BUILD)/stamps/fill
 	$(call top_run,$(TOP_OPENROAD) flow/top/fill.tcl,fill)
 
 # DETAILED ROUTE
-$(eval $(call top_stamp,route,$(TOP_SETUP) flow/top/detail_route.tcl $(TOP_BUILD)/8_fill.odb $(TOP_VIEWS)))
+$(eval $(call top_stamp,route,$(TOP_SETUP) flow/top/detail_route.tcl flow/top/held.tcl flow/lane/eco_common.tcl $(TOP_BUILD)/8_fill.odb $(TOP_VIEWS)))
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/detail_route.tcl,route)
 

@@ -7,9 +7,24 @@ set build $::env(TOP_BUILD)
 set reports $build/reports
 
 set ::clock_tree_built 1
-load_top_eco $build/9_named.odb
+
+# ROUND
+# A round repairs one routed database on its own extracted parasitics and writes
+# the next. The first reads the named database; the second reads the first's
+# result, so that what the first round's new nets really cost once routed is
+# repaired too.
+set eco_in [expr {[info exists ::env(TOP_ECO_IN)] ? $::env(TOP_ECO_IN) : "9_named"}]
+set eco_out [expr {[info exists ::env(TOP_ECO_OUT)] ? $::env(TOP_ECO_OUT) : "9_eco_routed"}]
+set tag [expr {[info exists ::env(TOP_ECO_TAG)] ? $::env(TOP_ECO_TAG) : "9_eco"}]
+# Slew and capacitance margin of the round's design repair, in percent. The
+# second round repairs only what misses the limits outright: with the first
+# round's 10% it buffered pins within the margin again, and one new buffer's
+# routed net missed the capacitance limit (0.31 against 0.30 pF).
+set design_margin [expr {[info exists ::env(TOP_ECO_DESIGN_MARGIN)] ? $::env(TOP_ECO_DESIGN_MARGIN) : 10}]
+puts "eco round $tag: $eco_in to $eco_out, design repair margin $design_margin%"
+load_top_eco $build/$eco_in.odb
 set_routing_layers -signal $min_routing_layer-[lindex $tree_layers end] -clock [join $tree_layers -]
-read_corner_spefs $build/9_named [dict keys $eco_corners]
+read_corner_spefs $build/$eco_in [dict keys $eco_corners]
 set before [eco_summary]
 
 # HELD CLOCK TREE
@@ -35,7 +50,7 @@ foreach inst [[block] getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -86,18 +101,18 @@ dict for {name net} $rewired {
   }
 }
 puts "eco cells changed [llength $changed] added $added nets rewired [dict size $rewired]"
-global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # DETAILED ROUTE
-route_held $held_nets $reports/9_eco_drc.rpt
+route_held $held_nets $reports/${tag}_drc.rpt
 
 # ANTENNAS
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas_held $held_nets $antenna_cell -iterations 3 -ratio_margin 10
   global_connect
-  route_held $held_nets $reports/9_eco_drc_$round.rpt
+  route_held $held_nets $reports/${tag}_drc_$round.rpt
 }
-check_antennas -report_file $reports/9_eco_antenna.txt
+check_antennas -report_file $reports/${tag}_antenna.txt
 
 # FILL
 filler_placement $fill_cells
@@ -106,8 +121,8 @@ check_placement -verbose
 
 # HELD NET CHECK
 lassign [check_held $held_nets $held_wires] moved open
-set report [open $reports/9_eco_summary.txt w]
-puts $report "extracted parasitics of 9_named, func mode with free test controls, before repair\n$before"
+set report [open $reports/${tag}_summary.txt w]
+puts $report "round $tag, extracted parasitics of $eco_in, func mode with free test controls, before repair\n$before"
 puts $report "\nafter repair, extracted parasitics on untouched nets, estimates on the rest\n$after"
 puts $report "\ncells changed [llength $changed], added $added, nets rerouted [dict size $rewired]"
 puts $report "held clock nets [dict size $held_nets], wires changed [llength $moved], open [llength $open]"
@@ -119,4 +134,4 @@ if {[llength $moved] || [llength $open]} {
   error "clock nets changed by the ECO route: [llength $moved] rerouted, [llength $open] open"
 }
 
-save_checkpoint $build/9_eco_routed.odb
+save_checkpoint $build/$eco_out.odb
