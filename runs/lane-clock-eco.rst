@@ -1,0 +1,270 @@
+Lane clock ECO trial
+====================
+
+The routed closure lane (``build/cba_lane/6_final``) clocks 5,675 flop and
+SRAM clock pins of ``clk``. Their late arrivals at the slow corner, read from
+its extracted SPEF with the SDC's 5% late derate, run from 1.447 to 1.923 ns,
+a spread of 0.475 ns. The plan's skew budget through the hierarchy needs about
+0.35 ns. The tree-stage attempts in the closure record failed because the
+estimate and the extraction differ by up to 0.2 ns per sink. This trial
+changes the tree on the routed lane instead, driven by its extracted
+arrivals, and routes only what it changes.
+
+Everything ran on copies in ``/var/cache/cba_lane_ceco`` with
+``scripts/lane_clock_eco_trial.tcl`` at commit 7aabfd3. The script has four
+steps, chosen by ``CECO_STEP``:
+
+- ``measure``: every sink's arrival at the slow and fast corners with the
+  chain of clock cells above it, a table of the clock cells (arrival, slew,
+  fanout, wire length), the timing summary of the ECO stage and the
+  electrical misses, for the mode in ``CECO_MODE``.
+- ``plan``: projects the arrivals after the hand-written edits and adds one
+  ``sg13g2_buf_8`` for each group of sinks that stays below
+  ``CECO_EARLY_NS`` on a net that also feeds clock cells.
+- ``eco``: applies the edits (new buffer, moved clock input, bypassed
+  buffer), legalizes the new cells with every other cell locked, removes the
+  wires of the touched nets, routes incrementally, repairs antennas and
+  fills. It stops on a touched net over fanout 8, router markers, antenna
+  nets or an open net.
+- ``extract``: writes the three scaled SPEFs as the flow does.
+
+Cause
+-----
+
+The arrival table gives three tails. Each sink is grouped by the clock cell
+that drives it and the chain above that cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Slow arrival (ns)
+     - Cause
+   * - flops on branch nets of the PLS decoder's chain, x, y, line and
+       decoder trees and the correlator's line tree
+     - 30
+     - 1.447 to 1.551
+     - no leaf buffer, so one stage (about 0.11 ns) ahead of the leaves on
+       the same net
+   * - queue ``g_buffer`` registers
+     - 228
+     - 1.833 to 1.906
+     - behind ``delaybuf_9_clk`` and the ``clkfan`` split below the gated
+       root
+   * - register tree ``clk_regs``, leaves 133 to 139
+     - 27
+     - 1.862 to 1.923
+     - leaves 430 um from ``clkbuf_5_26__f_clk_regs`` and
+       ``clkbuf_5_27__f_clk_regs``, on nets of 518 and 728 um
+   * - queue ``g_size`` groups 16 to 29
+     - 100
+     - 1.809 to 1.863
+     - behind the delay buffers ``delaybuf_11_clk`` and ``delaybuf_8_clk``
+
+The earlier reading is confirmed for the early plsdec groups and the late
+``g_buffer`` groups. The early sinks are not whole gated groups, though, only
+the few flops that the tree builder put on a branch net. The late
+``clk_regs`` leaves are the top of a tree that is late as a whole: all 960 of
+its sinks sit behind six delay buffers (``delaybuf_26_clk`` to
+``delaybuf_31_clk``, 0.79 ns), and most of them arrive at 1.79 to 1.82 ns,
+against 1.56 to 1.70 ns for most other groups.
+
+Edits
+-----
+
+Round 1 removes one delay stage above each late group and gives each early
+sink on a branch net a leaf of its own:
+
+- ``bypass delaybuf_29_clk`` (one stage of the register tree's padding),
+- ``move clkbuf_leaf_9_clk A clknet_2_3_0_clk`` (past ``delaybuf_9_clk``),
+- ``move delaybuf_7_clk A delaynet_9_clk`` (past ``delaybuf_8_clk``),
+- ``bypass delaybuf_11_clk``,
+- 32 ``sg13g2_buf_8``, placed at their sinks, for the 41 sinks below
+  1.556 ns after those moves (the lowest arrival of a leaf group). Nine of
+  them are ``clk_regs`` flops on branch nets, which the bypass would have
+  made early.
+
+The plan step's projection, the delay of the skipped stage read from the
+arrivals, against the extracted result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Sinks
+     - Projected (ns)
+     - Extracted, slow (ns)
+   * - bypass ``delaybuf_29_clk``
+     - 951
+     - -0.118
+     - -0.111 to -0.135
+   * - ``clkbuf_leaf_9_clk`` past ``delaybuf_9_clk``
+     - 228
+     - -0.152
+     - -0.116 to -0.118
+   * - ``delaybuf_7_clk`` past ``delaybuf_8_clk``
+     - 60
+     - -0.134
+     - -0.124 to -0.125
+   * - bypass ``delaybuf_11_clk``
+     - 40
+     - -0.109
+     - -0.108
+   * - new leaf buffers
+     - 41
+     - about +0.10
+     - +0.103 to +0.125
+   * - untouched
+     - 4,355
+     - 0
+     - -0.013 to +0.009
+
+Each edit lands within 35 ps of its projection. The largest error is the
+moved ``g_buffer`` leaf. On the upper net its input slew rose from 0.050 to
+0.072 ns, so the leaf itself became 22 ps slower.
+
+Round 2 starts from round 1's arrivals. Of the 236 sinks below 1.58 ns, 225
+belong to the PLS decoder's ``u_y_gate`` tree, so one ``sg13g2_buf_8`` goes in
+front of that gate's ``CLK`` pin, and the plan step adds three leaf buffers
+for the sinks below 1.572 ns. The late edge (the port-register gates of
+``u_frx`` and ``u_queue`` at 1.78 to 1.81 ns) is left alone, because those
+registers carry the port budgets and the worst setup path is already an input
+port path.
+
+Results
+-------
+
+All figures are from the ``measure`` step on each database and its own
+extracted SPEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``6_final``
+     - round 1
+     - round 2
+   * - spread, slow / fast (ns)
+     - 0.475 / 0.222
+     - 0.258 / 0.123
+     - 0.240 / 0.117
+   * - insertion min / max, slow (ns)
+     - 1.447 / 1.923
+     - 1.554 / 1.812
+     - 1.572 / 1.812
+   * - insertion min / max, fast (ns)
+     - 0.631 / 0.853
+     - 0.677 / 0.800
+     - 0.682 / 0.800
+   * - mean arrival, slow (ns)
+     - 1.692
+     - 1.667
+     - 1.673
+   * - SRAM clock pins, slow (ns)
+     - 1.722 / 1.722
+     - 1.730 / 1.731
+     - 1.730 / 1.731
+   * - func setup WNS, slow / typ / fast (ns)
+     - +0.248 / +1.630 / +2.371
+     - +0.153 / +1.565 / +2.322
+     - +0.135 / +1.554 / +2.316
+   * - func hold WNS, slow / typ / fast (ns)
+     - +0.314 / +0.175 / +0.058
+     - +0.224 / +0.108 / +0.037
+     - +0.224 / +0.108 / +0.037
+   * - shift setup WNS, slow / fast (ns)
+     - +1.699 / +7.009
+     - +1.713 / +7.008
+     - +1.694 / +7.002
+   * - shift hold WNS, slow / fast (ns)
+     - +0.314 / +0.058
+     - +0.224 / +0.037
+     - +0.224 / +0.037
+   * - slew, capacitance and fanout misses, three corners, both modes
+     - 0
+     - 0
+     - 0
+   * - clock cells
+     -
+     - 32 ``sg13g2_buf_8`` added, 2 ``sg13g2_buf_16`` removed, 2 inputs
+       moved, +664 um2
+     - 4 ``sg13g2_buf_8`` added, +94 um2
+   * - nets rerouted, router markers by iteration
+     -
+     - 69, 123 / 11 / 4 / 0
+     - 8, 11 / 0
+   * - antenna nets after the route
+     -
+     - 0
+     - 0
+
+TNS is zero everywhere. No touched net is open, and every touched net
+drives at most eight loads. The worst output slew of the changed clock cells
+is 0.072 ns at the slow corner (``clkbuf_2_3_0_clk``, now four loads). The
+worst clock slew of the lane, 0.156 ns at the slow corner on the
+``u_queue/g_size[30]`` gate output, is the same as before.
+
+Timing cost
+-----------
+
+No repair ran after the edits. Two paths lost margin, both from groups that
+now arrive earlier:
+
+- setup, ``dsc_ready`` to ``u_frx/written[1]_reg``: the register is on
+  ``clk_regs`` and its clock came 0.109 ns earlier in round 1, while the
+  input delay counts from the register nearest the mean arrival, whose clock
+  moved 14 ps. In round 2 the register stayed and the raised ``u_y_gate``
+  tree moved that reference 19 ps later, so the path lost another 18 ps.
+- hold at the fast corner, ``u_queue/buffer_word`` registers to the SRAM data
+  pins: the ``g_buffer`` registers launch 0.046 ns earlier at the fast
+  corner and the SRAM clock pins move 5 ps later.
+
+What failed
+-----------
+
+- The first run stopped at ``ODB-0370``. The lane's ECO stage saves every
+  clock net and clock cell dont_touch, so the script now lifts the marks for
+  the edits and sets them again on the new tree before saving.
+- An edit line read as a Tcl list lost the backslashes of the database's
+  names, so a move onto ``clknet_0_u_acq\/u_plsdec.chain_clk`` found no net.
+  Edit lines are now split at white space.
+
+Both rounds were then run again from ``6_final`` with the committed script
+(databases ``round1`` and ``round2``). They gave the same arrival tables as
+the first runs, and the table above is from them. The fanout check was seen to fail on
+a move of ``clkbuf_leaf_9_clk`` onto that chain net (``drives 9 loads, over
+8``), and the open-net check reports ``unrouted`` for a new leaf net whose
+wire was removed.
+
+Not checked
+-----------
+
+- ``signoff`` was not run on either round, so DRC, LVS, equivalence, IR drop
+  and the port-budget report are not checked. Detailed routing left no
+  markers.
+- The flat run was not made, so the skew through the hierarchy after this
+  ECO is not known. By the plan's formula the lane's part of it falls by
+  about 1.05 x 0.22 ns if the taps and the hub stay as they are. The lane's
+  hand-off Liberty and the hub's balance to it would change with the mean
+  arrival (1.692 to 1.667 ns at the slow corner).
+- The scan shift simulation was not rerun. The edits touch only clock nets.
+
+Flow stage
+----------
+
+The trial is a candidate for a lane stage after the ECO stage and before the
+final views. One round met the 0.35 ns with 0.09 ns in hand, kept every
+slack positive without repair, and took about 20 minutes on four threads
+(route, extraction and both modes). Before it goes in:
+
+- The late edits name cells of this tree (``delaybuf_29_clk`` and the
+  others), and the tree builder names them anew on every build. The stage
+  needs the rule that was applied here by hand: skip the delay stage above a
+  subtree whose every sink is late, when its projected arrivals stay inside
+  the window and the net above has room under fanout 8. The early rule is
+  already in the ``plan`` step.
+- The ECO stage's held-net check holds every clock net as routed, so this
+  stage must come after it, and the final views must be written from its
+  database.
+- ``signoff`` and the flat run must be run on its result.
