@@ -50,8 +50,9 @@ top_eco_timing = $(call top_run,TOP_ECO_STEP=timing TOP_ECO_DB=$(1) TOP_MODE=$(2
 # repair reads no wire on the nets that it makes (EST-0027, the routed nets have
 # extracted parasitics and the new ones none), so each round's long-wire buffers
 # can miss the capacitance limit once routed; the third round mends what the
-# second one left.
-top_eco_round = $(call top_run,TOP_SDC=constraints/cba_top_func.sdc TOP_ECO_IN=$(1) TOP_ECO_OUT=$(2) TOP_ECO_TAG=$(3) TOP_ECO_DESIGN_MARGIN=$(4) $(TOP_OPENROAD) flow/top/eco.tcl,$(3)) && \
+# second one left. The fourth puts a buffer beside each macro output that is
+# still over its capacitance limit, which the design repair does not mend.
+top_eco_round = $(call top_run,TOP_SDC=constraints/cba_top_func.sdc TOP_ECO_IN=$(1) TOP_ECO_OUT=$(2) TOP_ECO_TAG=$(3) TOP_ECO_DESIGN_MARGIN=$(4) TOP_ECO_MACRO_OUTPUTS=$(or $(5),0) $(TOP_OPENROAD) flow/top/eco.tcl,$(3)) && \
   $(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=$(2) $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_$(2))
 top_eco_taps = $(call top_run,TOP_CORNER=$(2) TOP_TAPS_ODB=$(TOP_BUILD)/$(1).odb TOP_SPEF=$(TOP_BUILD)/$(1) $(TOP_TAPS),taps_$(1)_$(2))
 
@@ -92,13 +93,15 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco_stage
 	$(call top_eco_timing,9_eco1_routed,func)
 	$(call top_eco_round,9_eco1_routed,9_eco2_routed,9_eco2,0)
 	$(call top_eco_timing,9_eco2_routed,func)
-	$(call top_eco_round,9_eco2_routed,9_eco_routed,9_eco3,0)
+	$(call top_eco_round,9_eco2_routed,9_eco3_routed,9_eco3,0)
+	$(call top_eco_timing,9_eco3_routed,func)
+	$(call top_eco_round,9_eco3_routed,9_eco_routed,9_eco4,0,1)
 	$(call top_eco_timing,9_eco_routed,func)
 	$(call top_eco_timing,9_eco_routed,shift)
 	$(call top_eco_taps,9_eco_routed,slow)
 	$(call top_eco_taps,9_eco_routed,fast)
 	grep -h -A40 '^corner ' $(TOP_BUILD)/logs/taps_9_eco_routed_slow.log $(TOP_BUILD)/logs/taps_9_eco_routed_fast.log | grep -v '^\[' > $(TOP_BUILD)/reports/htree_taps_eco.txt
 	$(TOP_TAP_COMPARE) $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_BUILD)/reports/htree_taps_eco.txt > $(TOP_BUILD)/reports/htree_taps_compare.txt || { cat $(TOP_BUILD)/reports/htree_taps_compare.txt; exit 1; }
-	cat $(foreach round,1 2 3,$(TOP_BUILD)/reports/9_eco$(round)_summary.txt) $(TOP_BUILD)/reports/htree_taps_compare.txt $(foreach db,9_named 9_eco_routed,$(foreach mode,func shift,$(TOP_BUILD)/reports/$(db)_$(mode)_timing.txt)) $(foreach db,9_eco1_routed 9_eco2_routed,$(TOP_BUILD)/reports/$(db)_func_timing.txt) > $(TOP_BUILD)/reports/9_eco.txt
+	cat $(foreach round,1 2 3 4,$(TOP_BUILD)/reports/9_eco$(round)_summary.txt) $(TOP_BUILD)/reports/htree_taps_compare.txt $(foreach db,9_named 9_eco_routed,$(foreach mode,func shift,$(TOP_BUILD)/reports/$(db)_$(mode)_timing.txt)) $(foreach db,9_eco1_routed 9_eco2_routed 9_eco3_routed,$(TOP_BUILD)/reports/$(db)_func_timing.txt) > $(TOP_BUILD)/reports/9_eco.txt
 	mv $(TOP_BUILD)/9_eco_routed.odb $@
 	cat $(TOP_BUILD)/reports/9_eco.txt

@@ -51,6 +51,36 @@ remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+
+# MACRO OUTPUTS
+# The design repair leaves a macro's output over its capacitance limit: on the
+# top with the tree routed first, A_DOUT[19] of the output buffer's SRAM read
+# 68 fF against 64 fF through three rounds, its register 240 um away. In the
+# round that asks for it, such a net gets a buffer beside the pin.
+set macro_outputs [expr {[info exists ::env(TOP_ECO_MACRO_OUTPUTS)] ? $::env(TOP_ECO_MACRO_OUTPUTS) : 0}]
+set macro_buffers 0
+set buffered [dict create]
+foreach corner [expr {$macro_outputs ? [dict keys $eco_corners] : {}}] {
+  report_check_types -scenes $corner -max_capacitance -violators > $reports/${tag}_capacitance_$corner.txt
+  set handle [open $reports/${tag}_capacitance_$corner.txt]
+  set text [read $handle]
+  close $handle
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $text] {
+    set pin [get_pins $name]
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch] || [dict exists $buffered [$net getName]]} continue
+    dict set buffered [$net getName] 1
+    set location [$iterm getAvgXY]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+      -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]] \
+      -buffer_name macro_output_${tag}_$macro_buffers
+    incr macro_buffers
+  }
+}
+puts "macro output buffers $macro_buffers"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
