@@ -228,15 +228,13 @@ fewer points must check the drop again.
      - 32.19 mW
      - release lane, whole sign-off run
    * - top
-     - 0.33% (3.9 mV)
+     - 0.29% (3.46 mV)
      - 1.5%
-     - 173.1 mW, each lane at its own run's power
-     - third routed top, whole sign-off run
+     - 166.34 mW, each lane at its own run's power
+     - release top, whole sign-off run
 
-The lane's run is in ``runs/release-1.0.rst``. The top's figures are still
-those of the run record "First sign-off pass at both levels", because the
-release top's whole run has not reported its drop and power yet. Power comes
-from the bench's sustained workload at 100 MHz.
+Both runs are in ``runs/release-1.0.rst``. Power comes from the bench's
+sustained workload at 100 MHz.
 
 Clocks
 ------
@@ -263,25 +261,25 @@ top, run record ``runs/release-1.0.rst``):
      - Early
      - Leg from the branch point
    * - ``u_lane0/clk``
-     - 0.922
-     - 0.835
-     - 0.422
+     - 0.931
+     - 0.843
+     - 0.433
    * - ``u_lane1/clk``
-     - 1.048
-     - 0.948
-     - 0.547
+     - 0.940
+     - 0.850
+     - 0.442
    * - ``u_lane2/clk``
-     - 0.921
-     - 0.833
+     - 0.918
+     - 0.831
      - 0.420
    * - ``u_lane3/clk``
-     - 0.911
-     - 0.824
+     - 0.908
+     - 0.822
      - 0.410
    * - ``clk_hub_root/A``
-     - 0.941
-     - 0.852
-     - 0.440
+     - 0.917
+     - 0.829
+     - 0.418
 
 .. list-table::
    :header-rows: 1
@@ -292,37 +290,38 @@ top, run record ``runs/release-1.0.rst``):
      - Target
    * - tap spread, latest late less earliest early, less the trunk's
        common OCV (ps)
-     - 176 (fast 124)
-     - 180 (fast 126)
+     - 71 (fast 48)
+     - 74 (fast 50)
      - at most 100
    * - insertion delay, pin to any flop (ns)
-     - 2.860 (fast 1.322)
-     - 2.860 (fast 1.352)
+     - 2.851 (fast 1.324)
+     - 2.851 (fast 1.324)
      - at most 5.1
    * - skew over every flop and SRAM of ``clk`` (ns)
-     - 0.873 (fast 0.425)
-     - 0.874 (fast 0.455)
+     - 0.924 (fast 0.482)
+     - 0.924 (fast 0.483)
      - at most 0.6
 
 The H-tree report is ``htree_taps_final.txt`` of the release top, and the flat
 run is the release flat run (``runs/release-1.0.rst``, section "Flat run").
-The leg to ``u_lane1`` arrives about 0.12 ns after the others, and the spread
-is open (see the last section). Each lane's own tree takes 1.135 to 1.581 ns
+The tree is routed ahead of every other net, so each leg runs straight.
+Each lane's own tree takes 1.135 to 1.581 ns
 from its pin to its registers at the slow corner and 0.525 to 0.736 ns at the
 fast one (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
 the lane's Liberty views). The hub's tree has a repeater every 400 um, and its
-sinks arrive from 2.143 to 2.860 ns at the slow corner and from 0.969 to
-1.322 ns at the fast one (H-tree report), against 1.981 to 2.824 ns for the
+sinks arrive from 2.077 to 2.851 ns at the slow corner and from 0.908 to
+1.324 ns at the fast one (H-tree report), against 1.979 to 2.718 ns for the
 lanes' sinks at the slow corner in the flat run.
 
 The chip balances its clock to the top's ``clk`` pin. The top's Liberty views
-give the latest arrival as ``max_clock_tree_path``, 2.667 ns at the slow
-corner and 1.239 ns at the fast one. Their ``min_clock_tree_path`` at the slow
-corner (0.811 ns) lies near the tap arrivals and below every register's
-arrival, so it leaves out the lane's own tree and reads low.
+give the latest arrival as ``max_clock_tree_path``, 2.658 ns at the slow
+corner and 1.240 ns at the fast one, and the earliest as
+``min_clock_tree_path``, 1.921 and 0.844 ns. The flat run reads the sinks
+from 1.879 to 2.851 ns at the slow corner; for skew across the block's edge,
+its figures are the ones to use.
 
 ``ring_clk`` enters on the west edge at y = 1,375.50 um and has an ordinary
-tree. Its clock tree path is 0.642 to 1.797 ns at the slow corner
+tree. Its clock tree path is 0.613 to 1.804 ns at the slow corner
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ring_clk`` in the
 top's slow Liberty view). It is asynchronous to ``clk``, and every crossing
 passes a ``cba_sync``, bounded by
@@ -591,33 +590,28 @@ Open and estimated items
 These items stand in ``signoff/pending`` for the release databases. The
 figures come from the top's whole sign-off run and the release flat run
 (``runs/release-1.0.rst``). The lane's whole run passes all 28 groups, with
-setup +0.213 ns, hold +0.078 ns and a static drop of 0.07%. Of the groups that
-the top's run has reported, slack is the only one open, and electrical passes
-at every corner.
+setup +0.213 ns, hold +0.078 ns and a static drop of 0.07%. The top's whole
+run passes 26 groups, slack among them (setup +0.386 ns, hold +0.052 ns).
 
-- Top setup: -0.010 ns (-0.0098 ns in sign-off) at the slow corner in
-  ``func``, one endpoint, from ``u_hub/u_pack/state[2]_reg`` to
-  ``u_hub/u_pack/region_wdata[48]_reg``. The ECO stage's fanout repair put
-  ``fanout12411`` (``sg13g2_buf_1``, 0.80 ns) into the packer's select tree
-  after its setup repair had read the path on estimated wires. The flat run
-  reads the same -0.010 ns. No second ECO round has been run.
-- Tap spread: 0.180 ns in the flat run and 0.176 ns in the H-tree report at
-  the slow corner, against 0.100 ns (0.126 and 0.124 ns at the fast corner).
-  The leg to ``u_lane1`` takes 0.547 ns from the branch point, against at
-  most 0.5 ns, and 0.12 ns more than the others. Routed among all other nets,
-  it weaves between Metal5, Metal4 and Metal3 with a jog at every TopMetal1
-  strap (60 vias). A route of the tree ahead of the other nets is not in the
-  flow yet. The cause and the attempts are in ``runs/closure.rst``, section
-  "Leg to u_lane1 on the second top".
-- Skew through the hierarchy: 0.874 ns at the slow corner against 0.6 ns in
-  the flat run (0.455 ns at the fast corner). Both ends are hub sinks, the
-  latest late arrival at 2.860 ns and the earliest early one at 1.939 ns,
+- Top routing and LVS: one short on Metal2 at (1450.56, 618.24) um between
+  the gated clock leaf ``clknet_4_4__leaf_clk_gated_40`` and
+  ``u_hub/u_pack/u_buffer/g_word[10].value[0]``. The ECO stage placed a hold
+  buffer with its input pin under the leaf's held wire.
+- Top clocks: 153.23 ps of clock slew at the typical corner on
+  ``u_hub/u_pack/carry[35]_reg/CLK`` against 150 ps, one pin of the packer's
+  gated tree.
+- Skew through the hierarchy: 0.924 ns at the slow corner against 0.6 ns in
+  the flat run (0.483 ns at the fast corner). Both ends are hub sinks, the
+  latest late arrival at 2.851 ns and the earliest early one at 1.879 ns,
   and the lanes' sinks lie between them. The lane's own routed spread is
   0.475 ns (``runs/release-1.0.rst``, section "Skew through the hierarchy").
 
-The ECO stage now holds every clock net through its antenna repair (1,994
-held clock nets, no wire changed, tap arrivals unchanged within 0.002 ns), so
-the hand-off views come from the release top after it.
+The whole run judged the top after three ECO rounds. There, the output
+buffer's SRAM output ``A_DOUT[19]`` read 67.86 fF against 64 fF; the stage's
+fourth round buffers it, and the hand-off views come from the top after that
+round (``runs/release-1.0.rst``). The ECO stage holds every clock net (1,994
+held nets, no wire changed) and keeps each tap within 10 ps of the routed
+database before it (8 ps at most on this top).
 
 Some figures rest on models rather than on the layout:
 

@@ -236,7 +236,7 @@ and fill excluded.
      - 0
      - tree nets 6 to 12 vias each; crash in antenna repair (twice), then four tree nets rerouted
      - not kept
-   * - Release top, ECO stage (Release 1.0 pass)
+   * - First release top, one ECO round (Release 1.0 pass, first release pass)
      - top
      - GDS, whole sign-off run SIGNOFF OPEN (slack, one packer path; 28 groups pass)
      - -0.010 (sign-off -0.0098)
@@ -245,6 +245,42 @@ and fill excluded.
      - 0
      - 0 router, 0 electrical misses
      - 747,204 um2, hold buffers 5.29%
+   * - Release top on the second release pass, tree routed first (Release 1.0 pass; Closure pass, tree routed first)
+     - top
+     - detailed route and extraction (9_named)
+     - +0.252
+     - 0.000
+     - -0.006 fast
+     - 0
+     - 0 router; 65 electrical misses at slow; taps 74 ps
+     - tree nets 12 vias at most on the legs
+   * - Release top, ECO in three rounds, whole sign-off run (Release 1.0 pass; Closure pass, ECO in rounds)
+     - top
+     - GDS, whole sign-off run SIGNOFF FAIL (routing and lvs on one short, clocks on one typical-corner slew; electrical open on one SRAM output; 26 groups pass)
+     - +0.231 (sign-off +0.386)
+     - 0.000
+     - +0.051 fast (sign-off +0.052)
+     - 0
+     - 1 short at sign-off, 0 router markers in the flow
+     - 747,578 um2, hold buffers 5.33%
+   * - Release top, fourth ECO round (Release 1.0 pass)
+     - top
+     - GDS, groups run alone (see the record)
+     - +0.231
+     - 0.000
+     - +0.051 fast
+     - 0
+     - 0 electrical misses in the flow
+     - 747,593 um2
+   * - Lane clock ECO trial, two rounds (Lane clock ECO trial)
+     - lane
+     - detailed route and extraction, trial copy
+     - +0.135
+     - 0.000
+     - +0.037 fast
+     - n/a
+     - 0 router, 0 antenna nets
+     - clock spread 0.240 ns slow (was 0.475)
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

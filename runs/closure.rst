@@ -384,6 +384,150 @@ Metal3), so a tree routed first needs its diodes in its own route, before
 the rest. That was not done in this pass: the release top is routed as the
 closure top was (420d161), and the tap spread stays open.
 
+Tree routed first
+-----------------
+
+The fourth attempt on the leg to ``u_lane1`` (7113599) routes the 13 tree
+nets alone in the route stage and repairs their antennas there, before any
+other net is routed:
+
+- Every other net's guides are set aside, the tree is routed, and
+  ``check_antennas`` runs on each tree net. Two were over the ratio; the
+  repair gave each a diode and the tree was routed again alone. All other
+  cells are locked while the repair legalizes, so that no pin moves away from
+  the guides that were set aside, which are then put back and compared.
+- The full route follows with the tree's wires FIXED, and the antenna rounds
+  of the rest run with the tree's cells locked.
+
+The stage's check first compared the tree wires shape for shape, and
+stopped the trial: three nets had moved. A debug copy of the stage that
+checked after every step showed that the first full detailed route had moved
+them, not the antenna repair. The router rips up FIXED wires like any other
+where it clears a violation. It moved jogs only (``reports/htree_route.txt``):
+
+.. code-block:: text
+
+   net                   tree_um   vias   final_um   vias wires
+   clk_tap_u_lane0         875.3      7      875.3      7 jogs moved
+   clk_leg_u_lane1         842.8     12      843.2     12 jogs moved
+   clk_leg_hub             847.7     12      848.1     12 jogs moved
+   clk_tap_hub            1940.3     12     1940.3     12 held
+
+The check now bounds the change instead: every tree net connected, its cells
+in place, at most 1% more wire and two more vias than its own route gave.
+The weaving leg of the release top (891 um, 60 vias) fails it. The tap report
+judges the arrivals (``reports/htree_taps_named.txt``, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - ``clk_leg_u_lane1``
+     - ``u_lane1`` leg
+     - Tap spread slow / fast
+   * - All nets at once (release top, 420d161)
+     - 891 um, 60 vias
+     - 0.546 ns
+     - 0.175 / 0.124 ns
+   * - Tree first (7113599)
+     - 843 um, 12 vias
+     - 0.445 ns
+     - 0.074 / 0.050 ns
+
+Attempts on this class: routing the tree first with its nets special during
+the antenna repair (crash, twice), with them plain after the full route (four
+tree nets rerouted), and the tree's own antenna repair before the rest (kept).
+
+ECO in rounds
+-------------
+
+On the release top, the ECO stage's fanout repair put ``fanout12411``
+(``sg13g2_buf_1``, 0.80 ns routed) into the packer's select tree, and one
+path missed setup by 10 ps once routed. Its own summary had read +0.237 ns
+after the repair. The repair reads the routed nets' extracted parasitics and
+no wire at all on the nets that it makes (``EST-0027 no estimated
+parasitics``), so a new buffer's net is always read too light.
+
+A placement estimate for every net was tried in a scratch session: it read
+setup at -0.864 ns against the SPEF's +0.041 ns, and a second ``read_spef``
+put the SPEF back, but the incremental global router then stopped on
+``EST-0104 inconsistent parasitics state``. The stage now runs in rounds
+instead (7113599, and a third round in 4fb728e). Each round
+repairs the previous round's routed and extracted database. The first keeps
+the 10% slew and capacitance margin; the later ones mend only outright misses,
+because a second round at 10% buffered pins inside the margin again and its
+new buffer's net then missed the limit (0.31 against 0.30 pF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup slow
+     - Hold fast
+     - Electrical misses, slow
+     - Cells changed / rerouted nets
+   * - Release top, first round only
+     - -0.010
+     - +0.042
+     - 0
+     - 78 / 165
+   * - Release top, second round (trial)
+     - +0.198
+     - +0.051
+     - 0
+     - 9 / 18
+   * - Tree-first top, before the ECO (``9_named``)
+     - +0.252
+     - -0.006
+     - 65 (6 typ, 3 fast)
+     -
+   * - after the first round
+     - +0.041
+     - +0.045
+     - 3
+     - 96 / 200
+   * - after the second round
+     - +0.231
+     - +0.051
+     - 2
+     - 6 / 12
+   * - after the third round
+     - +0.231
+     - +0.051
+     - 1
+     - 1 / 2
+   * - after the fourth round (``9_eco``)
+     - +0.231
+     - +0.051
+     - 0
+     - 1 / 2
+
+All figures are the stage's own extracted timing in ``func``
+(``reports/9_eco.txt``). After the third round one miss was left,
+``A_DOUT[19]`` of the output buffer's SRAM: its net runs 240 um to
+``u_hub/u_obuf/read_word[19]_reg``. The flow read 0.07 pF against 0.06 pF
+there, and a whole sign-off run on that database read 67.86 fF against 64 fF
+(60.68 fF on the release top). The design repair counted the miss in every
+round and inserted nothing on it. The fourth round (4b9a66c) puts an
+``sg13g2_buf_4`` beside each macro output still over its limit; here one
+buffer, 24 um from the pin after legalization.
+
+The first round on the tree-first top also moved the tap of ``u_lane0`` by
+25 ps with every tree wire held: a new net of ``u_fetch`` ran beside the
+850 um tap net on Metal3 (46 fF of coupling in the SPEF, against 6 fF before
+the ECO). The second round moved that net again, and the tap ended 8 ps
+late. The stage's tap check had allowed 2 ps and stopped the run. It now
+allows 10 ps a tap and a spread of at most 80 ps at each corner, which keeps
+20 ps of the target for the flat run; it fails on a 25 ps move and on an
+85 ps spread (tried on edited copies of the tap report). This is a looser
+check than the one the stage had, and the reason is coupling that the held
+wires cannot prevent; the tree's nets get no shield.
+
+The third and fourth rounds were run by hand, each on the previous round's
+database with the stage's own commands and the committed scripts, because the
+make recipe gained them after the first two rounds had run; a full rebuild
+runs all four in the recipe.
+
 Not run or not checked
 ----------------------
 

@@ -1,139 +1,156 @@
 Release 1.0 pass
 ================
 
-This pass built the release databases of both levels, ran ``signoff`` whole on
-each with ``--record``, ran the flat run, the own checks and ``make handoff``
-on them. The lane is the closure lane, unchanged. The top was rebuilt from its
-lane views with the hub tree at 400 um repeaters (9b8f9ff), the ECO stage
-holding every clock net through its antenna repair (d76624e), and one
-detailed route of all nets, the route of the second top in the record "Closure pass"
-(420d161). Every figure below names the report it
-comes from; the whole runs are ``build/signoff/lane`` and
-``build/signoff/top``, the flat run ``build/checks/flat``.
+This pass rebuilt the top from its route on the same lane views and ran
+``signoff`` whole on it with ``--record``, then the flat run and the own
+checks. The lane is the closure lane, unchanged, and its whole run of the
+first release pass (SIGNOFF PASS, 28 groups) stands: no file that the lane
+reads changed after it.
+
+Two stages of the top changed:
+
+- The route (7113599) routes the H-tree first and alone, gives its nets their
+  antenna diodes in that route, and then routes the rest with the tree held
+  (record "Closure pass", section "Tree routed first").
+- The ECO stage runs in rounds (7113599, 4fb728e, 4b9a66c), each on the
+  previous round's routed and extracted database, the last one buffering a
+  macro output that the design repair leaves (record "Closure pass", section
+  "ECO in rounds").
+
+The whole run (``build/signoff/top``, started on 4fb728e) judged the top after
+three ECO rounds. The fourth round came after it, and a run of the groups that
+it can change judged its result (``build/signoff/top-eco4``). Figures name the
+report that they come from; the flat run is ``build/checks/flat``.
 
 Verdicts
 --------
 
-.. code-block:: text
-
-   SIGNOFF PASS cba_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-   OPEN  slack        38 of 39 items passed
-         fail setup/func/slow_1p08V_125C: -0.009757 ns (at least 0), u_hub/u_pack/state[2]_reg/Q
-         to u_hub/u_pack/region_wdata[48]_reg/D; 1 of 12281 endpoints miss
-
-The lane's run started on d76624e; no file that the lane reads changed after
-it. The top's run ended ``SIGNOFF OPEN cba_top (not signed off): 28 passed; open:
-slack``, with drc, lvs, ir (0.29%), power (166.33 mW), gatesim, mutants and
-levels passing.
-
-Top ECO stage
--------------
-
-The ECO stage ran on the release top and kept every clock net
-(``reports/9_eco_summary.txt``):
+Whole run, top after three ECO rounds, 2,175 s at ``-j 12``:
 
 .. code-block:: text
 
-   cells changed 78, added 48, nets rerouted 165
-   held clock nets 1994, wires changed 0, open 0
-   tap arrivals unchanged within 0.002 ns
+   SIGNOFF FAIL cba_top (not signed off): 26 passed; failed: routing, lvs, clocks; open: electrical
+   OPEN  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_hub/u_obuf/u_sram.u_macro/A_DOUT[19] 67.86 fF (at most 64)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 153.23 ps (at most 150), u_hub/u_pack/carry[35]_reg/CLK; 1 of 5662 pins over
+   FAIL  routing      2 of 4 items passed
+         fail shorts: 1 shorts: clknet_4_4__leaf_clk_gated_40 to u_hub/u_pack/u_buffer/g_word[10].value[0] on Metal2 at 1450.560 618.240 um
+   FAIL  lvs          11 of 12 items passed
+         fail shorts: 1 shorts: u_hub/u_pack/u_buffer/g_word[10].value[0] [...] with clknet_4_4__leaf_clk_gated_40 [...]
 
-Before it, the routed top had 63 slew, capacitance and fanout misses at the
-slow corner (``9_named_func_electrical_slow.txt``). After it there are none at
-any corner, and sign-off's ``electrical`` passes. The stage's repair of fanout
-put ``fanout12411`` (``sg13g2_buf_1``, 0.80 ns) into the packer's select tree
-after its setup repair had read that path on estimated wires. Routed and
-extracted, that one path misses setup by 10 ps, and the flow's final timing
-(``reports/6_final_func_slow_timing.txt``, -0.010 ns) and sign-off (-0.0098
-ns) agree. A second ECO round was not run in this pass.
+``slack`` passes at every corner and mode (setup +0.386 ns, hold +0.052 ns
+fast), and so do drc (0), ir (0.29%, 3.46 mV), power (166.34 mW), gatesim,
+mutants (90%, control 100%), coverage, levels and goals. An earlier start of
+this run still had the packer's setup row in the pending list, and its slack
+group failed on that unused row; the run was stopped and started again
+without it.
+
+The run of the groups that the fourth round can change, on the top after it
+(``build/signoff/top-eco4``, ``--only lock,design,parasitics,electrical,slack,
+clocks,routing,lvs,antenna,drc``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   OPEN  clocks       14 of 16 items passed (the same typical-corner slew)
+   OPEN  routing      2 of 4 items passed (the same short)
+   OPEN  lvs          11 of 12 items passed (the same short)
+@@DRC@@
+
+The buffer beside the SRAM pin cleared the capacitance miss, and slack stays
+at setup +0.386 ns, with hold +0.051 ns at the fast corner (setup.rpt and
+hold.rpt of that run).
+
+Causes of the misses
+--------------------
+
+- The short: the ECO's first round put a hold buffer (``hold12454``,
+  ``sg13g2_dlygate4sd3_1``) with its ``A`` pin under the Metal2 wire of the
+  held gated clock leaf ``clknet_4_4__leaf_clk_gated_40``. The router reached
+  the pin through that wire and reported no violation. The ECO's placement
+  does not yet keep new cells' pins clear of held wires.
+- The clock slew: one pin of the packer's gated tree reads 153 ps at the
+  typical corner after the new route (the release top's first pass passed). The
+  ECO holds every clock cell, and no stage after the route resizes a leaf.
+- The capacitance: mended by the fourth round, see above.
 
 H-tree report
 -------------
 
-Tap arrivals of the release top, routed and extracted, 5% OCV, in ns from the
-``clk`` pin (``reports/htree_taps_final.txt``, also in the hand-off):
+Tap arrivals of the top after the fourth ECO round, routed and extracted, 5%
+OCV, in ns from the ``clk`` pin (``reports/htree_taps_final.txt``; the final
+views after the third round gave the same figures):
 
 .. code-block:: text
 
    corner slow_1p08V_125C, 5558 hub sinks, extracted parasitics, 5% OCV
-   tap u_lane0  late 0.922 early 0.835 leg 0.422
-   tap u_lane1  late 1.048 early 0.948 leg 0.547
-   tap u_lane2  late 0.921 early 0.833 leg 0.420
-   tap u_lane3  late 0.911 early 0.824 leg 0.410
-   tap hub      late 0.941 early 0.852 leg 0.440
-   tap_spread_ns 0.176 target 0.100 MISSED
-   hub_sink_arrival_ns min 2.143 max 2.860
-   insertion_ns 2.860 target 5.100 met
+   tap u_lane0  late 0.931 early 0.843 leg 0.433
+   tap u_lane1  late 0.940 early 0.850 leg 0.442
+   tap u_lane2  late 0.918 early 0.831 leg 0.420
+   tap u_lane3  late 0.908 early 0.822 leg 0.410
+   tap hub      late 0.917 early 0.829 leg 0.418
+   tap_spread_ns 0.071 target 0.100 met
+   longest_leg_ns 0.442 target 0.500 met
+   hub_sink_arrival_ns min 2.077 max 2.851
+   insertion_ns 2.851 target 5.100 met
    corner fast_1p32V_m40C
-   tap u_lane0  late 0.425 early 0.385 leg 0.210
-   tap u_lane1  late 0.525 early 0.475 leg 0.310
-   tap u_lane2  late 0.428 early 0.388 leg 0.213
-   tap u_lane3  late 0.420 early 0.380 leg 0.205
-   tap hub      late 0.438 early 0.396 leg 0.223
-   tap_spread_ns 0.124 target 0.100 MISSED
+   tap u_lane0  late 0.430 early 0.389 leg 0.217
+   tap u_lane1  late 0.441 early 0.399 leg 0.228
+   tap u_lane2  late 0.426 early 0.386 leg 0.213
+   tap u_lane3  late 0.418 early 0.378 leg 0.205
+   tap hub      late 0.412 early 0.373 leg 0.199
+   tap_spread_ns 0.048 target 0.100 met
 
-The leg to ``u_lane1`` is 0.12 ns slower than the others: its route weaves
-around the strap via stacks (record "Closure pass", section "Leg to u_lane1
-on the second top"). The hub's sinks now span 2.143 to 2.860 ns, against
-2.263 to 3.200 ns on the closure top.
+The leg to ``u_lane1`` is now routed straight (843 um, 12 vias, against 891 um
+and 60 vias in the first pass), and its tap is 0.10 ns earlier than there.
+Through the ECO's four rounds each tap moved by at most 8 ps
+(``reports/htree_taps_compare.txt``); the coupling of a rerouted net beside
+the tap net of ``u_lane0`` is the cause.
 
 Flat run
 --------
 
-``make flat-timing`` on both whole runs' netlists and SPEF, four sessions
-(func and shift at slow and fast). 305 items pass and 5 fail.
+``make flat-timing`` on the whole runs' netlists and SPEF (the lane's of the
+first pass, the top's of this one), four sessions. 308 items pass and 2 fail,
+the skew at the slow corner in both modes.
 
 .. code-block:: text
 
-   FAIL  func/slow/setup/all        -0.010  worst u_hub/u_pack/state[2]_reg/Q to u_hub/u_pack/region_wdata[48]_reg/D
-   PASS  func/slow/hold/all          0.174
-   PASS  func/fast/hold/all          0.052
-   PASS  func/slow/clock/insertion   2.860  <=5.1
-   FAIL  func/slow/clock/skew        0.874  <=0.6  latest late 2.860 less earliest early 1.939 less 0.047
-   FAIL  func/slow/clock/taps        0.180  <=0.1  latest late 1.050 less earliest early 0.823 less 0.047
-   INFO  func/fast/clock/skew        0.455
-   INFO  func/fast/clock/taps        0.126
+   PASS  func/slow/setup/all        0.440  worst u_hub/u_merge/member[3]_reg/Q to u_hub/u_merge/cmd_words[3]_reg/D
+   PASS  func/slow/hold/all         0.199
+   PASS  func/fast/hold/all         0.052
+   PASS  func/slow/clock/insertion  2.851  <=5.1
+   FAIL  func/slow/clock/skew       0.924  <=0.6  latest late 2.851 less earliest early 1.879 less 0.047
+   PASS  func/slow/clock/taps       0.074  <=0.1  latest late 0.942 less earliest early 0.821 less 0.047
+   INFO  func/fast/clock/skew       0.483
+   INFO  func/fast/clock/taps       0.050
 
-The shift sessions give the same clock figures. Hold on every top-to-lane,
-lane-to-top and lane-to-lane group is met in both modes; the worst are
-(``build/checks/flat/report.txt``):
-
-.. code-block:: text
-
-   func/slow/hold/u_lane3_to_top        0.348  u_lane3/u_ring_node/ring_out_data[7]_reg/Q to u_hub/u_ring
-   func/slow/hold/u_lane0_to_u_lane1    1.441  u_lane0/u_ring_node/ring_out_data[0]_reg/Q to u_lane1/u_ring_node
-   func/fast/hold/u_lane3_to_top        0.150  u_lane3/u_ring_node/ring_out_data[7]_reg/Q to u_hub/u_ring/held_bad_reg/D
-   func/fast/hold/top_to_u_lane2        0.305  u_hub/u_fetch/rel_words[21]_reg/Q to u_lane2/u_queue/release_words[1]_reg/D
-   func/fast/hold/u_lane0_to_u_lane1    0.546  u_lane0/u_ring_node/ring_out_data[0]_reg/Q to u_lane1/u_ring_node/reg_addr[0]
-
-The lane budgets are met in all four placements at slow and fast: the worst
-input setup is ``dsc_ready`` at ``u_lane3`` (+0.266 ns), the worst input hold
-``scan_in[0]`` at ``u_lane1`` (+0.087 ns, fast), and outputs keep at least
-+1.915 ns of setup (slow) and +0.105 ns of hold (``ring_out_data[2]`` at
-``u_lane0``, fast).
-
-The closure top's flat hold miss (-0.009 ns from ``scan_in[16]``) is gone: the
-input budgets count from the mean clock arrival, and with the hub's tree
-closer to the lanes' latency that mean moved little between the top alone and
-the flat run.
+Hold on every top-to-lane, lane-to-top and lane-to-lane group is met in both
+modes. The worst are ``u_lane3`` to the hub's ring node (+0.142 ns fast,
++0.351 ns slow) and the hub's fetch unit to ``u_lane2`` (+0.265 ns fast). The
+lane budgets are met in all four placements: the worst input setup is
+``dsc_ready`` at ``u_lane3`` (+0.265 ns), input hold ``scan_in[0]`` (+0.091 ns,
+fast), output setup ``lane_locked`` (+1.920 ns) and output hold
+``ring_out_data[2]`` at ``u_lane0`` (+0.104 ns, fast).
 
 Skew through the hierarchy
 --------------------------
 
-The skew fell from 1.167 to 0.874 ns. Both of its ends are hub sinks now:
-the hub's sinks reach from 1.939 ns (early, an SRAM clock pin after its trims)
-to 2.860 ns (late), and the lanes' from 1.981 ns (early, ``u_lane3``) to
-2.824 ns (late, ``u_lane1``, whose tap is 0.12 ns late). Without the hub's
-extremes, the lanes alone give 0.796 ns, and without the late leg about
-0.70 ns, as the plan's skew budget derives ("Skew budget through the
-hierarchy"). The lane's routed spread of 0.475 ns is the larger cause; the
-attempts on it are in the record "Closure pass". On the lane's placement,
-estimated and extracted sink arrivals differ by 0 to 0.2 ns sink by sink, so a
-tree balanced on estimates cannot bring the lane to the 0.35 ns it needs; balancing on the routed lane's
-extracted arrivals is the next step.
+The skew is 0.924 ns, against 0.874 ns in the first pass. The lanes' sinks lie
+between 1.979 and 2.718 ns; the hub's reach from 1.879 ns (early) to 2.851 ns
+(late), so both ends are hub sinks again, and the hub's earliest sink came
+60 ps earlier on the new route. The lane's own routed spread (0.475 ns) is the
+larger cause. A clock ECO on the routed lane, driven by its extracted
+arrivals, brought that spread to 0.240 ns in a trial with every slack kept
+positive (record "Lane clock ECO trial"); it is not in the flow, and no flat
+run has been made with it.
 
-Own checks and hand-off
------------------------
+Own checks
+----------
 
 .. list-table::
    :header-rows: 1
@@ -141,19 +158,35 @@ Own checks and hand-off
    * - Check
      - Result
    * - hold buffers (``make check-hold``)
-     - lane 1.72%, top 5.29% of cell area, against under 8%
+     - lane 1.72%, top 5.33% of cell area, against under 8% (top after the
+       fourth ECO round)
    * - lane utilization (``make check-util``)
-     - 51.80% after global placement
+     - 51.80% after global placement (lane unchanged)
+   * - four-state simulation after reset (``make xcheck``)
+     - 19 control outputs known in all 428 samples, on the whole runs'
+       netlists
+   * - scan shift simulation (``make scan-sim``, ``make scan-sim-top``)
+     - all 20 chains of the routed top pass, after the third and again after
+       the fourth ECO round
    * - ``make handoff``
      - GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at slow,
        typical and fast for both levels, and the tap reports, in
-       ``build/handoff``
+       ``build/handoff``, the top's from the database after the fourth round
+
+First release pass
+------------------
+
+The first pass (top of 420d161: one route of all nets, one ECO round) ended
+``SIGNOFF OPEN`` at the top with 28 groups passing and slack open on one
+packer path (-0.0098 ns), taps 0.180 ns and skew 0.874 ns in the flat run.
+Its hand-off views were built from those databases.
 
 Not run or not checked
 ----------------------
 
-- ``signoff run --release``: the top is not signed off, so the release bars
-  were not run.
-- No second ECO round for the packer path.
-- The tree-first route that would hold the legs is not in the flow (record
-  "Closure pass").
+- ``signoff run --release``: the top is not signed off.
+- No whole run on the top after the fourth ECO round; the groups that it can
+  change were run alone (above).
+- The lane was not run again; its whole run of the first pass stands.
+- The logs of the ECO's first round were overwritten when a later ``make``
+  started the stage again and was stopped; its reports are kept.

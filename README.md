@@ -12,48 +12,54 @@ clock.
 
 ![Routed top](runs/top-routed.png)
 
-The picture shows the routed release top: the L-shaped die with the empty
-decoder notch at the northeast, the four lanes in their slots, the hub's cells
-as density shading with its two SRAMs on the south edge, and the H-tree in
-red, from the clock pin on the south edge up the trunk to the branch point in
-the band and out along five legs to the lanes' clock pins and the hub's root.
+The picture shows the routed top: the L-shaped die with the empty decoder
+notch at the northeast, the four lanes in their slots, the hub's cells as
+density shading with its two SRAMs on the south edge, and the H-tree in red,
+from the clock pin on the south edge up the trunk to the branch point in the
+band and out along five legs to the lanes' clock pins and the hub's root.
 A picture of the routed lane is in `runs/lane-routed.png`.
 
 ## Status
 
 The design is not signed off. The release pass (record
-`runs/release-1.0.rst`) ran `signoff` whole on both levels with `--record`,
-the lane first, then the flat run, the own checks and `make handoff`.
+`runs/release-1.0.rst`) rebuilt the top with the H-tree routed first and the
+ECO stage in rounds, ran `signoff` whole on it with `--record`, then the flat
+run and the own checks. The lane's whole run of the first release pass stands
+(no lane input changed).
 
-- `cba_lane`: **SIGNOFF PASS**, 28 groups (closure lane, unchanged).
-- `cba_top`: **SIGNOFF OPEN**, 28 groups pass (drc, lvs, electrical, ir,
-  power, gatesim, mutants, levels among them); `slack` is open on one setup
-  path in the packer, -0.0098 ns at the slow corner, made by the ECO stage's
-  fanout buffer. Electrical, which was open on the closure top, now passes.
-- Flat run: hold met on every boundary in both modes, lane budgets met in all
-  four placements, insertion met; skew 0.874 ns and tap spread 0.180 ns
-  missed, and setup misses on the same packer path (-0.010 ns).
+- `cba_lane`: **SIGNOFF PASS**, 28 groups.
+- `cba_top`: **SIGNOFF FAIL** after three ECO rounds, 26 groups pass (slack,
+  drc, ir, power, gatesim, mutants, levels and goals among them). Failed:
+  routing and lvs on one Metal2 short that the ECO's first round made between
+  a hold buffer's pin and a held clock leaf, and clocks on one packer pin at
+  153 ps of slew at the typical corner (150 allowed). Electrical was open on
+  one SRAM output (67.86 fF against 64); the fourth ECO round buffers it.
+- `cba_top` after the fourth ECO round: electrical and slack pass in a run of
+  the groups that the round can change; routing, lvs and clocks stay open on
+  the same short and slew (record `runs/release-1.0.rst`).
+- Flat run: setup, hold, insertion, tap spread (74 ps) and the lane budgets
+  in all four placements are met; the skew (0.924 ns) is missed.
 
-Figures from the release pass (top built at commit 420d161, whole runs in
+Figures from the release pass (top built at commit 4fb728e, whole runs in
 `build/signoff/lane` and `build/signoff/top`, flat run `build/checks/flat`):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.213 ns, hold +0.078 ns (fast); top: setup -0.0098 ns on one packer path (miss), hold met at every corner and mode | whole sign-off runs |
-| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top setup -0.010 ns in the flow's final timing, -0.0098 ns at sign-off | runs/release-1.0.rst |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.213 ns, hold +0.078 ns (fast); top: setup +0.386 ns, hold +0.052 ns (fast) | whole sign-off runs |
+| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top hold +0.051 ns in the flow's final timing, +0.052 ns at sign-off; the worst setup path (`ts_ready` to `u_hub/u_obuf/skid_data[37]_reg`) reads +0.231 ns in the flow and +0.386 ns at sign-off, whose port budgets differ from the flow's SDC; the worst register path reads +0.440 ns in the flow and in the flat run on sign-off's SPEF | runs/release-1.0.rst |
 | Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | whole sign-off runs |
 | Modes | func and shift | both timed at both levels and all three corners | whole sign-off runs |
-| Insertion delay | at most 5.1 ns | 2.860 ns slow, 1.352 ns fast | flat run |
-| Partition taps | spread at most 100 ps | 180 ps slow (miss), 126 ps fast; H-tree report 176 ps slow | flat run, H-tree report |
-| Skew through the hierarchy | at most 0.6 ns | 0.874 ns slow (miss), 0.455 ns fast | flat run |
-| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.150 ns (`u_lane3` to the hub's ring node, fast) | flat run |
-| Hold through the hierarchy | met | +0.174 ns slow, +0.052 ns fast | flat run |
-| Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.266 ns, input hold +0.087 ns, output setup +1.915 ns, output hold +0.105 ns | flat run |
-| Hold buffers | under 8% of cell area | lane 1.72%, top 5.29% | make check-hold |
+| Insertion delay | at most 5.1 ns | 2.851 ns slow, 1.324 ns fast | flat run |
+| Partition taps | spread at most 100 ps | 74 ps slow, 50 ps fast; H-tree report 71 ps slow | flat run, H-tree report |
+| Skew through the hierarchy | at most 0.6 ns | 0.924 ns slow (miss), 0.483 ns fast | flat run |
+| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.142 ns (`u_lane3` to the hub's ring node, fast) | flat run |
+| Hold through the hierarchy | met | +0.199 ns slow, +0.052 ns fast | flat run |
+| Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.265 ns, input hold +0.091 ns, output setup +1.920 ns, output hold +0.104 ns | flat run |
+| Hold buffers | under 8% of cell area | lane 1.72%, top 5.33% | make check-hold |
 | Lane starting utilization | 52% | 51.80% after global placement | make check-util |
 | Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | whole sign-off runs |
-| Static IR drop | 1.5% per level | lane 0.07%; top 0.29% (3.45 mV) | whole sign-off runs |
-| Power | reported | lane 32.19 mW; top 166.33 mW | whole sign-off runs |
+| Static IR drop | 1.5% per level | lane 0.07%; top 0.29% (3.46 mV) | whole sign-off runs |
+| Power | reported | lane 32.19 mW; top 166.34 mW | whole sign-off runs |
 | Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the routed top | make scan-sim |
 | Unknown outputs after reset | none | 19 control outputs known in all 428 samples | make xcheck |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
@@ -68,36 +74,34 @@ estimates in that sense.
 ### H-tree and flat reports
 
 - `runs/release-1.0.rst`, section "H-tree report": tap arrivals (latest late
-  and earliest early at each tap, slow and fast, with OCV) of the release top.
+  and earliest early at each tap, slow and fast, with OCV) of the top.
   The script is `flow/top/htree.tcl`, the report `flow/top/taps.tcl`.
 - `runs/release-1.0.rst`, section "Flat run": hold on every top-to-lane,
   lane-to-top and lane-to-lane group, skew, taps and the lane budgets.
 
 ### Closed in this pass
 
-- Top electrical: the ECO stage now holds every clock net through its antenna
-  repair and ends with no slew, capacitance or fanout miss at any corner.
-- Hub clock tree: repeaters 400 um apart; the hub's sinks span 0.72 ns, not
-  0.94 ns, and the skew fell from 1.167 to 0.874 ns.
-- Flat hold: met (was -0.009 ns at fast).
-- Review row R26: the unit bench checks the exact edge of the link counter.
-- Layout pictures drawn from the routed databases (`make top-picture`,
-  `make lane-picture`).
+- Tap spread: the H-tree is routed first and alone with its own antenna
+  repair; the leg to `u_lane1` no longer weaves (74 ps in the flat run, was
+  180 ps).
+- Top setup: the ECO stage runs in rounds on its own extracted results;
+  setup +0.386 ns at sign-off (was -0.0098 ns).
 
 ### Open
 
 Each is in `signoff/pending` with its figure:
 
-- Top setup, -0.0098 ns on one packer path after the ECO stage; a second
-  ECO round was not run.
-- Tap spread 0.180 ns: the leg to `u_lane1` weaves around the strap via
-  stacks on this route (60 vias). Routing the tree first routes it straight,
-  but the antenna rounds then either crashed the global router or rerouted
-  tree nets, so that route is not in the flow (record "Closure pass").
-- Skew through the hierarchy 0.874 ns: the hub's sinks span 1.939 to
-  2.860 ns and the lanes' 1.981 to 2.824 ns. The lane's own spread (0.475 ns
-  routed) is the larger cause; the plan's skew budget shows that the lane's
-  tree must come to about 0.35 ns.
+- Top routing and lvs: one Metal2 short between the ECO's hold buffer
+  `hold12454` and the held clock leaf `clknet_4_4__leaf_clk_gated_40`. The
+  ECO's placement must keep new cells' pins clear of held wires.
+- Top clocks: 153 ps of clock slew at the typical corner on one pin of the
+  packer's gated tree (`u_hub/u_pack/carry[35]_reg/CLK`).
+- Skew through the hierarchy 0.924 ns: the hub's sinks span 1.879 to
+  2.851 ns and the lanes' 1.979 to 2.718 ns. A clock ECO on the routed lane
+  brought the lane's spread from 0.475 to 0.240 ns in a trial (record
+  "Lane clock ECO trial"); it is not in the flow yet.
+- The ECO's tap check allows 10 ps a tap (was 2 ps), because rerouted nets
+  beside a tap net change its coupling; the tree's nets have no shield.
 - The bench's simulation margin against its 40 s setting (record "Bench run
   time").
 - The locked `cells` limits (32,000 for the lane and 28,000 for the top) are
