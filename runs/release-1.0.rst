@@ -48,7 +48,7 @@ without it.
 
 The run of the groups that the fourth round can change, on the top after it
 (``build/signoff/top-eco4``, ``--only lock,design,parasitics,electrical,slack,
-clocks,routing,lvs,antenna,drc``):
+clocks,routing,lvs,antenna,drc``, 2,129 s at ``-j 10``):
 
 .. code-block:: text
 
@@ -59,7 +59,8 @@ clocks,routing,lvs,antenna,drc``):
    OPEN  clocks       14 of 16 items passed (the same typical-corner slew)
    OPEN  routing      2 of 4 items passed (the same short)
    OPEN  lvs          11 of 12 items passed (the same short)
-@@DRC@@
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PARTIAL cba_top (not signed off): 7 passed; open: routing, lvs, clocks
 
 The buffer beside the SRAM pin cleared the capacitance miss, and slack stays
 at setup +0.386 ns, with hold +0.051 ns at the fast corner (setup.rpt and
@@ -71,8 +72,10 @@ Causes of the misses
 - The short: the ECO's first round put a hold buffer (``hold12454``,
   ``sg13g2_dlygate4sd3_1``) with its ``A`` pin under the Metal2 wire of the
   held gated clock leaf ``clknet_4_4__leaf_clk_gated_40``. The router reached
-  the pin through that wire and reported no violation. The ECO's placement
-  does not yet keep new cells' pins clear of held wires.
+  the pin through that wire and reported no violation. On the final top, 84
+  pins of repair cells lie under held Metal2 clock wires and only this one
+  shorted, so the stage needs a check for shorts against held nets after its
+  route, and a move and reroute of the cell that it finds.
 - The clock slew: one pin of the packer's gated tree reads 153 ps at the
   typical corner after the new route (the release top's first pass passed). The
   ECO holds every clock cell, and no stage after the route resizes a leaf.
