@@ -37,6 +37,51 @@ $(LANE_BUILD)/9_eco.odb: $(LANE_STAMPS)/9_eco
 	mv $(LANE_BUILD)/9_eco_routed.odb $@
 	cat $(LANE_BUILD)/reports/9_eco.txt
 
+# LANE CLOCK ECO
+# Two rounds of clock edits on the routed lane, each planned from the extracted
+# arrivals of the database before it. A round with every sink inside its window
+# passes its database on unchanged. The stage fails on a negative setup or hold
+# slack or an electrical miss in either mode at any corner.
+.PHONY: lane-clock-eco
+lane-clock-eco: $(LANE_BUILD)/9_clock.odb
+
+lane_clock_measure = $(call lane_run,$(LANE_ECO_ENV) LANE_CLOCK_DB=$(1) LANE_CLOCK_SPEF=$(2) $(LANE_OPENROAD) flow/lane/clock_eco_measure.tcl,clock_measure_$(1))
+lane_clock_round = $(call lane_run,$(LANE_ECO_ENV) LANE_CLOCK_IN=$(1) LANE_CLOCK_MEASURED=$(1) LANE_CLOCK_OUT=$(2) LANE_CLOCK_TAG=$(3) $(LANE_OPENROAD) flow/lane/clock_eco.tcl,$(3))
+lane_clock_extract = $(call lane_run,$(LANE_ECO_ENV) LANE_ECO_DB=$(1) $(LANE_OPENROAD) flow/lane/eco_extract.tcl,eco_extract_$(1))
+
+LANE_CLOCK_TIMING_CHECK = awk ' \
+  / wns_ns / { rows++; if ($$4 < 0) { print "negative slack, " FILENAME ": " $$0; bad = 1 } } \
+  / electrical_misses / { misses++; if ($$3 > 0) { print "electrical misses, " FILENAME ": " $$0; bad = 1 } } \
+  END { if (rows != 12 || misses != 6) { print "timing reports incomplete: " rows " slack rows, " misses " electrical rows"; bad = 1 } \
+    if (bad) exit 1; print "every slack positive and no electrical miss, both modes, three corners" }'
+
+LANE_CLOCK_INPUTS := $(foreach corner,slow typ fast,$(LANE_BUILD)/9_eco_routed_$(corner).spef) flow/lane/clock_eco.tcl flow/lane/clock_eco_common.tcl \
+  flow/lane/clock_eco_measure.tcl flow/lane/eco_extract.tcl flow/lane/eco_timing.tcl $(LANE_ECO_SETUP) constraints/cba_lane_func.sdc constraints/cba_lane_shift.sdc
+
+$(LANE_STAMPS)/9_clock: $(LANE_BUILD)/9_eco.odb lane-force
+	$(call lane_stamp,$< $(LANE_CLOCK_INPUTS))
+
+$(LANE_BUILD)/9_clock.odb: $(LANE_STAMPS)/9_clock
+	@rm -f $@
+	$(call lane_clock_measure,9_eco,9_eco_routed)
+	$(call lane_clock_round,9_eco,9_clock1_routed,clock_eco1)
+	$(call lane_clock_extract,9_clock1_routed)
+	$(call lane_clock_measure,9_clock1_routed,9_clock1_routed)
+	$(call lane_clock_round,9_clock1_routed,9_clock2_routed,clock_eco2)
+	$(call lane_clock_extract,9_clock2_routed)
+	$(call lane_clock_measure,9_clock2_routed,9_clock2_routed)
+	$(call lane_eco_timing,9_clock2_routed,func)
+	$(call lane_eco_timing,9_clock2_routed,shift)
+	$(LANE_CLOCK_TIMING_CHECK) $(foreach mode,func shift,$(LANE_BUILD)/reports/9_clock2_routed_$(mode)_timing.txt) \
+	  > $(LANE_BUILD)/reports/9_clock_timing_check.txt || { cat $(LANE_BUILD)/reports/9_clock_timing_check.txt; exit 1; }
+	cat $(foreach db,9_eco 9_clock1_routed 9_clock2_routed,$(LANE_BUILD)/reports/$(db)_arrivals.txt) \
+	  $(foreach db,9_clock1_routed 9_clock2_routed,$(LANE_BUILD)/reports/$(db)_eco.txt) \
+	  $(foreach mode,func shift,$(LANE_BUILD)/reports/9_clock2_routed_$(mode)_timing.txt) $(LANE_BUILD)/reports/9_clock_timing_check.txt \
+	  > $(LANE_BUILD)/reports/9_clock.txt
+	for corner in slow typ fast; do mv $(LANE_BUILD)/9_clock2_routed_$$corner.spef $(LANE_BUILD)/9_clock_$$corner.spef; done
+	mv $(LANE_BUILD)/9_clock2_routed.odb $@
+	cat $(LANE_BUILD)/reports/9_clock.txt
+
 # TOP ECO
 TOP_ECO_SETUP = $(TOP_SETUP) $(ECO_COMMON) flow/top/eco_extract.tcl
 TOP_ECO_VIEWS = $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib
@@ -105,3 +150,36 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/stamps/eco_stage
 	cat $(foreach round,1 2 3 4,$(TOP_BUILD)/reports/9_eco$(round)_summary.txt) $(TOP_BUILD)/reports/htree_taps_compare.txt $(foreach db,9_named 9_eco_routed,$(foreach mode,func shift,$(TOP_BUILD)/reports/$(db)_$(mode)_timing.txt)) $(foreach db,9_eco1_routed 9_eco2_routed 9_eco3_routed,$(TOP_BUILD)/reports/$(db)_func_timing.txt) > $(TOP_BUILD)/reports/9_eco.txt
 	mv $(TOP_BUILD)/9_eco_routed.odb $@
 	cat $(TOP_BUILD)/reports/9_eco.txt
+
+# CLOCK ECO
+# After the rounds, on their result. A cell whose net shorts a held clock wire
+# moves off it (the router reported none where a hold buffer's pin lay under a
+# gated leaf's Metal2), and a register clock pin over 130 ps at the typical corner
+# goes to the nearest leaf of its own clock (the packer's carry[35] register read
+# 153 ps at the end of a 0.9 mm branch net). The stage fails on a short left, a
+# moved held wire, an open or antenna net, a router marker, a clock pin over
+# 140 ps at the typical corner, a negative slack or an electrical miss at any
+# corner, or a tap that moved.
+TOP_CLOCK = $(TOP_OPENROAD) flow/top/clock_eco.tcl
+TOP_TIMING_GATE = awk '/ wns_ns / && $$4 < 0 { print "negative slack: " FILENAME ": " $$0; bad = 1 } \
+  /electrical_misses/ && $$3 > 0 { print "electrical misses: " FILENAME ": " $$0; bad = 1 } \
+  /wns_ns/ { found++ } END { if (bad || found != 12) { print "timing gate failed, " found " of 12 slack lines"; exit 1 } }'
+$(eval $(call top_stamp,clock_eco,$(TOP_ECO_SETUP) flow/top/clock_eco.tcl flow/top/shorts.tcl flow/top/held.tcl flow/top/taps.tcl $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_ECO_VIEWS) constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
+$(TOP_BUILD)/9_clock.odb: $(TOP_BUILD)/stamps/clock_eco
+	rm -f $@
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_eco TOP_CLOCK_SPEF=9_eco_routed $(TOP_CLOCK),clock_slews_9_eco)
+	$(call top_run,TOP_CLOCK_STEP=eco TOP_CLOCK_IN=9_eco TOP_CLOCK_OUT=9_clock_routed $(TOP_CLOCK),9_clock)
+	$(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=9_clock_routed $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_9_clock_routed)
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_clock_routed TOP_CLOCK_CHECK=1 $(TOP_CLOCK),clock_slews_9_clock_routed)
+	$(call top_eco_timing,9_clock_routed,func)
+	$(call top_eco_timing,9_clock_routed,shift)
+	$(TOP_TIMING_GATE) $(foreach mode,func shift,$(TOP_BUILD)/reports/9_clock_routed_$(mode)_timing.txt)
+	$(call top_eco_taps,9_clock_routed,slow)
+	$(call top_eco_taps,9_clock_routed,fast)
+	grep -h -A40 '^corner ' $(TOP_BUILD)/logs/taps_9_clock_routed_slow.log $(TOP_BUILD)/logs/taps_9_clock_routed_fast.log | grep -v '^\[' > $(TOP_BUILD)/reports/htree_taps_clock.txt
+	$(TOP_TAP_COMPARE) $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_BUILD)/reports/htree_taps_clock.txt > $(TOP_BUILD)/reports/htree_taps_clock_compare.txt || { cat $(TOP_BUILD)/reports/htree_taps_clock_compare.txt; exit 1; }
+	head -1 $(TOP_BUILD)/reports/9_eco_clock_slews.txt > $(TOP_BUILD)/reports/9_clock.txt
+	head -1 $(TOP_BUILD)/reports/9_clock_routed_clock_slews.txt >> $(TOP_BUILD)/reports/9_clock.txt
+	cat $(TOP_BUILD)/reports/9_clock_routed_summary.txt $(TOP_BUILD)/reports/htree_taps_clock_compare.txt $(foreach mode,func shift,$(TOP_BUILD)/reports/9_clock_routed_$(mode)_timing.txt) >> $(TOP_BUILD)/reports/9_clock.txt
+	mv $(TOP_BUILD)/9_clock_routed.odb $@
+	cat $(TOP_BUILD)/reports/9_clock.txt

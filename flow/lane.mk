@@ -3,6 +3,9 @@ LANE_BUILD := build/cba_lane
 LANE_RTL ?= rtl/cba_sram_1024x64.sv rtl/cba_clock_gate.sv rtl/cba_sync.sv rtl/cba_reset_sync.sv rtl/cba_input.sv rtl/cba_corr.sv rtl/cba_frame_table.sv rtl/cba_fsync.sv rtl/cba_plsdec.sv rtl/cba_fwd.sv rtl/cba_acq.sv rtl/cba_frx.sv rtl/cba_queue.sv rtl/cba_link.sv rtl/cba_ring_node.sv rtl/cba_lane_regs.sv rtl/cba_lane.sv
 CORR_TERMS ?= 25
 LANE_SDC := constraints/cba_lane_func.sdc
+# With 1 the final views are written from the clock ECO stage's database.
+LANE_CLOCK_ECO ?= 0
+LANE_FINAL_DB := $(if $(filter 1,$(LANE_CLOCK_ECO)),9_clock,9_eco)
 LANE_STAMPS := $(LANE_BUILD)/stamps
 LANE_LOGS := $(LANE_BUILD)/logs
 LANE_COMMON := $(sort $(wildcard flow/common/*))
@@ -146,11 +149,11 @@ $(LANE_BUILD)/9_drt.odb: $(LANE_STAMPS)/9_drt
 # that DEF with the kit's layer map.
 LANE_FINAL := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.def
 
-$(LANE_STAMPS)/10_final: $(LANE_BUILD)/9_eco.odb lane-force
+$(LANE_STAMPS)/10_final: $(LANE_BUILD)/$(LANE_FINAL_DB).odb lane-force
 	$(call lane_stamp,$< flow/lane/final.tcl $(LANE_FINISH))
 
 $(LANE_FINAL) &: $(LANE_STAMPS)/10_final
-	$(call lane_run,$(LANE_ENV) $(LANE_FINISH_OPENROAD) flow/lane/final.tcl,10_final)
+	$(call lane_run,$(LANE_ENV) LANE_FINAL_DB=$(LANE_FINAL_DB) $(LANE_FINISH_OPENROAD) flow/lane/final.tcl,10_final)
 
 # Extracted timing of the final database, one session for each mode and corner.
 

@@ -4,7 +4,7 @@ source flow/lane/config_finish.tcl
 set build $::env(LANE_BUILD)
 
 read_physical $macros
-read_db $build/9_eco.odb
+read_db $build/$::env(LANE_FINAL_DB).odb
 
 # VIEWS
 # Fill cells carry no logic and stay out of the netlist.
