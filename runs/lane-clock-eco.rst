@@ -253,18 +253,171 @@ Not checked
 Flow stage
 ----------
 
-The trial is a candidate for a lane stage after the ECO stage and before the
-final views. One round met the 0.35 ns with 0.09 ns in hand, kept every
-slack positive without repair, and took about 20 minutes on four threads
-(route, extraction and both modes). Before it goes in:
+The trial is now the lane stage ``lane-clock-eco`` in ``flow/eco.mk``
+(``flow/lane/clock_eco.tcl``, ``clock_eco_common.tcl`` and
+``clock_eco_measure.tcl``). It reads ``9_eco.odb`` with its extracted SPEFs,
+is stamped on their content and on its scripts, and writes ``9_clock.odb``,
+``9_clock_slow.spef`` (typ, fast likewise) and ``reports/9_clock.txt``. The
+final views read it only with ``LANE_CLOCK_ECO=1``. The default stays 0,
+because the switch changes the lane's views and so rebuilds the top.
 
-- The late edits name cells of this tree (``delaybuf_29_clk`` and the
-  others), and the tree builder names them anew on every build. The stage
-  needs the rule that was applied here by hand: skip the delay stage above a
-  subtree whose every sink is late, when its projected arrivals stay inside
-  the window and the net above has room under fanout 8. The early rule is
-  already in the ``plan`` step.
-- The ECO stage's held-net check holds every clock net as routed, so this
-  stage must come after it, and the final views must be written from its
-  database.
-- ``signoff`` and the flat run must be run on its result.
+Each round plans from the extracted arrivals of the database before it, and
+no cell is named by hand:
+
+- The window is the mean slow late arrival plus or minus 0.175 ns, half the
+  plan's 0.35 ns goal for the lane tree. A round with every sink inside it
+  edits nothing.
+- Late rule: one delay buffer of the tree builder (``delaybuf_N``) is skipped
+  above a subtree whose every leaf-net sink is later than the mean by more
+  than half that buffer's delay, so that no sink ends further from the mean.
+  The buffer is bypassed when everything below it qualifies. Otherwise the
+  root of a qualifying subtree below it moves to the buffer's input net. The projected arrivals must
+  stay in the window and the net above within fanout 8. The largest subtree
+  goes first, and a sink takes at most one skip a round.
+- Early rule, as in the trial: one ``sg13g2_buf_8`` for each group of
+  branch-net sinks below the early limit. The limit is the earliest projected
+  leaf-net arrival, or the window's low edge if that is later.
+- Round 2 plans from round 1's routed and extracted result.
+
+The stage fails on a touched net over fanout 8, router markers in the last
+DRC report (or no report), antenna nets, an open touched net, an untouched
+clock net whose wires are not the same shape for shape or not joined, and a
+touched wire or new cell pin that overlaps a held clock wire. The last check
+is there because the top's ECO router reached a new pin through a held wire
+without a marker. Untouched clock nets are held FIXED in every route. After
+extraction both modes are timed at the three corners, and the stage fails on
+a negative setup or hold WNS, an electrical miss or a report with rows
+missing.
+
+Stage run
+---------
+
+We copied ``9_eco.odb``, its SPEFs and stamps from the lane build into
+``/var/cache/cba_lane_ceco2`` and ran
+``make LANE_BUILD=/var/cache/cba_lane_ceco2 -o .../9_eco.odb lane-clock-eco``
+on four threads. The ``-o`` keeps make from walking back through the lane's
+earlier stages, whose stamps hold the lane build's paths. The run took 18
+minutes. Round 1 planned these edits from the arrivals of ``9_eco``:
+
+.. code-block:: text
+
+   mean 1.692 window 1.517 to 1.867, sinks outside 177 of 5675
+   bypass delaybuf_9_clk: 352 sinks 1.789 to 1.906, projected -0.143
+   move clkbuf_leaf_6_clk A clknet_2_2_0_clk: 97 sinks 1.779 to 1.811, projected -0.132
+   move delaybuf_11_clk A delaynet_13_clk: 40 sinks 1.809 to 1.855, projected -0.125
+   bypass delaybuf_29_clk: 946 sinks 1.771 to 1.923, projected -0.118
+   move u_acq/delaybuf_21_clk A delaynet_22_clk: 56 sinks 1.753 to 1.780, projected -0.114
+   early limit 1.559, leaf buffers 33 for 42 sinks
+
+The rule finds the trial's three late groups by itself. It bypasses
+``delaybuf_9_clk`` where the trial moved only the ``g_buffer`` leaf past it,
+and it adds two more skips, for ``u_frx``'s port-register tree and for a group
+of the correlator. The detailed route left 112, 11, 4 and then 0 markers, and
+every one of the 1,295 untouched clock nets kept its wires. Round 2 found
+every sink inside 1.490 to 1.840 ns and made no edit. The shorts check came
+in after this run, and the stage was run again from the same copy with the
+committed scripts. It found no short and wrote a database equal byte for
+byte to the first one, so the sign-off run below stands for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``9_eco``
+     - ``9_clock``
+   * - spread, slow / fast (ns)
+     - 0.475 / 0.222
+     - 0.247 / 0.121
+   * - insertion min / max, slow (ns)
+     - 1.447 / 1.923
+     - 1.553 / 1.800
+   * - mean arrival, slow (ns)
+     - 1.692
+     - 1.665
+   * - func setup WNS, slow / typ / fast (ns)
+     - +0.248 / +1.630 / +2.371
+     - +0.155 / +1.569 / +2.325
+   * - func hold WNS, slow / typ / fast (ns)
+     - +0.314 / +0.175 / +0.058
+     - +0.221 / +0.104 / +0.034
+   * - shift setup WNS, slow / typ / fast (ns)
+     - +1.699 / +5.077 / +7.009
+     - +1.714 / +5.086 / +7.013
+   * - shift hold WNS, slow / typ / fast (ns)
+     - +0.314 / +0.175 / +0.058
+     - +0.221 / +0.104 / +0.034
+   * - slew, capacitance and fanout misses
+     - 0
+     - 0
+   * - clock cells
+     -
+     - 33 ``sg13g2_buf_8`` added, 2 ``sg13g2_buf_16`` removed, +688 um2
+   * - sign-off ``clock_skew_ns`` / ``port_skew_ns``
+     - 0.453 / 0.192
+     - 0.235 / 0.100
+   * - sign-off setup / hold slack (ns)
+     - +0.213 / +0.078
+     - +0.131 / +0.034
+
+The first column's sign-off figures are from the lane's own sign-off run in
+the shared build. The second is a run on the final views of the stage's
+result, written with ``LANE_CLOCK_ECO=1`` into the same folder, from a
+worktree whose ``build/cba_lane`` is that folder:
+``signoff run signoff/cba_lane.toml -j 4 --only
+timing,routing,antenna,placement,drc,lvs,equiv,structure``. It gave
+SIGNOFF PARTIAL with all 15 checks that ran passing, DRC and LVS included.
+The slack loss is the one that the trial described (the ``dsc_ready`` input
+path to ``u_frx/written[1]_reg`` and the SRAM data hold at the fast corner).
+The whole run is below.
+
+Checks seen to fail
+-------------------
+
+Each check was given a bad input in a session of its own on ``9_eco.odb``,
+or through make for the timing check:
+
+- fanout: a leaf buffer moved onto a clock net that already drives 8 loads
+  (``clkfan_net_18 drives 9 loads, over 8``),
+- route: a DRC report with one marker, one antenna net, a touched net whose
+  wire was removed (``clknet_2_1_0_clk: unrouted``) and a missing DRC report,
+- held nets: the wire of one untouched clock net removed
+  (``changed delaynet_27_clk``, one open),
+- shorts: a buffer placed on a Metal1 via of ``clk``
+  (``to clk on Metal1 at 468.095 1270.055 um``),
+- timing: a fast hold WNS of -0.012 ns, two electrical misses at the typical
+  corner, a report cut to five rows, and a missing report. Each stopped the
+  make step.
+
+Whole sign-off run
+------------------
+
+The whole run (``signoff run signoff/cba_lane.toml -j 4``, same worktree and
+views) gave SIGNOFF FAIL: 28 groups passed, and lock, frozen, rebuilt,
+levels and faults were not applicable. The one failure is ``rtl``:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2391 s
+           fail registers: 23 of 5842 registers' next states differ from the RTL:
+             u_acq.u_corr.metric[0], u_acq.u_corr.metric[10], ... and 18 more
+           note: 99 registers of the RTL have no partner: u_acq.u_corr.plus_abs_im[10], ...
+
+The lane's own run on ``9_eco`` passed this check with 5,884 of 5,932
+registers proved and 64 random runs without a difference. Its RTL and
+``1_synth.v`` have the same hashes as ours, and the final netlists hold the
+same 5,779 registers by name. Our run paired fewer registers (5,789 clocks
+proved against 5,878) and then left the correlator's metric registers
+unmatched or undecided. ``equiv`` proves the final netlist equal to
+``1_synth.v``, so the clock edits did not change the logic. We have not found
+why the pairing changed, and this stays open.
+
+Not run
+-------
+
+- Round 2 made no edit on this lane, so its edit path has run only as
+  round 1.
+- The flat run and the top were not rebuilt, so the skew through the
+  hierarchy with this stage on is not known. The lane's mean arrival moves
+  27 ps earlier at the slow corner, and the hub's balance follows the lane's
+  Liberty view.
+- The scan shift simulation was not rerun.
