@@ -11,7 +11,7 @@ TOP_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 TOP_VIEWS = $(TOP_BUILD)/lane/cba_lane.lef $(TOP_BUILD)/lane/cba_lane_slow.lib
 TOP_CORNER_VIEWS = $(TOP_VIEWS) $(TOP_BUILD)/lane/cba_lane_fast.lib
 
-.PHONY: top top-abstract top-synth top-floorplan top-scan top-macro top-pdn top-gpl top-chains top-place top-check top-htree top-repair top-route top-eco top-final top-gds top-picture early-top top-clean top-force
+.PHONY: top top-abstract top-synth top-floorplan top-scan top-macro top-pdn top-gpl top-chains top-place top-check top-htree top-repair top-route top-eco top-clock-eco top-final top-gds top-picture early-top top-clean top-force
 
 top: top-abstract top-place top-check top-htree top-gds
 top-abstract: $(TOP_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib $(TOP_BUILD)/lane/cba_lane_fast.lib
@@ -151,14 +151,14 @@ $(TOP_BUILD)/9_named.odb: $(TOP_BUILD)/stamps/named
 	$(call top_run,$(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract)
 
 # ECO
-# The ECO stage on the named database is in flow/eco.mk.
+# The ECO rounds on the named database and the clock ECO after them are in
+# flow/eco.mk.
+top-clock-eco: $(TOP_BUILD)/9_clock.odb
 
 # FINAL VIEWS
-# From the ECO stage's database, which holds every clock net as routed. The stage
-# once stopped on its own held-net check (one gated leaf net left open after the
-# antenna repair had moved a cell on it); the repair now runs with every earlier
-# cell locked. TOP_ROUTED=9_named takes the database before the ECO instead.
-TOP_ROUTED ?= 9_eco
+# From the clock ECO's database. TOP_ROUTED=9_eco takes the ECO rounds' result,
+# and TOP_ROUTED=9_named the database before the ECO.
+TOP_ROUTED ?= 9_clock
 $(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef &: $(TOP_BUILD)/stamps/final
 	$(call top_run,TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD) flow/top/final.tcl,final)
