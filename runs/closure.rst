@@ -537,3 +537,79 @@ Not run or not checked
 - The hand-off target (``make handoff``) was not run on these databases.
 - The lane's skew budget (0.32 ns routed) that the review asked for is not
   met; see row R18 of the design review.
+
+Clock ECO after the rounds
+--------------------------
+
+The whole run of the top after the ECO rounds left two classes open, both in
+the clock network that the rounds hold:
+
+- routing and lvs: one Metal2 short at (1450.560, 618.240) um between the held
+  gated leaf ``clknet_4_4__leaf_clk_gated_40`` and
+  ``u_hub/u_pack/u_buffer/g_word[10].value[0]``. The first round had placed
+  ``hold12454`` with its ``A`` pin under the leaf's held Metal2 wire, and the
+  router reached the pin through it while reporting no violation.
+- clocks: 153.23 ps at the typical corner against 150 ps on
+  ``u_hub/u_pack/carry[35]_reg/CLK``. The register hangs on
+  ``clknet_7_98__leaf_clk_hub_regs``, a branch net of an ``sg13g2_buf_16``
+  that also feeds two leaf buffers and a dummy load, with 0.205 pF of wire
+  over 0.9 mm. ``u_hub/u_desc/region_rdata[57]_reg`` on the same net read
+  145 ps.
+
+A stage after the rounds (``flow/top/clock_eco.tcl``, make target
+``top-clock-eco``, database ``9_clock``) mends both without touching the rest
+of the tree:
+
+- ``flow/top/shorts.tcl`` compares every wire of the unheld nets, vias with
+  their own box on each metal layer, and every cell pin on Metal1 with the
+  held clock nets' wires on the same layer. On the fourth round's result it
+  reports exactly the short above (6 s for the whole top); on the routed top
+  before the ECO (``9_named``) it reports none. A first version counted each
+  via with its whole outline and also reported overlaps beside the held
+  nets' ``TopVia1`` cuts, where the via's TopMetal1 pad is far wider than its
+  Metal5 pad; none of them was a short.
+- The cell whose pin lies nearest a short is set a few microns aside and
+  legalized with every other cell locked, until none of its pins lies under a
+  held wire; its nets are routed again. ``hold12454`` moved 2.88 um.
+- A session with the typical corner alone lists the slew at every register
+  clock pin (5,662, the count that sign-off's clocks check reports). A pin over
+  130 ps goes to the nearest leaf net with fewer than eight loads below the
+  same clock gates and inversions. ``carry[35]`` went to
+  ``clknet_leaf_449_clk_hub_regs`` (34 um from its nearest sink) and
+  ``region_rdata[57]`` to ``clknet_leaf_435_clk_hub_regs`` (88 um).
+- The stage fails on a short left, a held wire that moved, an open or antenna
+  net, a router marker, a register clock pin over 140 ps at the typical corner,
+  a negative slack or an electrical miss at any corner in either mode, and a
+  tap that moved more than 10 ps. The short and slew checks failed on the
+  fourth round's result (one short, two pins over 140 ps) before the edits;
+  the slack gate failed on a report with a -0.010 ns line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``9_eco``
+     - ``9_clock``
+   * - shorts against held clock nets (own check)
+     - 1
+     - 0
+   * - worst register clock pin slew, typical (ns)
+     - 0.1532
+     - 0.1171
+   * - func setup slow / hold fast (ns)
+     - +0.231 / +0.051
+     - +0.210 / +0.024
+   * - electrical misses, three corners
+     - 0
+     - 0
+   * - tap spread slow / fast (ns)
+     - 0.071 / 0.048
+     - 0.071 / 0.048
+   * - held clock nets with changed wires
+     -
+     - 0 of 1,991
+
+The stage's own figures are from ``reports/9_clock.txt``. It rerouted five
+nets: the two clock nets that changed loads and the three nets of
+``hold12454``. The fast hold slack fell by 27 ps because the two registers now
+sit one leaf stage later; it stays positive without repair.
