@@ -178,8 +178,9 @@ the flat run (R12), which still shows the output budget misses listed there.
      - Flat run of the closure pass (skew item) and the routed lane's sink
        spread in the record "Closure pass"; the release flat run reads
        0.924 ns (record "Release 1.0 pass"), and a clock ECO on the routed
-       lane took its spread from 0.475 to 0.240 ns in a trial (record "Lane
-       clock ECO trial"). Open while the flat skew misses.
+       lane took its spread from 0.475 to 0.240 ns in a trial and to 0.247 ns
+       as a flow stage on a copy (record "Lane clock ECO trial"), not yet in
+       the build. Open while the flat skew misses.
    * - R19
      - The plan's insertion budget still said 1.5 ns inside a lane, and the
        hold cost of the unshared clock path rose with the lane's latency.

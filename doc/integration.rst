@@ -230,7 +230,7 @@ fewer points must check the drop again.
    * - top
      - 0.29% (3.46 mV)
      - 1.5%
-     - 166.34 mW, each lane at its own run's power
+     - 166.32 mW, each lane at its own run's power
      - release top, whole sign-off run
 
 Both runs are in ``runs/release-1.0.rst``. Power comes from the bench's
@@ -314,9 +314,9 @@ sinks arrive from 2.077 to 2.851 ns at the slow corner and from 0.908 to
 lanes' sinks at the slow corner in the flat run.
 
 The chip balances its clock to the top's ``clk`` pin. The top's Liberty views
-give the latest arrival as ``max_clock_tree_path``, 2.658 ns at the slow
-corner and 1.240 ns at the fast one, and the earliest as
-``min_clock_tree_path``, 1.921 and 0.844 ns. The flat run reads the sinks
+give the latest arrival as ``max_clock_tree_path``, 2.659 ns at the slow
+corner and 1.241 ns at the fast one, and the earliest as
+``min_clock_tree_path``, 1.923 and 0.845 ns. The flat run reads the sinks
 from 1.879 to 2.851 ns at the slow corner; for skew across the block's edge,
 its figures are the ones to use.
 
@@ -587,31 +587,22 @@ chip must still do the following.
 Open and estimated items
 ------------------------
 
-These items stand in ``signoff/pending`` for the release databases. The
+The item below stands in ``signoff/pending`` for the release databases. The
 figures come from the top's whole sign-off run and the release flat run
 (``runs/release-1.0.rst``). The lane's whole run passes all 28 groups, with
 setup +0.213 ns, hold +0.078 ns and a static drop of 0.07%. The top's whole
-run passes 26 groups, slack among them (setup +0.386 ns, hold +0.052 ns).
+run, on the top after its clock ECO stage, passes every group.
 
-- Top routing and LVS: one short on Metal2 at (1450.56, 618.24) um between
-  the gated clock leaf ``clknet_4_4__leaf_clk_gated_40`` and
-  ``u_hub/u_pack/u_buffer/g_word[10].value[0]``. The ECO stage placed a hold
-  buffer with its input pin under the leaf's held wire.
-- Top clocks: 153.23 ps of clock slew at the typical corner on
-  ``u_hub/u_pack/carry[35]_reg/CLK`` against 150 ps, one pin of the packer's
-  gated tree.
 - Skew through the hierarchy: 0.924 ns at the slow corner against 0.6 ns in
   the flat run (0.483 ns at the fast corner). Both ends are hub sinks, the
-  latest late arrival at 2.851 ns and the earliest early one at 1.879 ns,
+  latest late arrival at 2.852 ns and the earliest early one at 1.881 ns,
   and the lanes' sinks lie between them. The lane's own routed spread is
   0.475 ns (``runs/release-1.0.rst``, section "Skew through the hierarchy").
 
-The whole run judged the top after three ECO rounds. There, the output
-buffer's SRAM output ``A_DOUT[19]`` read 67.86 fF against 64 fF; the stage's
-fourth round buffers it, and the hand-off views come from the top after that
-round (``runs/release-1.0.rst``). The ECO stage holds every clock net (1,994
-held nets, no wire changed) and keeps each tap within 10 ps of the routed
-database before it (8 ps at most on this top).
+The ECO stage holds every clock net (no wire of a held net changed) and keeps
+each tap within 10 ps of the routed database before it. The clock ECO stage
+after it reroutes only the nets that it changes (five on this top) and checks
+every other net's wires against the held clock nets for overlaps.
 
 Some figures rest on models rather than on the layout:
 

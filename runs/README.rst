@@ -281,6 +281,24 @@ and fill excluded.
      - n/a
      - 0 router, 0 antenna nets
      - clock spread 0.240 ns slow (was 0.475)
+   * - Lane clock ECO stage on a copy of the lane (Lane clock ECO trial)
+     - lane
+     - detailed route and extraction, copy
+     - +0.155
+     - 0.000
+     - +0.034 fast
+     - n/a
+     - 0 router, 0 antenna nets
+     - clock spread 0.247 ns slow (was 0.475); not in the build (LANE_CLOCK_ECO=0)
+   * - Top clock ECO after the rounds (Closure pass, "Clock ECO after the rounds")
+     - top
+     - GDS, whole sign-off run
+     - +0.210 (flow)
+     - 0.000
+     - +0.024 fast (flow)
+     - n/a
+     - 0 router markers, 0 shorts against held nets
+     - 747,593 um2
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

@@ -7,7 +7,7 @@ checks. The lane is the closure lane, unchanged, and its whole run of the
 first release pass (SIGNOFF PASS, 28 groups) stands: no file that the lane
 reads changed after it.
 
-Two stages of the top changed:
+Three stages of the top changed:
 
 - The route (7113599) routes the H-tree first and alone, gives its nets their
   antenna diodes in that route, and then routes the rest with the tree held
@@ -16,14 +16,62 @@ Two stages of the top changed:
   previous round's routed and extracted database, the last one buffering a
   macro output that the design repair leaves (record "Closure pass", section
   "ECO in rounds").
+- A clock ECO stage after the rounds (68b8a81) moves the cell whose net
+  shorted a held clock wire and puts the two registers over the clock slew
+  bound on nearby leaves (record "Closure pass", section "Clock ECO after the
+  rounds").
 
-The whole run (``build/signoff/top``, started on 4fb728e) judged the top after
-three ECO rounds. The fourth round came after it, and a run of the groups that
-it can change judged its result (``build/signoff/top-eco4``). Figures name the
-report that they come from; the flat run is ``build/checks/flat``.
+The last whole run (``build/signoff/top``, started on 68b8a81) judged the top
+after the clock ECO. The earlier runs of this pass, on the top after three and
+after four ECO rounds, are kept below. Figures name the report that they come
+from; the flat run is ``build/checks/flat``.
 
 Verdicts
 --------
+
+Whole run, top after the clock ECO, 2,882 s (the slowest group, drc, finished at 2,874 s beside the flat run, the hand-off build and a CI rehearsal) at ``-j 12``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 34 s
+   PASS  crossings    8 of 8 items passed, 42 s
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  placement    3 of 3 items passed, 96 s
+   PASS  antenna      1 of 1 items passed, 116 s
+   PASS  parasitics   3 of 3 items passed, 135 s
+   PASS  electrical   19 of 19 items passed, 140 s
+   PASS  slack        39 of 39 items passed, 141 s
+   PASS  corners      12 of 12 items passed, 143 s
+   PASS  grid         7 of 7 items passed, 357 s
+   PASS  clocks       16 of 16 items passed, 428 s
+   PASS  constrained  19 of 19 items passed, 428 s
+   PASS  exceptions   3 of 3 items passed, 428 s
+   PASS  sdc          23 of 23 items passed, 430 s
+   PASS  bench        16 of 16 items passed, 760 s
+   PASS  routing      4 of 4 items passed, 785 s
+   PASS  coverage     13 of 13 items passed, 790 s
+   PASS  power        4 of 4 items passed, 801 s
+   PASS  macros       15 of 15 items passed, 810 s
+   PASS  gatesim      24 of 24 items passed, 811 s
+   PASS  rtl          6 of 6 items passed, 834 s
+   PASS  ir           2 of 2 items passed, 884 s
+   PASS  lvs          12 of 12 items passed, 1024 s
+   PASS  mutants      2 of 2 items passed, 1405 s
+   PASS  drc          3 of 3 items passed, 2874 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cba_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``slack`` passes at every corner and mode: setup +0.373 ns (func, slow), hold
++0.024 ns (fast, both modes). Power is 166.32 mW and the static drop 0.29%
+(3.46 mV).
 
 Whole run, top after three ECO rounds, 2,175 s at ``-j 12``:
 
@@ -118,39 +166,43 @@ Flat run
 --------
 
 ``make flat-timing`` on the whole runs' netlists and SPEF (the lane's of the
-first pass, the top's of this one), four sessions. 308 items pass and 2 fail,
-the skew at the slow corner in both modes.
+first pass, the top's of the run after the clock ECO), four sessions. 308
+items pass and 2 fail, the skew at the slow corner in both modes.
 
 .. code-block:: text
 
-   PASS  func/slow/setup/all        0.440  worst u_hub/u_merge/member[3]_reg/Q to u_hub/u_merge/cmd_words[3]_reg/D
+   PASS  func/slow/setup/all        0.425  worst ts_ready to u_hub/u_obuf/skid_data[37]_reg/D
    PASS  func/slow/hold/all         0.199
-   PASS  func/fast/hold/all         0.052
-   PASS  func/slow/clock/insertion  2.851  <=5.1
-   FAIL  func/slow/clock/skew       0.924  <=0.6  latest late 2.851 less earliest early 1.879 less 0.047
+   PASS  func/fast/hold/all         0.024  worst u_hub/u_pack/carry[52]_reg/Q to u_hub/u_pack/u_buffer/g_word[24].value[50]_reg/SCD
+   PASS  func/slow/clock/insertion  2.852  <=5.1
+   FAIL  func/slow/clock/skew       0.924  <=0.6  latest late 2.852 less earliest early 1.881 less 0.047
    PASS  func/slow/clock/taps       0.074  <=0.1  latest late 0.942 less earliest early 0.821 less 0.047
    INFO  func/fast/clock/skew       0.483
    INFO  func/fast/clock/taps       0.050
 
 Hold on every top-to-lane, lane-to-top and lane-to-lane group is met in both
-modes. The worst are ``u_lane3`` to the hub's ring node (+0.142 ns fast,
-+0.351 ns slow) and the hub's fetch unit to ``u_lane2`` (+0.265 ns fast). The
+modes. The worst is ``u_lane3`` to the hub's ring node (+0.142 ns fast). The
 lane budgets are met in all four placements: the worst input setup is
-``dsc_ready`` at ``u_lane3`` (+0.265 ns), input hold ``scan_in[0]`` (+0.091 ns,
-fast), output setup ``lane_locked`` (+1.920 ns) and output hold
-``ring_out_data[2]`` at ``u_lane0`` (+0.104 ns, fast).
+``dsc_ready`` at ``u_lane3`` (+0.265 ns). The fast hold through the hierarchy
+fell from +0.052 to +0.024 ns: the packer's ``carry[35]`` register now sits
+one leaf stage later, and the scan path into the next word's register reads
+the same figure in the flow's final timing.
 
 Skew through the hierarchy
 --------------------------
 
-The skew is 0.924 ns, against 0.874 ns in the first pass. The lanes' sinks lie
-between 1.979 and 2.718 ns; the hub's reach from 1.879 ns (early) to 2.851 ns
-(late), so both ends are hub sinks again, and the hub's earliest sink came
-60 ps earlier on the new route. The lane's own routed spread (0.475 ns) is the
-larger cause. A clock ECO on the routed lane, driven by its extracted
-arrivals, brought that spread to 0.240 ns in a trial with every slack kept
-positive (record "Lane clock ECO trial"); it is not in the flow, and no flat
-run has been made with it.
+The skew is 0.924 ns, as before the clock ECO. The lanes' sinks lie between
+1.979 and 2.718 ns; the hub's reach from 1.881 ns (early, the descriptor
+SRAM's clock pin behind two trim buffers) to 2.852 ns (late, the packer's
+input entries behind the clock gates on ``clknet_leaf_7_clk_hub``, whose
+trees are three buffers deep below the gate). Both ends are hub sinks, and
+the lanes' own spread is the next limit: with the hub inside the lanes'
+window the skew would still be about 0.69 ns. The lane clock ECO stage
+(``make lane-clock-eco``) brought a copy of the lane's spread from 0.475 to
+0.247 ns with every slack positive, but a whole lane run on its result failed
+``rtl`` on the pairing of 23 correlator registers while ``equiv`` passed
+(record "Lane clock ECO trial"), so it stays off (``LANE_CLOCK_ECO=0``) and
+no flat run was made with it.
 
 Own checks
 ----------
@@ -162,19 +214,20 @@ Own checks
      - Result
    * - hold buffers (``make check-hold``)
      - lane 1.72%, top 5.33% of cell area, against under 8% (top after the
-       fourth ECO round)
+       clock ECO)
    * - lane utilization (``make check-util``)
-     - 51.80% after global placement (lane unchanged)
+     - 51.80% after global placement (lane unchanged, not rerun)
    * - four-state simulation after reset (``make xcheck``)
      - 19 control outputs known in all 428 samples, on the whole runs'
-       netlists
-   * - scan shift simulation (``make scan-sim``, ``make scan-sim-top``)
-     - all 20 chains of the routed top pass, after the third and again after
-       the fourth ECO round
+       netlists (top after the clock ECO)
+   * - scan shift simulation (``make scan-sim-top``)
+     - all 20 chains of the routed top pass after the clock ECO
    * - ``make handoff``
      - GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at slow,
        typical and fast for both levels, and the tap reports, in
-       ``build/handoff``, the top's from the database after the fourth round
+       ``build/handoff``, the top's from the database after the clock ECO
+       (clock tree paths of the top's Liberty 1.923 to 2.659 ns slow, 0.845 to
+       1.241 ns fast)
 
 First release pass
 ------------------

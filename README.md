@@ -21,46 +21,41 @@ A picture of the routed lane is in `runs/lane-routed.png`.
 
 ## Status
 
-The design is not signed off. The release pass (record
-`runs/release-1.0.rst`) rebuilt the top with the H-tree routed first and the
-ECO stage in rounds, ran `signoff` whole on it with `--record`, then the flat
-run and the own checks. The lane's whole run of the first release pass stands
-(no lane input changed).
+The design is not signed off: both levels pass `signoff` whole, and the skew
+through the hierarchy in the flat run is still missed. The release pass
+(record `runs/release-1.0.rst`) rebuilt the top with the H-tree routed first,
+the ECO stage in rounds and a clock ECO after them, ran `signoff` whole on it
+with `--record`, then the flat run and the own checks. The lane's whole run of
+the first release pass stands (no lane input changed).
 
 - `cba_lane`: **SIGNOFF PASS**, 28 groups.
-- `cba_top`: **SIGNOFF FAIL** after three ECO rounds, 26 groups pass (slack,
-  drc, ir, power, gatesim, mutants, levels and goals among them). Failed:
-  routing and lvs on one Metal2 short that the ECO's first round made between
-  a hold buffer's pin and a held clock leaf, and clocks on one packer pin at
-  153 ps of slew at the typical corner (150 allowed). Electrical was open on
-  one SRAM output (67.86 fF against 64); the fourth ECO round buffers it.
-- `cba_top` after the fourth ECO round: electrical and slack pass in a run of
-  the groups that the round can change; routing, lvs and clocks stay open on
-  the same short and slew (record `runs/release-1.0.rst`).
+- `cba_top`: **SIGNOFF PASS**, 30 groups (top built at commit 68b8a81, whole
+  run `build/signoff/top`, 2,882 s). The clock ECO stage mended the last Metal2 short
+  and the typical-corner clock slew of the earlier whole run.
 - Flat run: setup, hold, insertion, tap spread (74 ps) and the lane budgets
   in all four placements are met; the skew (0.924 ns) is missed.
 
-Figures from the release pass (top built at commit 4fb728e, whole runs in
+Figures from the release pass (top built at commit 68b8a81, whole runs in
 `build/signoff/lane` and `build/signoff/top`, flat run `build/checks/flat`):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.213 ns, hold +0.078 ns (fast); top: setup +0.386 ns, hold +0.052 ns (fast) | whole sign-off runs |
-| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top hold +0.051 ns in the flow's final timing, +0.052 ns at sign-off; the worst setup path (`ts_ready` to `u_hub/u_obuf/skid_data[37]_reg`) reads +0.231 ns in the flow and +0.386 ns at sign-off, whose port budgets differ from the flow's SDC; the worst register path reads +0.440 ns in the flow and in the flat run on sign-off's SPEF | runs/release-1.0.rst |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.213 ns, hold +0.078 ns (fast); top: setup +0.373 ns, hold +0.024 ns (fast) | whole sign-off runs |
+| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top hold +0.024 ns in the flow's final timing and at sign-off; the worst setup path (`ts_ready` to `u_hub/u_obuf/skid_data[37]_reg`) reads +0.210 ns in the flow and +0.373 ns at sign-off, whose port budgets differ from the flow's SDC | runs/release-1.0.rst |
 | Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | whole sign-off runs |
 | Modes | func and shift | both timed at both levels and all three corners | whole sign-off runs |
-| Insertion delay | at most 5.1 ns | 2.851 ns slow, 1.324 ns fast | flat run |
+| Insertion delay | at most 5.1 ns | 2.852 ns slow, 1.325 ns fast | flat run |
 | Partition taps | spread at most 100 ps | 74 ps slow, 50 ps fast; H-tree report 71 ps slow | flat run, H-tree report |
 | Skew through the hierarchy | at most 0.6 ns | 0.924 ns slow (miss), 0.483 ns fast | flat run |
 | Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.142 ns (`u_lane3` to the hub's ring node, fast) | flat run |
-| Hold through the hierarchy | met | +0.199 ns slow, +0.052 ns fast | flat run |
+| Hold through the hierarchy | met | +0.199 ns slow, +0.024 ns fast | flat run |
 | Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.265 ns, input hold +0.091 ns, output setup +1.920 ns, output hold +0.104 ns | flat run |
 | Hold buffers | under 8% of cell area | lane 1.72%, top 5.33% | make check-hold |
 | Lane starting utilization | 52% | 51.80% after global placement | make check-util |
 | Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | whole sign-off runs |
 | Static IR drop | 1.5% per level | lane 0.07%; top 0.29% (3.46 mV) | whole sign-off runs |
-| Power | reported | lane 32.19 mW; top 166.34 mW | whole sign-off runs |
-| Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the routed top | make scan-sim |
+| Power | reported | lane 32.19 mW; top 166.32 mW | whole sign-off runs |
+| Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the routed top after the clock ECO | make scan-sim-top |
 | Unknown outputs after reset | none | 19 control outputs known in all 428 samples | make xcheck |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
 | Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | whole sign-off runs |
@@ -85,21 +80,29 @@ estimates in that sense.
   repair; the leg to `u_lane1` no longer weaves (74 ps in the flat run, was
   180 ps).
 - Top setup: the ECO stage runs in rounds on its own extracted results;
-  setup +0.386 ns at sign-off (was -0.0098 ns).
+  setup +0.373 ns at sign-off (was -0.0098 ns).
+- Top routing, lvs and clocks: a clock ECO stage after the rounds moves the
+  hold buffer whose net shorted a held clock leaf, and puts the two registers
+  at the end of a 0.9 mm branch net on nearby leaves (153 ps at the typical
+  corner, now 117 ps at worst); record "Closure pass", section "Clock ECO
+  after the rounds".
 
 ### Open
 
-Each is in `signoff/pending` with its figure:
+In `signoff/pending` with its figure:
 
-- Top routing and lvs: one Metal2 short between the ECO's hold buffer
-  `hold12454` and the held clock leaf `clknet_4_4__leaf_clk_gated_40`. The
-  ECO's placement must keep new cells' pins clear of held wires.
-- Top clocks: 153 ps of clock slew at the typical corner on one pin of the
-  packer's gated tree (`u_hub/u_pack/carry[35]_reg/CLK`).
-- Skew through the hierarchy 0.924 ns: the hub's sinks span 1.879 to
-  2.851 ns and the lanes' 1.979 to 2.718 ns. A clock ECO on the routed lane
-  brought the lane's spread from 0.475 to 0.240 ns in a trial (record
-  "Lane clock ECO trial"); it is not in the flow yet.
+- Skew through the hierarchy 0.924 ns: the hub's sinks span 1.881 to
+  2.852 ns and the lanes' 1.979 to 2.718 ns. The lane clock ECO stage
+  (`make lane-clock-eco`, off by default: `LANE_CLOCK_ECO=0`) brought a copy
+  of the lane's spread from 0.475 to 0.247 ns with every slack positive, but
+  a whole lane run on its result failed `rtl` on the pairing of 23 correlator
+  registers while `equiv` passed, which is not yet understood (record "Lane
+  clock ECO trial"). The hub's own spread needs the same treatment: its
+  earliest sink is the descriptor SRAM's clock pin and its latest the
+  packer's input entries behind `clknet_leaf_7_clk_hub`.
+
+Not in the pending list:
+
 - The ECO's tap check allows 10 ps a tap (was 2 ps), because rerouted nets
   beside a tap net change its coupling; the tree's nets have no shield.
 - The bench's simulation margin against its 40 s setting (record "Bench run
