@@ -317,7 +317,7 @@ The chip balances its clock to the top's ``clk`` pin. The top's Liberty views
 give the latest arrival as ``max_clock_tree_path``, 2.659 ns at the slow
 corner and 1.241 ns at the fast one, and the earliest as
 ``min_clock_tree_path``, 1.923 and 0.845 ns. The flat run reads the sinks
-from 1.879 to 2.851 ns at the slow corner; for skew across the block's edge,
+from 1.881 to 2.852 ns at the slow corner; for skew across the block's edge,
 its figures are the ones to use.
 
 ``ring_clk`` enters on the west edge at y = 1,375.50 um and has an ordinary
