@@ -4,7 +4,7 @@ LANE_RTL ?= rtl/cba_sram_1024x64.sv rtl/cba_clock_gate.sv rtl/cba_sync.sv rtl/cb
 CORR_TERMS ?= 25
 LANE_SDC := constraints/cba_lane_func.sdc
 # With 1 the final views are written from the clock ECO stage's database.
-LANE_CLOCK_ECO ?= 0
+LANE_CLOCK_ECO ?= 1
 LANE_FINAL_DB := $(if $(filter 1,$(LANE_CLOCK_ECO)),9_clock,9_eco)
 LANE_STAMPS := $(LANE_BUILD)/stamps
 LANE_LOGS := $(LANE_BUILD)/logs

@@ -292,8 +292,8 @@ missing.
 Stage run
 ---------
 
-We copied ``9_eco.odb``, its SPEFs and stamps from the lane build into
-``/var/cache/cba_lane_ceco2`` and ran
+The stage ran on copies of ``9_eco.odb``, its SPEFs and stamps from the
+lane build, in ``/var/cache/cba_lane_ceco2``, with
 ``make LANE_BUILD=/var/cache/cba_lane_ceco2 -o .../9_eco.odb lane-clock-eco``
 on four threads. The ``-o`` keeps make from walking back through the lane's
 earlier stages, whose stamps hold the lane build's paths. The run took 18
@@ -408,8 +408,9 @@ registers proved and 64 random runs without a difference. Its RTL and
 same 5,779 registers by name. Our run paired fewer registers (5,789 clocks
 proved against 5,878) and then left the correlator's metric registers
 unmatched or undecided. ``equiv`` proves the final netlist equal to
-``1_synth.v``, so the clock edits did not change the logic. We have not found
-why the pairing changed, and this stays open.
+``1_synth.v``, so the clock edits did not change the logic. Why the pairing
+changed was not found on the copy; see the next section for the run on the
+lane build itself.
 
 Not run
 -------
@@ -421,3 +422,53 @@ Not run
   27 ps earlier at the slow corner, and the hub's balance follows the lane's
   Liberty view.
 - The scan shift simulation was not rerun.
+
+Stage on in the flow
+--------------------
+
+``LANE_CLOCK_ECO`` is now 1, so the lane's final database, GDS and views
+come from ``9_clock``. ``make lane`` on the lane build ran the stage from the
+unchanged ``9_eco`` (``build/cba_lane/reports/9_clock.txt``); its arrivals
+equal the copy's to the picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow extraction)
+     - ``9_eco``
+     - ``9_clock``
+   * - clk sinks, slow late arrival
+     - 1.447 to 1.923 ns (0.475)
+     - 1.553 to 1.800 ns (0.247)
+   * - clk sinks, fast late arrival
+     - 0.631 to 0.853 ns (0.222)
+     - 0.676 to 0.798 ns (0.121)
+   * - edits
+     - –
+     - round 1: 33 leaf buffers added, 2 delay buffers bypassed, 73 nets
+       rerouted; round 2: none
+   * - func setup / hold, slow
+     - –
+     - +0.155 / +0.221 ns
+   * - func hold, typical / fast
+     - –
+     - +0.104 / +0.034 ns
+
+The lane's Liberty view, written from the new final database, gives clock
+tree paths of 1.236 to 1.464 ns at the slow corner (1.135 to 1.581 before).
+
+The whole sign-off run of the lane on this build (``make signoff-lane
+THREADS=6``, output in ``build/signoff/lane``) gave **SIGNOFF PASS
+cba_lane, 29 passed** (frozen, rebuilt, levels, faults and record not
+applicable). ``rtl`` passed 7 of 7 items; 48 of 18,436 compare points rest
+on 20,000 random cycles (the correlator's ``sof_im`` and ``sof_re`` and the
+PLS decoder's projections, as before). Sign-off setup is +0.131 ns and hold
++0.034 ns (both modes, all corners); ``clocks`` passes 16 of 16, with the
+port-register skew of ``clk`` at 0.100 ns against 0.5 at the slow corner.
+
+The copy's run had read the RTL a second way (its ``rtl`` folder holds a
+``read_slang-optimised`` reading that the lane build's run does not), and in
+that reading 99 correlator registers had no partner. The RTL, synthesis
+netlist and final netlist were the same in both runs. Which condition makes
+the check take the second reading was not found; the copy's run was made
+while a top run used most of the machine.

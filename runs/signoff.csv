@@ -1,19 +1,19 @@
 name,figure,value
 cba_lane,bench_cycles,42805
 cba_lane,bench_out_words_per_kcycle,1000
-cba_lane,cell_area_um2,650029
+cba_lane,cell_area_um2,650716
 cba_lane,core_area_um2,1.59979e+06
 cba_lane,die_area_um2,1.63612e+06
 cba_lane,excepted_endpoints,9800
 cba_lane,exceptions,16
-cba_lane,hold_slack_ns,0.078226
+cba_lane,hold_slack_ns,0.033654
 cba_lane,max_delays_ns,10
 cba_lane,period_ns,10
-cba_lane,power_mw,32.19
-cba_lane,setup_slack_ns,0.212948
+cba_lane,power_mw,32.248
+cba_lane,setup_slack_ns,0.131147
 cba_lane,synth_cells,25963
 cba_lane,timed_endpoints,33098
-cba_lane,wire_length_um,1.44172e+06
+cba_lane,wire_length_um,1.44221e+06
 cba_top,bench_cycles,42805
 cba_top,bench_out_words_per_kcycle,1000
 cba_top,cell_area_um2,747593
