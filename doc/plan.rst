@@ -327,8 +327,8 @@ Hub clock tree
 The hub's ``clk`` has 5,556 flops, two SRAM clock pins and 58 clock gates,
 spread over the band and the area between the south lanes. Its tree starts
 at ``clk_hub_root``, the hub's tap, and should reach the sinks in the lanes'
-own latency (1.14 to 1.58 ns at the slow corner from the lane's view), so
-that lane and hub sinks fall in one window.
+own latency (1.24 to 1.46 ns at the slow corner from the view of the lane
+after its clock ECO), so that lane and hub sinks fall in one window.
 
 - Repeaters. The hub's tree routes on Metal5 and TopMetal1, so a ``buf_16``
   drives 400 um with little wire delay. At 200 um the register tree was 13
@@ -337,8 +337,26 @@ that lane and hub sinks fall in one window.
   0.25 ns on the estimate (run record "Hub clock tree").
 - Balance. Buffers after the root pad the hub's mean latency up to the lanes'
   mean, and trims in front of the SRAM clock pins and early gates bring them
-  into the lanes' window. Nothing can make a late branch earlier, so the tree
-  must come out at or below the lanes' latency before balancing.
+  into the lanes' window. These steps only add delay, so the tree must come
+  out at or below the lanes' latency before balancing.
+- Balance after routing. The view gives the lane's latency without the
+  slew at its clock pin or the derate, and the routed hub's tree differs
+  from its estimate, so the routed top still had the packer's input entries
+  0.13 ns after the lanes' latest flop and the descriptor SRAM 0.11 ns
+  before their earliest. The top's clock ECO stage therefore times the
+  routed top with the final lane netlist and parasitics in every slot, as
+  the flat run does, and keeps every hub sink inside the window that the
+  0.6 ns target less a 0.05 ns margin leaves around the lanes' own sinks.
+  A late gated group's gate first loses the trim buffers in front of it;
+  if still late, its clock pin goes to an earlier net of the ungated tree
+  with room within 100 um, one added gate a net, or else to a copy of that
+  net's driver placed beside the input net's pin nearest the gates (which
+  up to eight gates within 300 um share). Every wire added to a net of the
+  tree slows all the sinks below it: on a trial, direct moves over 150 to
+  300 um made the register tree 30 to 80 ps later. Early groups (an SRAM, a gate, or
+  the register pins of one leaf net) get ``buf_2`` trims in front of them.
+  Two rounds of plan and edit run, then a hold repair round, with the
+  H-tree's taps held and compared.
 
 Skew budget through the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -164,13 +164,39 @@ TOP_CLOCK = $(TOP_OPENROAD) flow/top/clock_eco.tcl
 TOP_TIMING_GATE = awk '/ wns_ns / && $$4 < 0 { print "negative slack: " FILENAME ": " $$0; bad = 1 } \
   /electrical_misses/ && $$3 > 0 { print "electrical misses: " FILENAME ": " $$0; bad = 1 } \
   /wns_ns/ { found++ } END { if (bad || found != 12) { print "timing gate failed, " found " of 12 slack lines"; exit 1 } }'
-$(eval $(call top_stamp,clock_eco,$(TOP_ECO_SETUP) flow/top/clock_eco.tcl flow/top/shorts.tcl flow/top/held.tcl flow/top/taps.tcl $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_ECO_VIEWS) constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
+#
+# The same stage brings the hub's clock sinks into the window that the skew target
+# leaves around the lanes' sinks. A session of the timer (flow/top/clock_window.tcl)
+# times the routed top with the final lane's netlist and parasitics in every slot,
+# as the flat run does, and plans the edits: a late gated group's gate goes to an
+# earlier net of the hub's tree (the packer's input entries came 0.13 ns after the
+# lanes' latest flop), and trim buffers go in front of early groups (the
+# descriptor SRAM's clock pin came 0.11 ns before their earliest). Two rounds of
+# plan and edit, since a moved gate loads its new net and a trim's delay is only
+# estimated; then an ECO round repairs what the moved arrivals cost (a fast-corner
+# hold miss of 3 ps on a trial), and a last clock round mends any short or clock
+# slew that the repair left. The same session on the result reports the skew.
+LANE_STEM = $(basename $(LANE_ODB))
+TOP_CLOCK_WINDOW = sta -no_init -no_splash -exit flow/top/clock_window.tcl
+top_clock_window = $(call top_run,TOP_CLOCK_NETLIST=$(TOP_BUILD)/$(1).v TOP_CLOCK_SPEF=$(TOP_BUILD)/$(2)_slow.spef \
+  TOP_CLOCK_WINDOW=$(TOP_BUILD)/reports/$(1)_clock_window.txt $(if $(3),TOP_CLOCK_PLAN=$(3)) $(TOP_CLOCK_WINDOW),clock_window_$(1))
+$(eval $(call top_stamp,clock_eco,$(TOP_ECO_SETUP) flow/top/clock_eco.tcl flow/top/clock_window.tcl flow/top/eco.tcl flow/top/shorts.tcl flow/top/held.tcl flow/top/taps.tcl $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_ECO_VIEWS) $(LANE_STEM).v $(LANE_STEM)_slow.spef constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
 $(TOP_BUILD)/9_clock.odb: $(TOP_BUILD)/stamps/clock_eco
 	rm -f $@
-	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_eco TOP_CLOCK_SPEF=9_eco_routed $(TOP_CLOCK),clock_slews_9_eco)
-	$(call top_run,TOP_CLOCK_STEP=eco TOP_CLOCK_IN=9_eco TOP_CLOCK_OUT=9_clock_routed $(TOP_CLOCK),9_clock)
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_eco TOP_CLOCK_SPEF=9_eco_routed TOP_CLOCK_NETLIST=$(TOP_BUILD)/9_eco.v $(TOP_CLOCK),clock_slews_9_eco)
+	$(call top_clock_window,9_eco,9_eco_routed,$(TOP_BUILD)/reports/9_eco_clock_plan.txt)
+	$(call top_run,TOP_CLOCK_STEP=eco TOP_CLOCK_ROUND=1 TOP_CLOCK_IN=9_eco TOP_CLOCK_OUT=9_clock1_routed TOP_CLOCK_PLAN=$(TOP_BUILD)/reports/9_eco_clock_plan.txt $(TOP_CLOCK),9_clock1)
+	$(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=9_clock1_routed $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_9_clock1_routed)
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_clock1_routed TOP_CLOCK_NETLIST=$(TOP_BUILD)/9_clock1_routed.v $(TOP_CLOCK),clock_slews_9_clock1_routed)
+	$(call top_clock_window,9_clock1_routed,9_clock1_routed,$(TOP_BUILD)/reports/9_clock1_routed_clock_plan.txt)
+	$(call top_run,TOP_CLOCK_STEP=eco TOP_CLOCK_ROUND=2 TOP_CLOCK_IN=9_clock1_routed TOP_CLOCK_OUT=9_clock2_routed TOP_CLOCK_PLAN=$(TOP_BUILD)/reports/9_clock1_routed_clock_plan.txt $(TOP_CLOCK),9_clock2)
+	$(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=9_clock2_routed $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_9_clock2_routed)
+	$(call top_eco_round,9_clock2_routed,9_clock_repaired,9_clock_repair,0)
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_clock_repaired $(TOP_CLOCK),clock_slews_9_clock_repaired)
+	$(call top_run,TOP_CLOCK_STEP=eco TOP_CLOCK_ROUND=3 TOP_CLOCK_IN=9_clock_repaired TOP_CLOCK_OUT=9_clock_routed $(TOP_CLOCK),9_clock3)
 	$(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=9_clock_routed $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_9_clock_routed)
-	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_clock_routed TOP_CLOCK_CHECK=1 $(TOP_CLOCK),clock_slews_9_clock_routed)
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_clock_routed TOP_CLOCK_CHECK=1 TOP_CLOCK_NETLIST=$(TOP_BUILD)/9_clock_routed.v $(TOP_CLOCK),clock_slews_9_clock_routed)
+	$(call top_clock_window,9_clock_routed,9_clock_routed)
 	$(call top_eco_timing,9_clock_routed,func)
 	$(call top_eco_timing,9_clock_routed,shift)
 	$(TOP_TIMING_GATE) $(foreach mode,func shift,$(TOP_BUILD)/reports/9_clock_routed_$(mode)_timing.txt)
@@ -180,6 +206,8 @@ $(TOP_BUILD)/9_clock.odb: $(TOP_BUILD)/stamps/clock_eco
 	$(TOP_TAP_COMPARE) $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_BUILD)/reports/htree_taps_clock.txt > $(TOP_BUILD)/reports/htree_taps_clock_compare.txt || { cat $(TOP_BUILD)/reports/htree_taps_clock_compare.txt; exit 1; }
 	head -1 $(TOP_BUILD)/reports/9_eco_clock_slews.txt > $(TOP_BUILD)/reports/9_clock.txt
 	head -1 $(TOP_BUILD)/reports/9_clock_routed_clock_slews.txt >> $(TOP_BUILD)/reports/9_clock.txt
-	cat $(TOP_BUILD)/reports/9_clock_routed_summary.txt $(TOP_BUILD)/reports/htree_taps_clock_compare.txt $(foreach mode,func shift,$(TOP_BUILD)/reports/9_clock_routed_$(mode)_timing.txt) >> $(TOP_BUILD)/reports/9_clock.txt
+	for db in 9_eco 9_clock1_routed; do grep -v '^sink ' $(TOP_BUILD)/reports/$${db}_clock_window.txt; done >> $(TOP_BUILD)/reports/9_clock.txt
+	grep -v '^sink ' $(TOP_BUILD)/reports/9_clock_routed_clock_window.txt | sed -n 1,6p >> $(TOP_BUILD)/reports/9_clock.txt
+	cat $(TOP_BUILD)/reports/9_clock1_routed_summary.txt $(TOP_BUILD)/reports/9_clock2_routed_summary.txt $(TOP_BUILD)/reports/9_clock_repair_summary.txt $(TOP_BUILD)/reports/9_clock_routed_summary.txt $(TOP_BUILD)/reports/htree_taps_clock_compare.txt $(foreach mode,func shift,$(TOP_BUILD)/reports/9_clock_routed_$(mode)_timing.txt) >> $(TOP_BUILD)/reports/9_clock.txt
 	mv $(TOP_BUILD)/9_clock_routed.odb $@
 	cat $(TOP_BUILD)/reports/9_clock.txt

@@ -25,6 +25,12 @@ if {$step eq "slews"} {
   }
   read_liberty $build/lane/${lane_master}_typ.lib
   read_db $build/$stem.odb
+  # The netlist for the clock window session, which times the lanes' netlists in
+  # their slots.
+  if {[info exists ::env(TOP_CLOCK_NETLIST)]} {
+    write_verilog $::env(TOP_CLOCK_NETLIST).tmp
+    file rename -force $::env(TOP_CLOCK_NETLIST).tmp $::env(TOP_CLOCK_NETLIST)
+  }
   read_constraints $::env(TOP_SDC)
   source_scaled_rc :typ
   read_corner_spefs $build/$spef typ
@@ -188,9 +194,179 @@ foreach line $slew_lines {
   dict set touched_clock [$to getName] $to
 }
 
+# CLOCK BALANCE PLAN
+# Edits planned by the clock window session (flow/top/clock_window.tcl) from the
+# flat arrivals: a late gated group's gate climbs its tree, and trim buffers go in
+# front of early groups.
+set plan {}
+if {[info exists ::env(TOP_CLOCK_PLAN)]} {
+  set handle [open $::env(TOP_CLOCK_PLAN)]
+  foreach line [split [string trim [read $handle]] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words]} continue
+    switch [lindex $words 0] {
+      move -
+      bypass -
+      trim {
+        lappend plan $words
+      }
+      default {
+        error "unparsed line of the clock plan: $line"
+      }
+    }
+  }
+  close $handle
+}
+# The timer's names have plain brackets, and the database's escape them.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc plan_iterm {name} {
+  set inst [[block] findInst [file dirname $name]]
+  if {$inst eq "NULL"} {
+    set inst [[block] findInst [db_name [file dirname $name]]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance [file dirname $name] in the database"
+  }
+  set iterm [$inst findITerm [file tail $name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "no connected pin $name in the database"
+  }
+  return $iterm
+}
+proc plan_net {name} {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[block] findNet [db_name $name]]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name in the database"
+  }
+  return $net
+}
+set round [expr {[info exists ::env(TOP_CLOCK_ROUND)] ? $::env(TOP_CLOCK_ROUND) : 1}]
+set move_distance_max 100.0       ;# um from the gate to the new net's nearest pin
+set clone_distance_max 600.0      ;# um from the gate to a clone's input net
+set clone_share_max 300.0         ;# um from a clone's first gate to another gate it takes
+set move_to [dict create]
+set added_loads [dict create]
+set clones [dict create]           ;# clone name: {listed net, driver, first gate, loads}
+proc input_load_count {net} {
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[dict exists $::added_loads [$net getName]]} {
+    incr loads [dict get $::added_loads [$net getName]]
+  }
+  return $loads
+}
+proc input_loads_now {net} {
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc nearest_pin {inst net} {
+  return [tcl::mathfunc::min {*}[lmap terminal [$net getITerms] {distance $inst [$terminal getInst]}]]
+}
+foreach edit $plan {
+  switch [lindex $edit 0] {
+    move {
+      # The nearest listed net with room for one more load, if a short wire
+      # reaches it: every added wire on a net of the tree slows all the sinks
+      # below it. Otherwise a clone of a listed net's driver, on the same input
+      # net and beside that net's pin nearest the gate, drives the gate, so the
+      # input net gains one pin and a short wire; later gates near the first
+      # share the clone.
+      set iterm [plan_iterm [lindex $edit 1]]
+      set gate [$iterm getInst]
+      set best ""
+      foreach name [lrange $edit 2 end] {
+        set net [plan_net $name]
+        # One added gate a net: more would slow every branch below it.
+        if {[dict exists $added_loads $name] || [input_loads_now $net] >= $max_clock_fanout} continue
+        set gap [nearest_pin $gate $net]
+        if {$gap > $move_distance_max} continue
+        if {$best eq "" || $gap < [lindex $best 1]} {
+          set best [list $net $gap]
+        }
+      }
+      if {$best ne ""} {
+        set net [lindex $best 0]
+        dict set move_to [lindex $edit 1] [list net $net]
+        dict incr added_loads [$net getName]
+        dict set touched_clock [[$iterm getNet] getName] [$iterm getNet]
+        dict set touched_clock [$net getName] $net
+        continue
+      }
+      set shared ""
+      dict for {clone entry} $clones {
+        lassign $entry listed driver first loads
+        if {$listed in [lrange $edit 2 end] && $loads < $max_clock_fanout && [distance $gate $first] <= $clone_share_max} {
+          set shared $clone
+          break
+        }
+      }
+      if {$shared ne ""} {
+        dict set clones $shared [lreplace [dict get $clones $shared] 3 3 [expr {[lindex [dict get $clones $shared] 3] + 1}]]
+        dict set move_to [lindex $edit 1] [list clone $shared]
+        dict set touched_clock [[$iterm getNet] getName] [$iterm getNet]
+        continue
+      }
+      foreach name [lrange $edit 2 end] {
+        set driver [[[plan_net $name] getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        if {[input_load_count $input] >= $max_clock_fanout} continue
+        if {[nearest_pin $gate $input] > $clone_distance_max} continue
+        set clone clk_clone_eco${round}_[dict size $clones]
+        dict set clones $clone [list $name $driver $gate 1]
+        dict incr added_loads [$input getName]
+        dict set move_to [lindex $edit 1] [list clone $clone]
+        dict set touched_clock [[$iterm getNet] getName] [$iterm getNet]
+        dict set touched_clock [$input getName] $input
+        set shared $clone
+        break
+      }
+      if {$shared eq ""} {
+        puts "no listed net or driver within $move_distance_max um with room for [lindex $edit 1]"
+      }
+    }
+    bypass {
+      set inst [[block] findInst [lindex $edit 1]]
+      if {$inst eq "NULL"} {
+        set inst [[block] findInst [db_name [lindex $edit 1]]]
+      }
+      if {$inst eq "NULL"} {
+        error "no instance [lindex $edit 1] to bypass"
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      dict set touched_clock [$input getName] $input
+      dict set touched_clock [$output getName] $output
+    }
+    trim {
+      foreach pin_name [lrange $edit 2 end] {
+        set net [[plan_iterm $pin_name] getNet]
+        dict set touched_clock [$net getName] $net
+      }
+    }
+  }
+}
+
 # EDITS
 dict for {name net} [concat $touched_clock] {
   $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+  }
 }
 set placed [dict create]
 foreach inst [[block] getInsts] {
@@ -202,6 +378,118 @@ foreach move $clock_moves {
   lassign $move iterm from to
   $iterm disconnect
   $iterm connect $to
+}
+set trim_master [[ord::get_db] findMaster $trim_buffer]
+set trim_index 0
+set balance_lines {}
+foreach edit $plan {
+  switch [lindex $edit 0] {
+    bypass {
+      # The buffer's loads join its input net; the buffer and its net go.
+      set inst [[block] findInst [lindex $edit 1]]
+      if {$inst eq "NULL"} {
+        set inst [[block] findInst [db_name [lindex $edit 1]]]
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      if {[$output getWire] ne "NULL"} {
+        odb::dbWire_destroy [$output getWire]
+      }
+      set held_nets [dict remove $held_nets [$output getName]]
+      set touched_clock [dict remove $touched_clock [$output getName]]
+      lappend balance_lines "bypass [$inst getName]: its loads to [$input getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    move {
+      if {![dict exists $move_to [lindex $edit 1]]} {
+        lappend balance_lines "move [lindex $edit 1]: no listed net near with room, left"
+        continue
+      }
+      set iterm [plan_iterm [lindex $edit 1]]
+      set from [$iterm getNet]
+      lassign [dict get $move_to [lindex $edit 1]] kind target
+      if {$kind eq "net"} {
+        set to $target
+      } else {
+        set to [[block] findNet ${target}_net]
+        if {$to eq "NULL"} {
+          lassign [dict get $clones $target] listed driver first
+          set input [[$driver findITerm A] getNet]
+          set nearest ""
+          foreach terminal [$input getITerms] {
+            set gap [distance $first [$terminal getInst]]
+            if {$nearest eq "" || $gap < [lindex $nearest 1]} {
+              set nearest [list [$terminal getInst] $gap]
+            }
+          }
+          set to [odb::dbNet_create [block] ${target}_net]
+          $to setSigType CLOCK
+          set inst [odb::dbInst_create [block] [$driver getMaster] $target]
+          lassign [[lindex $nearest 0] getLocation] x y
+          $inst setLocation [expr {$x + [dbu 4.0]}] $y
+          $inst setPlacementStatus PLACED
+          [$inst findITerm A] connect [[$driver findITerm A] getNet]
+          [$inst findITerm X] connect $to
+          dict set placed $target [list [$inst getLocation] PLACED]
+          dict set moved_cells $target $inst
+          dict set touched_clock [$to getName] $to
+          lappend balance_lines "clone $target of [$driver getName] ($listed) on [[[$driver findITerm A] getNet] getName]"
+        }
+      }
+      $iterm disconnect
+      $iterm connect $to
+      lappend balance_lines "move [lindex $edit 1]: [$from getName] to [$to getName]"
+    }
+    trim {
+      # COUNT buffers in series in front of the pins, which share one net.
+      set count [lindex $edit 1]
+      set pin_names [lrange $edit 2 end]
+      set loads [lmap pin_name $pin_names {plan_iterm $pin_name}]
+      set net [[lindex $loads 0] getNet]
+      foreach load $loads {
+        if {[$load getNet] ne $net} {
+          error "trim pins on different nets: $pin_names"
+        }
+      }
+      # Beside the pins, so that the trims' own nets stay short.
+      set x 0
+      set y 0
+      foreach load $loads {
+        set box [$load getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set x [expr {$x / [llength $loads]}]
+      set y [expr {$y / [llength $loads]}]
+      set previous $net
+      for {set i 0} {$i < $count} {incr i} {
+        set name clk_trim_eco${round}_$trim_index
+        set trim_net [odb::dbNet_create [block] clk_trim_eco${round}_net_$trim_index]
+        $trim_net setSigType CLOCK
+        set inst [odb::dbInst_create [block] $trim_master $name]
+        $inst setLocation [expr {$x + [dbu [expr {3.0 * $i}]]}] $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $previous
+        [$inst findITerm X] connect $trim_net
+        dict set placed $name [list [$inst getLocation] PLACED]
+        dict set moved_cells $name $inst
+        dict set touched_clock [$trim_net getName] $trim_net
+        set previous $trim_net
+        incr trim_index
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $previous
+      }
+      lappend balance_lines "trim [lindex $pin_names 0]: $count x $trim_buffer in front of [llength $loads] pins of [$net getName]"
+    }
+  }
 }
 
 # LEGALIZATION
@@ -311,6 +599,10 @@ foreach short [concat $shorts $shorts_after] {
   puts $report "  short $short"
 }
 puts $report "cells moved [dict size $moved_cells], clock pins moved [llength $clock_moves], nets rerouted [dict size $rewired]"
+puts $report "clock balance edits [llength $balance_lines]"
+foreach line $balance_lines {
+  puts $report "  $line"
+}
 foreach move $clock_moves {
   lassign $move iterm from to
   puts $report "  [$iterm getName /]: [$from getName] to [$to getName]"
