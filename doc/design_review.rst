@@ -175,12 +175,13 @@ the flat run (R12), which still shows the output budget misses listed there.
      - serious
      - The lane's tree budget is derived in the plan (lane clock tree). The
        skew through the hierarchy is judged on routed, extracted data only.
-     - Flat run of the closure pass (skew item) and the routed lane's sink
-       spread in the record "Closure pass"; the release flat run reads
-       0.924 ns (record "Release 1.0 pass"), and a clock ECO on the routed
-       lane took its spread from 0.475 to 0.240 ns in a trial and to 0.247 ns
-       as a flow stage on a copy (record "Lane clock ECO trial"), not yet in
-       the build. Open while the flat skew misses.
+     - Flat run of the release pass (skew item): 0.558 ns against 0.6, both
+       modes (record "Release 1.0 pass", section "Flat run"). The lane's
+       clock ECO stage takes the routed lane's spread from 0.475 to 0.247 ns
+       (record "Lane clock ECO trial", section "Stage on in the flow"), and
+       the top's clock ECO brings the hub's sinks into the lanes' window
+       (record "Closure pass", section "Hub balance against the lanes'
+       window"). Closed: the flat skew is met, with 42 ps to spare.
    * - R19
      - The plan's insertion budget still said 1.5 ns inside a lane, and the
        hold cost of the unshared clock path rose with the lane's latency.

@@ -10,8 +10,10 @@ come with the top's, for flat timing and for a look inside the block. Port
 behaviour and the registers are specified in the interface specification.
 These notes give what the chip needs besides it.
 
-The lane is signed off in the release pass (``runs/release-1.0.rst``). The
-top is not yet, and its open items are listed at the end. Every figure names
+Both levels pass ``signoff`` whole in the release pass
+(``runs/release-1.0.rst``) and the flat run meets its targets; the release
+verdict (``signoff run --release``) is still to be run, and the open items are
+listed at the end. Every figure names
 the run record in ``runs/`` or the report that gave it.
 
 Hand-off views
@@ -261,25 +263,25 @@ top, run record ``runs/release-1.0.rst``):
      - Early
      - Leg from the branch point
    * - ``u_lane0/clk``
-     - 0.931
-     - 0.843
-     - 0.433
+     - 0.941
+     - 0.852
+     - 0.444
    * - ``u_lane1/clk``
-     - 0.940
-     - 0.850
-     - 0.442
+     - 0.922
+     - 0.835
+     - 0.425
    * - ``u_lane2/clk``
-     - 0.918
-     - 0.831
-     - 0.420
+     - 0.914
+     - 0.827
+     - 0.416
    * - ``u_lane3/clk``
-     - 0.908
-     - 0.822
-     - 0.410
+     - 0.915
+     - 0.827
+     - 0.417
    * - ``clk_hub_root/A``
-     - 0.917
-     - 0.829
-     - 0.418
+     - 0.930
+     - 0.841
+     - 0.432
 
 .. list-table::
    :header-rows: 1
@@ -290,35 +292,42 @@ top, run record ``runs/release-1.0.rst``):
      - Target
    * - tap spread, latest late less earliest early, less the trunk's
        common OCV (ps)
-     - 71 (fast 48)
-     - 74 (fast 50)
+     - 67 (fast 39)
+     - 71 (fast 41)
      - at most 100
    * - insertion delay, pin to any flop (ns)
-     - 2.851 (fast 1.324)
-     - 2.851 (fast 1.324)
+     - 2.649 (fast 1.262)
+     - 2.649 (fast 1.262)
      - at most 5.1
    * - skew over every flop and SRAM of ``clk`` (ns)
-     - 0.924 (fast 0.482)
-     - 0.924 (fast 0.483)
+     - 0.558 (fast 0.333)
+     - 0.558 (fast 0.334)
      - at most 0.6
 
 The H-tree report is ``htree_taps_final.txt`` of the release top, and the flat
 run is the release flat run (``runs/release-1.0.rst``, section "Flat run").
 The tree is routed ahead of every other net, so each leg runs straight.
-Each lane's own tree takes 1.135 to 1.581 ns
-from its pin to its registers at the slow corner and 0.525 to 0.736 ns at the
+Each lane's own tree takes 1.236 to 1.464 ns
+from its pin to its registers at the slow corner and 0.568 to 0.683 ns at the
 fast one (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
-the lane's Liberty views). The hub's tree has a repeater every 400 um, and its
-sinks arrive from 2.077 to 2.851 ns at the slow corner and from 0.908 to
-1.324 ns at the fast one (H-tree report), against 1.979 to 2.718 ns for the
-lanes' sinks at the slow corner in the flat run.
+the lane's Liberty views, after the lane's clock ECO). The hub's tree has a
+repeater every 400 um and is balanced after routing against the lanes'
+sinks, timed through the lane netlists; its sinks arrive from 2.259 to
+2.649 ns late at the slow corner and from 1.004 to 1.262 ns at the fast one
+(H-tree report). In the flat run every sink lies between 2.044 ns (early)
+and 2.649 ns (late) at the slow corner, the lanes' between 2.087 and
+2.597 ns.
 
 The chip balances its clock to the top's ``clk`` pin. The top's Liberty views
-give the latest arrival as ``max_clock_tree_path``, 2.659 ns at the slow
-corner and 1.241 ns at the fast one, and the earliest as
-``min_clock_tree_path``, 1.923 and 0.845 ns. The flat run reads the sinks
-from 1.881 to 2.852 ns at the slow corner; for skew across the block's edge,
-its figures are the ones to use.
+give the latest arrival as ``max_clock_tree_path``, 2.466 ns at the slow
+corner and 1.181 ns at the fast one, and the earliest as
+``min_clock_tree_path``, 0.813 and 0.936 ns. The slow view's earliest figure
+is not a register: the timer that writes the view reports the lanes' ``clk``
+pins among the sinks (``u_lane0/clk`` at 0.84 ns in the view's own latency
+report) without the lane's own tree behind them, and why it does so at the
+slow corner and not at the fast one was not found. The flat run reads the
+sinks from 2.044 to 2.649 ns at the slow corner; for insertion and for skew
+across the block's edge, its figures are the ones to use.
 
 ``ring_clk`` enters on the west edge at y = 1,375.50 um and has an ordinary
 tree. Its clock tree path is 0.613 to 1.804 ns at the slow corner
@@ -587,21 +596,22 @@ chip must still do the following.
 Open and estimated items
 ------------------------
 
-The item below stands in ``signoff/pending`` for the release databases. The
-figures come from the top's whole sign-off run and the release flat run
-(``runs/release-1.0.rst``). The lane's whole run passes all 28 groups, with
-setup +0.213 ns, hold +0.078 ns and a static drop of 0.07%. The top's whole
-run, on the top after its clock ECO stage, passes every group.
+``signoff/pending`` holds no row for the release databases. The figures
+come from the whole sign-off runs and the release flat run
+(``runs/release-1.0.rst``). The lane's whole run passes all 29 groups, with
+setup +0.131 ns, hold +0.034 ns and a static drop of 0.07%. The top's whole
+run is in the release record. Open:
 
-- Skew through the hierarchy: 0.924 ns at the slow corner against 0.6 ns in
-  the flat run (0.483 ns at the fast corner). Both ends are hub sinks, the
-  latest late arrival at 2.852 ns and the earliest early one at 1.881 ns,
-  and the lanes' sinks lie between them. The lane's own routed spread is
-  0.475 ns (``runs/release-1.0.rst``, section "Skew through the hierarchy").
+- ``signoff run --release`` has not been run on these databases.
+- The flat setup slack is +0.014 ns, on the die input ``sym3_q[6]`` into
+  ``u_lane3``'s input register at the slow corner: met, with no margin for a
+  later change of either level.
+- The top's slow Liberty view gives ``min_clock_tree_path`` of ``clk`` as
+  0.813 ns, the arrival at a lane's clock pin (see "Clocks" above).
 
 The ECO stage holds every clock net (no wire of a held net changed) and keeps
 each tap within 10 ps of the routed database before it. The clock ECO stage
-after it reroutes only the nets that it changes (five on this top) and checks
+after it reroutes only the nets that it changes and checks
 every other net's wires against the held clock nets for overlaps.
 
 Some figures rest on models rather than on the layout:

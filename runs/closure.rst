@@ -613,3 +613,90 @@ The stage's own figures are from ``reports/9_clock.txt``. It rerouted five
 nets: the two clock nets that changed loads and the three nets of
 ``hold12454``. The fast hold slack fell by 27 ps because the two registers now
 sit one leaf stage later; it stays positive without repair.
+
+Hub balance against the lanes' window
+-------------------------------------
+
+With the lane's clock ECO on, the flat run's skew is set by the hub. On the
+release top the hub's sinks spanned 1.879 (early) to 2.851 ns (late) against
+the lanes' 1.979 to 2.718 ns, and the tree stage cannot make a branch
+earlier: its balance only adds buffers, and the lane's view gives the lane's
+latency without the slew at its clock pin or the derate (1.24 to 1.46 ns
+from the view, about 1.40 to 1.65 ns in the flat run).
+
+The clock ECO stage now starts with a session of the timer
+(``flow/top/clock_window.tcl``) that reads the routed top's netlist and
+extracted parasitics with the final lane netlist and parasitics in each slot,
+in the func mode at the slow corner with 5% OCV, as the flat run does. On the
+release top with the release lane it gave 0.924 ns, the flat run's figure to
+the picosecond. It sets a window around the lanes' own sinks: the target of
+0.6 ns less a margin of 0.05 ns, plus the trunk's credit, less the lanes'
+span, shared equally above their latest late and below their earliest early
+arrival. It groups the hub's sinks by the clock gate above them, else by leaf
+net, and plans:
+
+- a late gated group: bypass the trim buffers that drive only its gate; if
+  still late, move the gate's clock pin to a net of the ungated tree that
+  puts the group inside the window, within 100 um and one added gate a net,
+  or else to a copy of that net's driver beside the input net's nearest pin,
+  which up to eight gates within 300 um share;
+- an early group (an SRAM, a gate, or the register pins of one leaf net):
+  ``buf_2`` trims in series in front of it, as many as keep it inside.
+
+The plan is applied on the routed database with the clock nets held; only
+the touched nets are routed again. Two rounds of plan and edit run, then an
+ECO round (hold at three corners), then a last clock round that mends shorts
+and clock slew that the repair left. The stage's other checks (shorts, held
+wires, opens, antennas, router markers, typical clock slew, slack gate, taps
+within 10 ps) are unchanged. The new session fails on a missing input (seen
+with a missing SPEF) and the edit step on an unparsed plan line (seen with a
+line ``shift u_hub/y 3``).
+
+Trials on the release top with the new lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of the release top (its tree balanced to the earlier lane view)
+with the new lane netlist in the slots, the first version moved gates
+straight onto upper nets up to 300 um away. One round took the skew from
+0.924 to 0.627 ns, a second round to 0.637 ns, and the repair and last round
+left 0.637 ns (fast hold -0.031 ns before repair, +0.042 ns after; 15 shorts
+from the repair's routes, all moved off by the last round). Each added wire
+had slowed every sink below the net it joined: the register tree's leaves
+came 30 to 80 ps later. With direct moves held to 100 um and copies placed at
+their input net, one round gave 0.617 ns.
+
+In the flow
+~~~~~~~~~~~
+
+The top was rebuilt from synthesis on the new lane views (the lane's view
+changed, and every top stage reads it). Figures are from the stage's own
+window sessions (flow extraction) in ``build/cba_top/reports``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Lanes' sinks (early to late, ns)
+     - Hub's sinks (early to late, ns)
+     - Skew (ns)
+     - Edits
+   * - ``9_eco``
+     - 2.087 to 2.597
+     - 2.038 to 2.842
+     - 0.757
+     - –
+   * - ``9_clock1_routed``
+     - 2.087 to 2.597
+     - 2.044 to 2.671
+     - 0.579
+     - 18 bypassed trims, 15 moved gates (3 onto copies), 1 trim
+   * - ``9_clock_routed``
+     - 2.087 to 2.597
+     - 2.044 to 2.649
+     - 0.558
+     - round 2: 3 bypassed trims, 4 moved gates (1 new copy); repair round;
+       last round: 8 shorts moved off, no clock edit
+
+The window was 2.044 (early) to 2.640 ns (late). The repair round found
+every slack positive before its edits (fast hold +0.019 ns) and left
++0.050 ns.
