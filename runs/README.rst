@@ -299,6 +299,24 @@ and fill excluded.
      - n/a
      - 0 router markers, 0 shorts against held nets
      - 747,593 um2
+   * - Lane clock ECO stage in the flow, whole lane run (Lane clock ECO trial, "Stage on in the flow")
+     - lane
+     - GDS, whole sign-off run
+     - +0.131 (sign-off)
+     - 0.000
+     - +0.034 fast (sign-off)
+     - n/a
+     - 0 (drc, routing, lvs pass)
+     - clock spread 0.247 ns slow; SIGNOFF PASS, 29 groups
+   * - Top rebuilt on the new lane views, hub balance in the clock ECO (Closure pass, "Hub balance against the lanes' window")
+     - top
+     - GDS, whole sign-off run, flat run
+     - +0.372 (flow)
+     - 0.000
+     - +0.050 fast (flow)
+     - n/a
+     - 0 router markers, 0 shorts against held nets
+     - flat skew 0.558 ns (was 0.924), taps 71 ps; SIGNOFF PASS, 30 groups (sign-off setup +0.372, hold +0.050 fast)
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

@@ -1,7 +1,188 @@
 Release 1.0 pass
 ================
 
-This pass rebuilt the top from its route on the same lane views and ran
+This pass turned on the lane's clock ECO stage (``LANE_CLOCK_ECO = 1``,
+commit 1c377ee), rebuilt the top from synthesis on the lane's new views with
+the hub balance in its clock ECO stage (commit 5ef73a6), and ran ``signoff``
+whole on both levels with ``--record``, then the flat run and the own checks.
+``signoff run --release`` was not run in this pass. Figures name the report
+that they come from; the whole runs are ``build/signoff/lane`` and
+``build/signoff/top``, the flat run ``build/checks/flat``.
+
+Verdicts
+--------
+
+Lane, whole run (``make signoff-lane THREADS=6``), lane built with its clock
+ECO stage:
+
+.. code-block:: text
+
+   SIGNOFF PASS cba_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.131 ns, hold +0.034 ns (fast), clocks 16 of 16, rtl 7 of 7 (48 of
+18,436 compare points rest on 20,000 random cycles), mutants 28 of 30 and 18
+of 20 in control, power 32.25 mW, static drop 0.07%.
+
+Top, whole run (``signoff run signoff/cba_top.toml -j 14 --record --out
+build/signoff/top``), top built at 5ef73a6:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 42 s
+   PASS  crossings    8 of 8 items passed, 52 s
+   PASS  antenna      1 of 1 items passed, 73 s
+   PASS  grid         7 of 7 items passed, 96 s
+   PASS  placement    3 of 3 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  parasitics   3 of 3 items passed, 151 s
+   PASS  electrical   19 of 19 items passed, 152 s
+   PASS  slack        39 of 39 items passed, 152 s
+   PASS  corners      12 of 12 items passed, 154 s
+   PASS  clocks       16 of 16 items passed, 482 s
+   PASS  constrained  19 of 19 items passed, 483 s
+   PASS  exceptions   3 of 3 items passed, 484 s
+   PASS  sdc          23 of 23 items passed, 489 s
+   PASS  bench        16 of 16 items passed, 502 s
+   PASS  routing      4 of 4 items passed, 596 s
+   PASS  macros       15 of 15 items passed, 617 s
+   PASS  coverage     13 of 13 items passed, 620 s
+   PASS  rtl          6 of 6 items passed, 760 s
+   PASS  lvs          12 of 12 items passed, 788 s
+   PASS  gatesim      24 of 24 items passed, 827 s
+   PASS  power        4 of 4 items passed, 858 s
+   PASS  ir           2 of 2 items passed, 941 s
+   PASS  mutants      2 of 2 items passed, 1289 s
+   PASS  drc          3 of 3 items passed, 2560 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cba_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+2,560 s at ``-j 14`` (drc last), beside the flat run, the hand-off build and,
+from 2,190 s, a lane ``--release`` run. ``slack`` passes at every corner and
+mode: setup +0.372 ns (func, slow, inside ``u_merge``), hold +0.050 ns (fast).
+The flow's final timing read the same +0.372 and +0.050 ns. Power is
+166.6 mW and the static drop 0.30% (3.58 mV); mutants 90% of all and 100% of
+control.
+
+H-tree report
+-------------
+
+Tap arrivals of the final top, routed and extracted, 5% OCV, in ns from the
+``clk`` pin (``reports/htree_taps_final.txt``):
+
+.. code-block:: text
+
+   corner slow_1p08V_125C, 5558 hub sinks, extracted parasitics, 5% OCV
+   tap u_lane0  late 0.941 early 0.852 leg 0.444
+   tap u_lane1  late 0.922 early 0.835 leg 0.425
+   tap u_lane2  late 0.914 early 0.827 leg 0.416
+   tap u_lane3  late 0.915 early 0.827 leg 0.417
+   tap hub      late 0.930 early 0.841 leg 0.432
+   lane_clock_tree_path min 1.236 max 1.464
+   tap_spread_ns 0.067 target 0.100 met
+   longest_leg_ns 0.444 target 0.500 met
+   hub_sink_arrival_ns min 2.259 max 2.649
+   insertion_ns 2.649 target 5.100 met
+   corner fast_1p32V_m40C, 5558 hub sinks, extracted parasitics, 5% OCV
+   tap u_lane0  late 0.438 early 0.396 leg 0.226
+   tap u_lane1  late 0.429 early 0.388 leg 0.216
+   tap u_lane2  late 0.425 early 0.384 leg 0.212
+   tap u_lane3  late 0.423 early 0.383 leg 0.211
+   tap hub      late 0.419 early 0.379 leg 0.206
+   tap_spread_ns 0.039 target 0.100 met
+
+Through the ECO rounds and the clock ECO each tap moved by at most 7 ps (``u_lane0``, slow)
+against the routed top before them (``reports/htree_taps_clock_compare.txt``).
+
+Flat run
+--------
+
+``make own-checks`` ran the flat run on the whole runs' netlists and SPEF,
+four sessions: 311 items pass and none fails (``FLAT TIMING PASS``).
+
+.. code-block:: text
+
+   PASS  func/slow/setup/all        0.014  worst sym3_q[6] to u_lane3/u_acq/u_input.port_q[6]_reg/D
+   PASS  func/slow/hold/all         0.212  worst scan_in[19] to u_hub/u_ring/reg_wdata[4]_reg/SCD
+   PASS  func/fast/hold/all         0.034  worst u_lane1/u_queue/buffer_word[57]_reg/Q to u_lane1/u_queue/u_sram_odd.u_macro/A_DIN[57]
+   PASS  func/slow/clock/insertion  2.649  <=5.1
+   PASS  func/slow/clock/skew       0.558  <=0.6  latest late 2.649 less earliest early 2.044 (0.605) less 0.047
+   PASS  func/slow/clock/taps       0.071  <=0.1  latest late 0.944 less earliest early 0.826 (0.118) less 0.047
+   INFO  func/fast/clock/skew       0.334
+   INFO  func/fast/clock/taps       0.041
+
+The shift mode gives the same skew (0.558 ns). The sinks of each level at
+the slow corner, earliest early to latest late: hub 2.044 to 2.649 ns,
+``u_lane0`` 2.130 to 2.597, ``u_lane1`` 2.097 to 2.561, ``u_lane2`` 2.087 to
+2.550, ``u_lane3`` 2.089 to 2.552. Hold on every top-to-lane, lane-to-top and
+lane-to-lane group is met in both modes; the worst is ``u_lane3`` to the
+hub's ring node (+0.141 ns fast). The lane budgets are met in all four
+placements: worst input setup ``dsc_ready`` at ``u_lane1`` (+0.206 ns), input
+hold +0.126 ns, output setup +2.010 ns, output hold +0.086 ns.
+
+The setup slack through the hierarchy fell from +0.425 to +0.014 ns. The
+worst path now runs from the die input ``sym3_q[6]`` into ``u_lane3``'s
+input register; with its clock tree reshaped, the lane clocks that register
+earlier, and the top's input budget to it is unchanged. It is met, with no
+margin for a later change.
+
+Skew through the hierarchy
+--------------------------
+
+0.924 ns before this pass, 0.558 ns now. The lane's clock ECO took each
+lane's span from 1.979 to 2.718 ns down to about 2.09 to 2.60 ns, and the
+top's clock ECO brought the hub's sinks from 1.879 to 2.851 ns into 2.044 to
+2.649 ns (record "Closure pass", section "Hub balance against the lanes'
+window"). The stage's own window session on the final top, with the flow's
+extraction, read the same 0.558 ns.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hold buffers (``make check-hold``)
+     - lane 1.72%, top 5.72% of cell area, against under 8%
+   * - lane utilization (``make check-util``)
+     - 51.80% after global placement
+   * - four-state simulation after reset (``make xcheck``)
+     - 19 control outputs known in all 428 samples, on the whole runs'
+       netlists
+   * - scan shift simulation (``make scan-sim-top``)
+     - all 20 chains of the final netlists pass
+   * - ``make handoff``
+     - GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at slow,
+       typical and fast for both levels, and the tap reports, in
+       ``build/handoff``, from the final databases. The top's Liberty gives
+       ``clk`` clock tree paths of 0.813 to 2.466 ns slow and 0.936 to
+       1.181 ns fast; the slow minimum is a lane's clock pin, not a register
+       (the view's latency report lists ``u_lane0/clk`` at 0.84 ns), a
+       weakness of the view whose cause was not found; the flat run's 2.044
+       to 2.649 ns are the figures to use
+
+Not run or not checked
+----------------------
+
+- ``signoff run --release`` at either level. A lane ``--release`` run was
+  started near the end of the pass and stopped unfinished (its first eight
+  groups had passed); it gives no verdict.
+- The CI rehearsal ran on 5ef73a6 (exit 0, 1,110 s); the commits after it
+  change records and documents only.
+
+Previous pass
+-------------
+
+The pass before rebuilt the top from its route on the same lane views and ran
 ``signoff`` whole on it with ``--record``, then the flat run and the own
 checks. The lane is the closure lane, unchanged, and its whole run of the
 first release pass (SIGNOFF PASS, 28 groups) stands: no file that the lane
@@ -27,7 +208,7 @@ after four ECO rounds, are kept below. Figures name the report that they come
 from; the flat run is ``build/checks/flat``.
 
 Verdicts
---------
+~~~~~~~~
 
 Whole run, top after the clock ECO, 2,882 s (the slowest group, drc, finished at 2,874 s beside the flat run, the hand-off build and a CI rehearsal) at ``-j 12``:
 
@@ -115,7 +296,7 @@ at setup +0.386 ns, with hold +0.051 ns at the fast corner (setup.rpt and
 hold.rpt of that run).
 
 Causes of the misses
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The short: the ECO's first round put a hold buffer (``hold12454``,
   ``sg13g2_dlygate4sd3_1``) with its ``A`` pin under the Metal2 wire of the
@@ -130,7 +311,7 @@ Causes of the misses
 - The capacitance: mended by the fourth round, see above.
 
 H-tree report
--------------
+~~~~~~~~~~~~~
 
 Tap arrivals of the top after the fourth ECO round, routed and extracted, 5%
 OCV, in ns from the ``clk`` pin (``reports/htree_taps_final.txt``; the final
@@ -163,7 +344,7 @@ Through the ECO's four rounds each tap moved by at most 8 ps
 the tap net of ``u_lane0`` is the cause.
 
 Flat run
---------
+~~~~~~~~
 
 ``make flat-timing`` on the whole runs' netlists and SPEF (the lane's of the
 first pass, the top's of the run after the clock ECO), four sessions. 308
@@ -189,7 +370,7 @@ one leaf stage later, and the scan path into the next word's register reads
 the same figure in the flow's final timing.
 
 Skew through the hierarchy
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The skew is 0.924 ns, as before the clock ECO. The lanes' sinks lie between
 1.979 and 2.718 ns; the hub's reach from 1.881 ns (early, the descriptor
@@ -205,7 +386,7 @@ window the skew would still be about 0.69 ns. The lane clock ECO stage
 no flat run was made with it.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +411,7 @@ Own checks
        1.241 ns fast)
 
 First release pass
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The first pass (top of 420d161: one route of all nets, one ECO round) ended
 ``SIGNOFF OPEN`` at the top with 28 groups passing and slack open on one
@@ -238,7 +419,7 @@ packer path (-0.0098 ns), taps 0.180 ns and skew 0.874 ns in the flat run.
 Its hand-off views were built from those databases.
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - ``signoff run --release``: the top is not signed off.
 - No whole run on the top after the fourth ECO round; the groups that it can

@@ -21,41 +21,42 @@ A picture of the routed lane is in `runs/lane-routed.png`.
 
 ## Status
 
-The design is not signed off: both levels pass `signoff` whole, and the skew
-through the hierarchy in the flat run is still missed. The release pass
-(record `runs/release-1.0.rst`) rebuilt the top with the H-tree routed first,
-the ECO stage in rounds and a clock ECO after them, ran `signoff` whole on it
-with `--record`, then the flat run and the own checks. The lane's whole run of
-the first release pass stands (no lane input changed).
+Both levels pass `signoff` whole and the flat run meets every target,
+skew through the hierarchy included; `signoff run --release` has not been
+run yet, so Release 1.0 is not declared. This pass (record
+`runs/release-1.0.rst`) turned on the lane's clock ECO stage, rebuilt the
+top from synthesis on the new lane views with a hub balance against the
+lanes' window in its clock ECO stage, and ran `signoff` whole on both levels
+with `--record`, then the flat run and the own checks.
 
-- `cba_lane`: **SIGNOFF PASS**, 28 groups.
-- `cba_top`: **SIGNOFF PASS**, 30 groups (top built at commit 68b8a81, whole
-  run `build/signoff/top`, 2,882 s). The clock ECO stage mended the last Metal2 short
-  and the typical-corner clock slew of the earlier whole run.
-- Flat run: setup, hold, insertion, tap spread (74 ps) and the lane budgets
-  in all four placements are met; the skew (0.924 ns) is missed.
+- `cba_lane`: **SIGNOFF PASS**, 29 groups (lane built at commit 1c377ee,
+  whole run `build/signoff/lane`).
+- `cba_top`: **SIGNOFF PASS**, 30 groups (top built at commit 5ef73a6, whole run
+  `build/signoff/top`, 2,560 s).
+- Flat run (`build/checks/flat`): 311 items pass, none fails; skew
+  0.558 ns against 0.6, tap spread 71 ps.
 
-Figures from the release pass (top built at commit 68b8a81, whole runs in
-`build/signoff/lane` and `build/signoff/top`, flat run `build/checks/flat`):
+Figures from this pass (lane built at 1c377ee, top at 5ef73a6; whole runs
+in `build/signoff/lane` and `build/signoff/top`, flat run `build/checks/flat`):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.213 ns, hold +0.078 ns (fast); top: setup +0.373 ns, hold +0.024 ns (fast) | whole sign-off runs |
-| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top hold +0.024 ns in the flow's final timing and at sign-off; the worst setup path (`ts_ready` to `u_hub/u_obuf/skid_data[37]_reg`) reads +0.210 ns in the flow and +0.373 ns at sign-off, whose port budgets differ from the flow's SDC | runs/release-1.0.rst |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.131 ns, hold +0.034 ns (fast); top: setup +0.372 ns, hold +0.050 ns (fast) | whole sign-off runs |
+| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top: flow setup +0.372 ns and fast hold +0.050 ns against +0.372 ns and +0.050 ns at sign-off | closure record, whole runs |
 | Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | whole sign-off runs |
 | Modes | func and shift | both timed at both levels and all three corners | whole sign-off runs |
-| Insertion delay | at most 5.1 ns | 2.852 ns slow, 1.325 ns fast | flat run |
-| Partition taps | spread at most 100 ps | 74 ps slow, 50 ps fast; H-tree report 71 ps slow | flat run, H-tree report |
-| Skew through the hierarchy | at most 0.6 ns | 0.924 ns slow (miss), 0.483 ns fast | flat run |
-| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.142 ns (`u_lane3` to the hub's ring node, fast) | flat run |
-| Hold through the hierarchy | met | +0.199 ns slow, +0.024 ns fast | flat run |
-| Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.265 ns, input hold +0.091 ns, output setup +1.920 ns, output hold +0.104 ns | flat run |
-| Hold buffers | under 8% of cell area | lane 1.72%, top 5.33% | make check-hold |
+| Insertion delay | at most 5.1 ns | 2.649 ns slow, 1.262 ns fast | flat run |
+| Partition taps | spread at most 100 ps | 71 ps slow, 41 ps fast; H-tree report 67 ps slow | flat run, H-tree report |
+| Skew through the hierarchy | at most 0.6 ns | 0.558 ns slow (both modes), 0.334 ns fast | flat run |
+| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.141 ns (`u_lane3` to the hub's ring node, fast) | flat run |
+| Setup and hold through the hierarchy | met | setup +0.014 ns slow (`sym3_q[6]` into `u_lane3`'s input register); hold +0.212 ns slow, +0.034 ns fast | flat run |
+| Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.206 ns, input hold +0.126 ns, output setup +2.010 ns, output hold +0.086 ns | flat run |
+| Hold buffers | under 8% of cell area | lane 1.72%, top 5.72% | make check-hold |
 | Lane starting utilization | 52% | 51.80% after global placement | make check-util |
 | Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | whole sign-off runs |
-| Static IR drop | 1.5% per level | lane 0.07%; top 0.29% (3.46 mV) | whole sign-off runs |
-| Power | reported | lane 32.19 mW; top 166.32 mW | whole sign-off runs |
-| Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the routed top after the clock ECO | make scan-sim-top |
+| Static IR drop | 1.5% per level | lane 0.07%; top 0.30% (3.58 mV) | whole sign-off runs |
+| Power | reported | lane 32.25 mW; top 166.6 mW | whole sign-off runs |
+| Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the final netlists | make scan-sim-top |
 | Unknown outputs after reset | none | 19 control outputs known in all 428 samples | make xcheck |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
 | Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | whole sign-off runs |
@@ -76,33 +77,30 @@ estimates in that sense.
 
 ### Closed in this pass
 
-- Tap spread: the H-tree is routed first and alone with its own antenna
-  repair; the leg to `u_lane1` no longer weaves (74 ps in the flat run, was
-  180 ps).
-- Top setup: the ECO stage runs in rounds on its own extracted results;
-  setup +0.373 ns at sign-off (was -0.0098 ns).
-- Top routing, lvs and clocks: a clock ECO stage after the rounds moves the
-  hold buffer whose net shorted a held clock leaf, and puts the two registers
-  at the end of a 0.9 mm branch net on nearby leaves (153 ps at the typical
-  corner, now 117 ps at worst); record "Closure pass", section "Clock ECO
-  after the rounds".
+- Skew through the hierarchy, 0.924 -> 0.558 ns, in two steps:
+  - the lane's clock ECO stage is on (`LANE_CLOCK_ECO = 1`): the lane's clk
+    spread went from 0.475 to 0.247 ns at the slow corner, and the whole lane
+    run passes `rtl` (the earlier miss on a copy did not recur); record "Lane
+    clock ECO trial", section "Stage on in the flow";
+  - the top's clock ECO stage times the routed top with the lane netlists in
+    their slots and brings the hub's sinks into the lanes' window (late gated
+    groups lose their trims or move to an earlier net, early groups get
+    trims), then repairs hold; record "Closure pass", section "Hub balance
+    against the lanes' window".
+
+Closed in earlier passes: tap spread (H-tree routed first), top setup (ECO
+in rounds), and the top's last short and typical-corner clock slew (clock ECO
+after the rounds); see the same records.
 
 ### Open
 
-In `signoff/pending` with its figure:
+`signoff/pending` holds no row.
 
-- Skew through the hierarchy 0.924 ns: the hub's sinks span 1.881 to
-  2.852 ns and the lanes' 1.979 to 2.718 ns. The lane clock ECO stage
-  (`make lane-clock-eco`, off by default: `LANE_CLOCK_ECO=0`) brought a copy
-  of the lane's spread from 0.475 to 0.247 ns with every slack positive, but
-  a whole lane run on its result failed `rtl` on the pairing of 23 correlator
-  registers while `equiv` passed, which is not yet understood (record "Lane
-  clock ECO trial"). The hub's own spread needs the same treatment: its
-  earliest sink is the descriptor SRAM's clock pin and its latest the
-  packer's input entries behind `clknet_leaf_7_clk_hub`.
-
-Not in the pending list:
-
+- `signoff run --release` has not been run on this build at either level, so
+  the release record holds no release verdict yet.
+- The flat setup slack is +0.014 ns on the die input `sym3_q[6]` into
+  `u_lane3`'s input register: met, with no margin left for a later lane or
+  top change.
 - The ECO's tap check allows 10 ps a tap (was 2 ps), because rerouted nets
   beside a tap net change its coupling; the tree's nets have no shield.
 - The bench's simulation margin against its 40 s setting (record "Bench run
