@@ -43,22 +43,32 @@ early-top-synth: $(TOP_BUILD)/1_synth.v
 
 # SIGN-OFF
 # Every level from the RTL to GDS, then signoff on the lane and the top, then the
-# project's own checks. The lane runs first because the top's levels check reads
-# its verdict. Not part of CI: it takes hours.
+# project's own checks. The lane's sign-off runs beside the top's build, with
+# LANE_SIGNOFF_THREADS threads; the top's sign-off waits for it, because the top's
+# levels check reads the lane's verdict. SIGNOFF_FLAGS=--release makes both of them
+# release runs. Not part of CI: it takes hours.
 # A failing level does not stop the rest, and the target fails at the end.
-signoff: lane top
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
+SIGNOFF_FLAGS ?=
+LANE_SIGNOFF_THREADS ?= $(THREADS)
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/signoff-lane.rc; status=0; \
+	$(MAKE) --no-print-directory lane || status=1; \
+	( $(MAKE) --no-print-directory signoff-lane THREADS=$(LANE_SIGNOFF_THREADS) > $(SIGNOFF_OUT)/signoff-lane.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/signoff-lane.rc ) & \
+	$(MAKE) --no-print-directory top || status=1; \
+	wait; cat $(SIGNOFF_OUT)/signoff-lane.log; \
+	[ "$$(cat $(SIGNOFF_OUT)/signoff-lane.rc 2>/dev/null)" = 0 ] || { echo "lane sign-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	exit $$status
 
 signoff-lane: lane
-	signoff run signoff/cba_lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane
+	signoff run signoff/cba_lane.toml $(SIGNOFF_FLAGS) -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane
 
 signoff-top: top
-	signoff run signoff/cba_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/top
+	signoff run signoff/cba_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --record --out $(SIGNOFF_OUT)/top
 
 # HAND-OFF VIEWS
 # The abstract, netlist, parasitics and Liberty of each level are written from its
