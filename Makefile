@@ -46,15 +46,17 @@ early-top-synth: $(TOP_BUILD)/1_synth.v
 # project's own checks. The lane's sign-off runs beside the top's build, with
 # LANE_SIGNOFF_THREADS threads; the top's sign-off waits for it, because the top's
 # levels check reads the lane's verdict. SIGNOFF_FLAGS=--release makes both of them
-# release runs. Not part of CI: it takes hours.
+# release runs, which compare their figures with runs/signoff.csv and so write no
+# record (the command refuses --record with --release). Not part of CI: it takes hours.
 # A failing level does not stop the rest, and the target fails at the end.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 LANE_SIGNOFF_THREADS ?= $(THREADS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/signoff-lane.rc; status=0; \
 	$(MAKE) --no-print-directory lane || status=1; \
-	( $(MAKE) --no-print-directory signoff-lane THREADS=$(LANE_SIGNOFF_THREADS) > $(SIGNOFF_OUT)/signoff-lane.log 2>&1; \
+	( $(SIGNOFF_LANE_RUN) > $(SIGNOFF_OUT)/signoff-lane.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/signoff-lane.rc ) & \
 	$(MAKE) --no-print-directory top || status=1; \
 	wait; cat $(SIGNOFF_OUT)/signoff-lane.log; \
@@ -64,11 +66,15 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	exit $$status
 
+# The background run calls signoff itself, not make: two makes on one build folder
+# would both rewrite the stage stamps and race.
+SIGNOFF_LANE_RUN = signoff run signoff/cba_lane.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/lane
+
 signoff-lane: lane
-	signoff run signoff/cba_lane.toml $(SIGNOFF_FLAGS) -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane
+	signoff run signoff/cba_lane.toml $(SIGNOFF_FLAGS) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/lane
 
 signoff-top: top
-	signoff run signoff/cba_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --record --out $(SIGNOFF_OUT)/top
+	signoff run signoff/cba_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top
 
 # HAND-OFF VIEWS
 # The abstract, netlist, parasitics and Liberty of each level are written from its
