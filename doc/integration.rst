@@ -11,8 +11,9 @@ behaviour and the registers are specified in the interface specification.
 These notes give what the chip needs besides it.
 
 Both levels pass ``signoff`` whole in the release pass
-(``runs/release-1.0.rst``) and the flat run meets its targets; the release
-verdict (``signoff run --release``) is still to be run, and the open items are
+(``runs/release-1.0.rst``) and the flat run meets its targets. The lane
+passes its release run (``signoff run --release``) on a build from a clean
+checkout; the top's release run is still to come, and the open items are
 listed at the end. Every figure names
 the run record in ``runs/`` or the report that gave it.
 
@@ -602,7 +603,9 @@ come from the whole sign-off runs and the release flat run
 setup +0.131 ns, hold +0.034 ns and a static drop of 0.07%. The top's whole
 run is in the release record. Open:
 
-- ``signoff run --release`` has not been run on these databases.
+- ``signoff run --release`` has passed on the lane (SIGNOFF PASS, 30
+  groups, record section "Release runs from a clean checkout") and has not
+  been run on the top.
 - The flat setup slack is +0.014 ns, on the die input ``sym3_q[6]`` into
   ``u_lane3``'s input register at the slow corner: met, with no margin for a
   later change of either level.

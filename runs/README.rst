@@ -317,6 +317,15 @@ and fill excluded.
      - n/a
      - 0 router markers, 0 shorts against held nets
      - flat skew 0.558 ns (was 0.924), taps 71 ps; SIGNOFF PASS, 30 groups (sign-off setup +0.372, hold +0.050 fast)
+   * - Lane from a clean checkout, release run (Release 1.0 pass, "Release runs from a clean checkout")
+     - lane
+     - GDS, release sign-off run
+     - +0.131 (sign-off; flow +0.155)
+     - 0.000
+     - +0.034 fast (sign-off)
+     - n/a
+     - 0 (drc, routing, lvs pass)
+     - 1,636,117 um2 die; SIGNOFF PASS, 30 groups, record 17 of 17 within 2%
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

@@ -1,11 +1,121 @@
 Release 1.0 pass
 ================
 
+Release runs from a clean checkout
+----------------------------------
+
+The release steps start from a clean checkout with an empty build folder and
+an empty ``HOME``:
+
+.. code-block:: text
+
+   env -i PATH=... HOME=<empty folder> PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow PYTHON_EXE=... \
+     make signoff THREADS=14 LANE_SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--release
+
+``SIGNOFF_FLAGS=--release`` makes both sign-off runs of ``make signoff``
+release runs (commit 7276b19). A release run is a whole run with nothing
+allowed open, which also compares its figures with ``runs/signoff.csv``.
+Since 7276b19, ``make signoff`` runs the lane's sign-off beside the top's
+build.
+
+Two faults of the new target showed on the first start, at 7276b19:
+
+- The command refuses ``--record`` with ``--release`` ("CI and releases
+  compare figures with the record; write it in a run of your own"), so the
+  lane's release run stopped at once. A release run now writes no record.
+- The lane's run was started through ``make signoff-lane``, so two makes
+  rewrote the lane's stage stamps at once. One of them failed on a stamp file
+  that the other had moved (``mv: cannot stat
+  build/cba_lane/stamps/1_synth.new``), and the top's make stopped. The
+  other gave the lane's synthesis stamp a new date, and the lane's synthesis
+  ran again. Its netlist was the same: the stamps of every later stage kept
+  their content and were not rebuilt. The background run now calls
+  ``signoff`` itself, and only one make reads the stamps (commit 3631327).
+
+``make signoff`` was started again at 3631327 on the same build folder. The
+lane had been built once, from its RTL, at 7276b19, with no lane input
+changed since, so only the top's stages and the sign-off runs were left.
+
+Lane
+~~~~
+
+The lane was built from its RTL to GDS in 2 h 18 min, with its ECO and clock
+ECO stages. The flow's final timing (``build/cba_lane/reports``, extracted)
+is setup +0.155 ns and hold +0.221 ns at slow, and hold +0.034 ns at fast.
+
+The lane's release run (``build/signoff/lane``, ``-j 8``, beside the top's
+build) took 2,503 s:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  placement    3 of 3 items passed, 613 s
+   PASS  antenna      1 of 1 items passed, 731 s
+   PASS  crossings    7 of 7 items passed, 786 s
+   PASS  lvs          10 of 10 items passed, 867 s
+   PASS  equiv        6 of 6 items passed, 878 s
+   PASS  grid         7 of 7 items passed, 1180 s
+   PASS  parasitics   3 of 3 items passed, 1273 s
+   PASS  electrical   19 of 19 items passed, 1274 s
+   PASS  corners      12 of 12 items passed, 1275 s
+   PASS  slack        39 of 39 items passed, 1275 s
+   PASS  routing      6 of 6 items passed, 1323 s
+   PASS  bench        16 of 16 items passed, 1326 s
+   PASS  drc          3 of 3 items passed, 1396 s
+   PASS  power        4 of 4 items passed, 1844 s
+   PASS  constrained  19 of 19 items passed, 1871 s
+   PASS  clocks       16 of 16 items passed, 1871 s
+   PASS  exceptions   3 of 3 items passed, 1871 s
+   PASS  sdc          23 of 23 items passed, 1872 s
+   PASS  macros       7 of 7 items passed, 1905 s
+   PASS  coverage     12 of 12 items passed, 1928 s
+   PASS  ir           2 of 2 items passed, 1984 s
+   PASS  rtl          7 of 7 items passed, 2393 s
+   PASS  gatesim      24 of 24 items passed, 2480 s
+   PASS  mutants      2 of 2 items passed, 2503 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cba_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run judged every check with none open, and ``record`` compared
+its 17 figures with ``runs/signoff.csv`` within 2%. Its figures equal those
+of the lane's whole run below:
+
+- setup +0.131 ns and hold +0.034 ns (fast);
+- clock skew 0.235 ns;
+- power 32.25 mW and a static drop of 0.07% (0.84 mV);
+- mutants 28 of 30, and 18 of 20 in control;
+- bench simulation 29.3 s (``rtl_simulation_s``) against 40 s.
+
+It notes that the kit's extra rules and density were not run ("a release of
+over 10,000 cells"), and that 48 of 18,436 compare points of ``rtl`` rest on
+20,000 random cycles.
+
+Top
+~~~
+
+The top's build was under way when this pass stopped. It had been rebuilt
+from synthesis on the lane's views through global routing; its release run,
+the flat run, the own checks and ``make handoff`` on the rebuilt top were
+not run. ``make signoff`` resumes from the stamped stages. The top's whole
+run of the pass below (SIGNOFF PASS, 30 groups, top built at 5ef73a6) is
+the last verdict on the top; no top input has changed since 5ef73a6.
+
+Whole runs before the release runs
+----------------------------------
+
 This pass turned on the lane's clock ECO stage (``LANE_CLOCK_ECO = 1``,
 commit 1c377ee), rebuilt the top from synthesis on the lane's new views with
 the hub balance in its clock ECO stage (commit 5ef73a6), and ran ``signoff``
 whole on both levels with ``--record``, then the flat run and the own checks.
-``signoff run --release`` was not run in this pass. Figures name the report
+``signoff run --release`` was not run on these builds. Figures name the report
 that they come from; the whole runs are ``build/signoff/lane`` and
 ``build/signoff/top``, the flat run ``build/checks/flat``.
 

@@ -22,17 +22,24 @@ A picture of the routed lane is in `runs/lane-routed.png`.
 ## Status
 
 Both levels pass `signoff` whole and the flat run meets every target,
-skew through the hierarchy included; `signoff run --release` has not been
-run yet, so Release 1.0 is not declared. This pass (record
+skew through the hierarchy included. Release 1.0 is not declared yet: the
+lane passes its release run (`signoff run --release`) on a clean-checkout
+build, and the top's release run is still to come. This pass (record
 `runs/release-1.0.rst`) turned on the lane's clock ECO stage, rebuilt the
 top from synthesis on the new lane views with a hub balance against the
 lanes' window in its clock ECO stage, and ran `signoff` whole on both levels
-with `--record`, then the flat run and the own checks.
+with `--record`, then the flat run and the own checks. The release steps
+then started from a clean checkout, with an empty build folder and an empty
+`HOME` (`make signoff SIGNOFF_FLAGS=--release`, record section "Release runs
+from a clean checkout").
 
-- `cba_lane`: **SIGNOFF PASS**, 29 groups (lane built at commit 1c377ee,
-  whole run `build/signoff/lane`).
-- `cba_top`: **SIGNOFF PASS**, 30 groups (top built at commit 5ef73a6, whole run
-  `build/signoff/top`, 2,560 s).
+- `cba_lane`: **SIGNOFF PASS**, 30 groups, in the release run on the lane
+  built from its RTL in the clean checkout (commit 3631327, run
+  `build/signoff/lane`, 2,503 s; `record` compares all 17 figures within
+  2%). The whole run before it (lane built at 1c377ee) passed 29 groups.
+- `cba_top`: **SIGNOFF PASS**, 30 groups, in the whole run (top built at
+  commit 5ef73a6, `build/signoff/top`, 2,560 s). The top's rebuild in the
+  clean checkout and its release run are not finished.
 - Flat run (`build/checks/flat`): 311 items pass, none fails; skew
   0.558 ns against 0.6, tap spread 71 ps.
 
@@ -96,8 +103,9 @@ after the rounds); see the same records.
 
 `signoff/pending` holds no row.
 
-- `signoff run --release` has not been run on this build at either level, so
-  the release record holds no release verdict yet.
+- The top's release run: the clean-checkout rebuild of the top was under way
+  when this pass stopped, so the top has no release verdict yet and Release
+  1.0 is not declared. The lane's release run passes.
 - The flat setup slack is +0.014 ns on the die input `sym3_q[6]` into
   `u_lane3`'s input register: met, with no margin left for a later lane or
   top change.
@@ -154,8 +162,12 @@ through detailed placement with its floorplan and scan check; the top's
 synthesis; `signoff run --early` at both levels; and the frame table check.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs `signoff` on the
-lane and then the top, and runs the project's own checks. It takes hours and
-runs outside CI.
+lane beside the top's build and then on the top, and runs the project's own
+checks. It takes hours and runs outside CI. `SIGNOFF_FLAGS=--release` makes
+both sign-off runs release runs, which compare their figures with
+`runs/signoff.csv` and write no record; `LANE_SIGNOFF_THREADS` sets the lane
+run's threads. The release steps ran as
+`make signoff THREADS=14 LANE_SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--release`.
 
 | Target | What it does |
 |---|---|
