@@ -98,6 +98,13 @@ It notes that the kit's extra rules and density were not run ("a release of
 over 10,000 cells"), and that 48 of 18,436 compare points of ``rtl`` rest on
 20,000 random cycles.
 
+The lane's hand-off views were written from this lane by the lane's targets
+of ``make handoff`` (``build/handoff/cba_lane``, 2 min 44 s): GDS, LEF,
+netlist, SDC of both modes, and Liberty and SPEF at slow, typical and fast.
+Their ``clk`` clock tree paths are those of the earlier lane build:
+1.236 to 1.464 ns slow, 0.805 to 0.959 ns typical and 0.568 to 0.683 ns fast
+(rise).
+
 Top
 ~~~
 
