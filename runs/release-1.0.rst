@@ -109,9 +109,16 @@ Top
 ~~~
 
 The top's build was under way when this pass stopped. It had been rebuilt
-from synthesis on the lane's views through global routing; its release run,
-the flat run, the own checks and ``make handoff`` on the rebuilt top were
-not run. ``make signoff`` resumes from the stamped stages. The top's whole
+from synthesis on the new lane views through detailed routing and its
+extraction (``9_named``), and was in the first ECO round. The flow's timing
+of ``9_named``, before any ECO (``reports/9_named_func_timing.txt``), was
+setup +0.342 ns slow, hold -0.015 / -0.020 / -0.034 ns at slow, typical and
+fast, and 67 electrical misses at slow. Those are the misses that the ECO
+rounds repair. Its H-tree report (``reports/htree_taps_named.txt``) gave a tap
+spread of 59 ps slow and 35 ps fast, the longest leg 0.436 ns, and an
+insertion of 2.855 ns. The top's release run, the flat run, the own checks
+and the top's hand-off views on the rebuilt top were not run. ``make
+signoff`` resumes from the stamped stages. The top's whole
 run of the pass below (SIGNOFF PASS, 30 groups, top built at 5ef73a6) is
 the last verdict on the top; no top input has changed since 5ef73a6.
 

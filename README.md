@@ -39,7 +39,8 @@ from a clean checkout").
   2%). The whole run before it (lane built at 1c377ee) passed 29 groups.
 - `cba_top`: **SIGNOFF PASS**, 30 groups, in the whole run (top built at
   commit 5ef73a6, `build/signoff/top`, 2,560 s). The top's rebuild in the
-  clean checkout and its release run are not finished.
+  clean checkout reached its first ECO round, after detailed routing; the
+  top's release run has not been run.
 - Flat run (`build/checks/flat`): 311 items pass, none fails; skew
   0.558 ns against 0.6, tap spread 71 ps.
 
