@@ -61,4 +61,40 @@ set_propagated_clock [all_clocks]
 report_clock_latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib.tmp
+
+# CLOCK TREE PATHS
+# The model writer leaves a hardened block's own tree out of the clock tree path
+# when a block's clock pin is the earliest or latest sink (clock_tree_paths.tcl).
+# The paths are set from the latency report with the blocks' trees, and each
+# changed value is logged.
+source flow/handoff/clock_tree_paths.tcl
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1 || [get_full_name [lindex $sources 0]] ne $name
+      || ![llength [get_ports -quiet $name]]} {
+    error "clock $name is not defined on the port of its own name"
+  }
+}
+sta::redirect_string_begin
+report_clock_latency -include_internal_latency -digits 5
+set latencies [parse_clock_latency [sta::redirect_string_end]]
+set names {}
+foreach clock [all_clocks] {
+  lappend names [get_name $clock]
+}
+if {[lsort [dict keys $latencies]] ne [lsort $names]} {
+  error "the latency report names the clocks [dict keys $latencies], not $names"
+}
+set file [open $out/${level}_$corner.lib.tmp]
+set model [read $file]
+close $file
+lassign [set_clock_tree_paths $model $latencies] model changes
+foreach change $changes {
+  puts "clock tree path set from the latency report: $change"
+}
+puts "clock tree paths: [llength $changes] values set from the latency report"
+set file [open $out/${level}_$corner.lib.tmp w]
+puts -nonewline $file $model
+close $file
 file rename -force $out/${level}_$corner.lib.tmp $out/${level}_$corner.lib
