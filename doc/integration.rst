@@ -320,18 +320,27 @@ and 2.649 ns (late) at the slow corner, the lanes' between 2.087 and
 2.597 ns.
 
 The chip balances its clock to the top's ``clk`` pin. The top's Liberty views
-give the latest arrival as ``max_clock_tree_path``, 2.466 ns at the slow
-corner and 1.181 ns at the fast one, and the earliest as
-``min_clock_tree_path``, 0.813 and 0.936 ns. The slow view's earliest figure
-is not a register: the timer that writes the view reports the lanes' ``clk``
-pins among the sinks (``u_lane0/clk`` at 0.84 ns in the view's own latency
-report) without the lane's own tree behind them, and why it does so at the
-slow corner and not at the fast one was not found. The flat run reads the
-sinks from 2.044 to 2.649 ns at the slow corner; for insertion and for skew
-across the block's edge, its figures are the ones to use.
+give the earliest and latest sink as ``min_clock_tree_path`` and
+``max_clock_tree_path`` (rise, release top): 2.049 to 2.466 ns at the slow
+corner, 1.342 to 1.653 ns at the typical one and 0.936 to 1.181 ns at the
+fast one. These views are without OCV; the flat run, with 5% OCV on each
+side, reads the sinks from 2.044 ns (early) to 2.649 ns (late) at the slow
+corner, and for insertion and for skew across the block's edge its figures
+are the ones to use.
+
+At the slow and typical corners the earliest ``clk`` sinks are lanes'
+registers, behind the lane's clock pin and the lane's own tree, and the
+earliest ``ring_clk`` sinks at every corner are lanes' ring registers. The
+timer's model writer picks such a sink by its latency with the lane's tree
+but writes only the arrival at the lane's pin: 0.813 ns at slow in the
+earlier views. ``make handoff`` therefore sets each clock tree path of a view
+from the latency report with the hardened blocks' trees
+(``report_clock_latency -include_internal_latency``) and logs every value it
+changes: 4 values at slow, 4 at typical and 3 at fast in the top's views,
+none in the lane's.
 
 ``ring_clk`` enters on the west edge at y = 1,375.50 um and has an ordinary
-tree. Its clock tree path is 0.613 to 1.804 ns at the slow corner
+tree. Its clock tree path is 0.943 to 1.804 ns at the slow corner
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``ring_clk`` in the
 top's slow Liberty view). It is asynchronous to ``clk``, and every crossing
 passes a ``cba_sync``, bounded by
@@ -603,14 +612,12 @@ come from the whole sign-off runs and the release flat run
 setup +0.131 ns, hold +0.034 ns and a static drop of 0.07%. The top's whole
 run is in the release record. Open:
 
-- ``signoff run --release`` has passed on the lane (SIGNOFF PASS, 30
-  groups, record section "Release runs from a clean checkout") and has not
-  been run on the top.
+- Release 1.0: ``signoff run --release`` passes at both levels on databases
+  built in a clean checkout (lane 30 groups, top 31; record section "Release
+  runs from a clean checkout").
 - The flat setup slack is +0.014 ns, on the die input ``sym3_q[6]`` into
   ``u_lane3``'s input register at the slow corner: met, with no margin for a
   later change of either level.
-- The top's slow Liberty view gives ``min_clock_tree_path`` of ``clk`` as
-  0.813 ns, the arrival at a lane's clock pin (see "Clocks" above).
 
 The ECO stage holds every clock net (no wire of a held net changed) and keeps
 each tap within 10 ps of the routed database before it. The clock ECO stage

@@ -326,6 +326,15 @@ and fill excluded.
      - n/a
      - 0 (drc, routing, lvs pass)
      - 1,636,117 um2 die; SIGNOFF PASS, 30 groups, record 17 of 17 within 2%
+   * - Top from a clean checkout, release run (Release 1.0, "Release runs from a clean checkout")
+     - top
+     - GDS, release sign-off run, flat run
+     - +0.372 (sign-off and flow)
+     - 0.000
+     - +0.050 fast (sign-off)
+     - n/a
+     - 0 (drc, routing, lvs pass)
+     - SIGNOFF PASS, 31 groups, record 17 of 17; flat run passes (skew 0.558 ns, taps 71 ps)
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

@@ -1,5 +1,5 @@
-Release 1.0 pass
-================
+Release 1.0
+===========
 
 Release runs from a clean checkout
 ----------------------------------
@@ -98,6 +98,13 @@ It notes that the kit's extra rules and density were not run ("a release of
 over 10,000 cells"), and that 48 of 18,436 compare points of ``rtl`` rest on
 20,000 random cycles.
 
+When ``make signoff`` was started a third time on the same build folder, for
+the top's remaining stages (commit 80099a6, no design input changed since
+3631327), its lane run ran again on the same lane and gave the same verdict,
+``SIGNOFF PASS cba_lane: 30 passed``, with ``record`` 17 of 17 and the same
+figures (setup +0.13115 ns, hold +0.033654 ns), in 2,681 s beside the top's
+ECO rounds and a CI rehearsal.
+
 The lane's hand-off views were written from this lane by the lane's targets
 of ``make handoff`` (``build/handoff/cba_lane``, 2 min 44 s): GDS, LEF,
 netlist, SDC of both modes, and Liberty and SPEF at slow, typical and fast.
@@ -108,19 +115,56 @@ Their ``clk`` clock tree paths are those of the earlier lane build:
 Top
 ~~~
 
-The top's build was under way when this pass stopped. It had been rebuilt
-from synthesis on the new lane views through detailed routing and its
-extraction (``9_named``), and was in the first ECO round. The flow's timing
-of ``9_named``, before any ECO (``reports/9_named_func_timing.txt``), was
-setup +0.342 ns slow, hold -0.015 / -0.020 / -0.034 ns at slow, typical and
-fast, and 67 electrical misses at slow. Those are the misses that the ECO
-rounds repair. Its H-tree report (``reports/htree_taps_named.txt``) gave a tap
-spread of 59 ps slow and 35 ps fast, the longest leg 0.436 ns, and an
-insertion of 2.855 ns. The top's release run, the flat run, the own checks
-and the top's hand-off views on the rebuilt top were not run. ``make
-signoff`` resumes from the stamped stages. The top's whole
-run of the pass below (SIGNOFF PASS, 30 groups, top built at 5ef73a6) is
-the last verdict on the top; no top input has changed since 5ef73a6.
+The top was rebuilt from synthesis on the clean-checkout lane's views through
+its ECO rounds (four), its clock ECO and its final stage. Its flow figures
+equal those of the top built at 5ef73a6: final timing setup +0.372 ns slow,
+hold +0.153 ns slow and +0.050 ns fast (``reports/6_final_func_*_timing.txt``);
+clock window skew 0.757, 0.579 and 0.558 ns after the ECO, the first round
+and the final round (``reports/9_*_clock_window.txt``); taps moved by at most
+7 ps (``reports/htree_taps_clock_compare.txt``). The H-tree report
+(``reports/htree_taps_final.txt``) is the one printed under "H-tree report"
+below, unchanged: tap spread 67 ps slow and 39 ps fast, insertion 2.649 ns.
+The clock round moved the 8 hold buffers whose repair routes shorted held
+clock wires, as before.
+
+The top's release run (``build/signoff/top``, ``-j 14``) took 2,119 s:
+
+.. code-block:: text
+
+   PASS  lock 2/2, design 14/14, size 2/2, structure 6/6, crossings 8/8,
+         placement 3/3, parasitics 3/3, electrical 19/19, slack 39/39,
+         antenna 1/1, corners 12/12, equiv 6/6, grid 7/7, bench 16/16,
+         routing 4/4, coverage 13/13, clocks 16/16, constrained 19/19,
+         exceptions 3/3, sdc 23/23, rtl 6/6, power 4/4, macros 15/15,
+         gatesim 24/24, ir 2/2, lvs 12/12, drc 3/3, mutants 2/2,
+         levels 1/1, goals 2/2, record 17/17
+   SIGNOFF PASS cba_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Figures: setup +0.37184 ns, hold +0.050347 ns (fast), power 166.61 mW, static
+drop 0.30% (3.58 mV), die 12,530,257 um2. ``record`` compares all 17 figures
+with ``runs/signoff.csv`` within 2%. drc notes that the kit's extra rules and
+density were not run (a release of over 10,000 cells).
+
+Flat run and own checks on the release databases (``make signoff``):
+``FLAT TIMING PASS: 0 items failed, 0 problems``; setup +0.014 ns
+(``sym3_q[6]`` into ``u_lane3``), hold +0.212 ns slow and +0.034 ns fast,
+insertion 2.649 ns, skew 0.558 ns slow in both modes, taps 71 ps slow and
+41 ps fast, every figure equal to the flat run below. Hold buffers 1.72%
+(lane) and 5.72% (top), lane utilization 51.80%, xcheck 19 control outputs
+known in all 428 samples, scan shift simulation passes on all 20 chains.
+``make signoff`` exited 0.
+
+``make handoff`` (``THREADS=4``, beside the top's release run) wrote every
+view of both levels from the release databases. The top's Liberty views now
+take their clock tree paths from the latency report with the lanes' trees
+(commit 661bbcd): ``clk`` 2.049 to 2.466 ns slow, 1.342 to 1.653 ns typical,
+0.936 to 1.181 ns fast; ``ring_clk`` 0.943 to 1.804 ns slow. The script set
+4, 4 and 3 values in the top's slow, typical and fast views and none in the
+lane's, whose slow view came out byte-identical.
+
+A CI rehearsal on 661bbcd (clean clone, empty ``HOME``) ran ``.ci/run`` to
+exit 0 in 1,679 s beside the top's ECO rounds; later commits change records
+and documents only.
 
 Whole runs before the release runs
 ----------------------------------

@@ -21,38 +21,30 @@ A picture of the routed lane is in `runs/lane-routed.png`.
 
 ## Status
 
-Both levels pass `signoff` whole and the flat run meets every target,
-skew through the hierarchy included. Release 1.0 is not declared yet: the
-lane passes its release run (`signoff run --release`) on a clean-checkout
-build, and the top's release run is still to come. This pass (record
-`runs/release-1.0.rst`) turned on the lane's clock ECO stage, rebuilt the
-top from synthesis on the new lane views with a hub balance against the
-lanes' window in its clock ECO stage, and ran `signoff` whole on both levels
-with `--record`, then the flat run and the own checks. The release steps
-then started from a clean checkout, with an empty build folder and an empty
-`HOME` (`make signoff SIGNOFF_FLAGS=--release`, record section "Release runs
-from a clean checkout").
+**Release 1.0**, commit 3631327 (records and hand-off script updated to HEAD). `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both levels from the RTL in a clean checkout (an empty build folder
+and an empty `HOME`) and ran `signoff run --release` at both levels, then the
+flat run and the project's own checks (record `runs/release-1.0.rst`, section
+"Release runs from a clean checkout"). The design inputs of the release are
+those of commit 3631327; the commits after it change records, documents and
+the hand-off script (`flow/handoff`) only.
 
-- `cba_lane`: **SIGNOFF PASS**, 30 groups, in the release run on the lane
-  built from its RTL in the clean checkout (commit 3631327, run
-  `build/signoff/lane`, 2,503 s; `record` compares all 17 figures within
-  2%). The whole run before it (lane built at 1c377ee) passed 29 groups.
-- `cba_top`: **SIGNOFF PASS**, 30 groups, in the whole run (top built at
-  commit 5ef73a6, `build/signoff/top`, 2,560 s). The top's rebuild in the
-  clean checkout reached its first ECO round, after detailed routing; the
-  top's release run has not been run.
-- Flat run (`build/checks/flat`): 311 items pass, none fails; skew
-  0.558 ns against 0.6, tap spread 71 ps.
+- `cba_lane`: **SIGNOFF PASS**, 30 groups, release run (`build/signoff/lane`,
+  2,503 s and again 2,681 s; `record` compares all 17 figures within 2%).
+- `cba_top`: **SIGNOFF PASS**, 31 groups, release run
+  (`build/signoff/top`, 2,119 s; `record` compares all 17 figures within 2%).
+- Flat run (`build/checks/flat`): FLAT TIMING PASS, no item fails; skew 0.558 ns against 0.6, tap spread 71 ps.
 
-Figures from this pass (lane built at 1c377ee, top at 5ef73a6; whole runs
-in `build/signoff/lane` and `build/signoff/top`, flat run `build/checks/flat`):
+Figures of the release runs (both levels built from the RTL in the clean
+checkout; release runs `build/signoff/lane` and `build/signoff/top`, flat run
+`build/checks/flat`, all on the design of commit 3631327):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.131 ns, hold +0.034 ns (fast); top: setup +0.372 ns, hold +0.050 ns (fast) | whole sign-off runs |
-| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top: flow setup +0.372 ns and fast hold +0.050 ns against +0.372 ns and +0.050 ns at sign-off | closure record, whole runs |
-| Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | whole sign-off runs |
-| Modes | func and shift | both timed at both levels and all three corners | whole sign-off runs |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.131 ns, hold +0.034 ns (fast); top: setup +0.372 ns, hold +0.050 ns (fast) | release runs |
+| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top: flow setup +0.372 ns and fast hold +0.050 ns against +0.372 ns and +0.050 ns at sign-off | closure record, release runs |
+| Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | release runs |
+| Modes | func and shift | both timed at both levels and all three corners | release runs |
 | Insertion delay | at most 5.1 ns | 2.649 ns slow, 1.262 ns fast | flat run |
 | Partition taps | spread at most 100 ps | 71 ps slow, 41 ps fast; H-tree report 67 ps slow | flat run, H-tree report |
 | Skew through the hierarchy | at most 0.6 ns | 0.558 ns slow (both modes), 0.334 ns fast | flat run |
@@ -61,15 +53,15 @@ in `build/signoff/lane` and `build/signoff/top`, flat run `build/checks/flat`):
 | Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.206 ns, input hold +0.126 ns, output setup +2.010 ns, output hold +0.086 ns | flat run |
 | Hold buffers | under 8% of cell area | lane 1.72%, top 5.72% | make check-hold |
 | Lane starting utilization | 52% | 51.80% after global placement | make check-util |
-| Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | whole sign-off runs |
-| Static IR drop | 1.5% per level | lane 0.07%; top 0.30% (3.58 mV) | whole sign-off runs |
-| Power | reported | lane 32.25 mW; top 166.6 mW | whole sign-off runs |
+| Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | release runs |
+| Static IR drop | 1.5% per level | lane 0.07%; top 0.30% (3.58 mV) | release runs |
+| Power | reported | lane 32.25 mW; top 166.6 mW | release runs |
 | Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the final netlists | make scan-sim-top |
 | Unknown outputs after reset | none | 19 control outputs known in all 428 samples | make xcheck |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
-| Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | whole sign-off runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20; top 90% of all and 100% of control | whole sign-off runs |
-| Lane size | 16,000 cells (estimate) | 25,963 cells at synthesis | lane whole run |
+| Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | release runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20; top 90% of all and 100% of control | release runs |
+| Lane size | 16,000 cells (estimate) | 25,963 cells at synthesis | lane release run |
 
 Figures on the lanes inside the top rest on the lane's abstract and Liberty
 views, and the SRAMs are timed by the kit's Liberty models; both are
@@ -104,9 +96,6 @@ after the rounds); see the same records.
 
 `signoff/pending` holds no row.
 
-- The top's release run: the clean-checkout rebuild of the top was under way
-  when this pass stopped, so the top has no release verdict yet and Release
-  1.0 is not declared. The lane's release run passes.
 - The flat setup slack is +0.014 ns on the die input `sym3_q[6]` into
   `u_lane3`'s input register: met, with no margin left for a later lane or
   top change.
