@@ -10,12 +10,12 @@ come with the top's, for flat timing and for a look inside the block. Port
 behaviour and the registers are specified in the interface specification.
 These notes give what the chip needs besides it.
 
-Both levels pass ``signoff`` whole in the release pass
-(``runs/release-1.0.rst``) and the flat run meets its targets. The lane
-passes its release run (``signoff run --release``) on a build from a clean
-checkout; the top's release run is still to come, and the open items are
-listed at the end. Every figure names
-the run record in ``runs/`` or the report that gave it.
+This is Release 1.0, on the design of commit 3631327. Both levels were
+built from the RTL in a clean checkout and pass their release runs
+(``signoff run --release``, lane 30 groups, top 31), and the flat run meets
+every target (``runs/release-1.0.rst``, section "Release runs from a clean
+checkout"). The open items are listed at the end. Every figure names the run
+record in ``runs/`` or the report that gave it.
 
 Hand-off views
 --------------
@@ -56,6 +56,13 @@ are in ``flow/handoff``. The target fails when any view is missing or empty.
   level's own arcs in both modes, since no case analysis is set. Derates,
   uncertainty, drivers and loads are left to the chip's constraints. The
   top's views take the lane's at the same corner.
+- The views' setup and hold constraints at the input pins are scalars, taken
+  at an ideal input edge, so a slow edge at a pin costs setup that the view
+  does not show. Inside the top, the wire to ``u_lane3``'s ``sym_q[6]``
+  reaches the lane with a 1.73 ns slew, and the lane's first cell takes
+  0.56 ns longer than it would on a sharp edge. The chip should keep the
+  slew at the top's inputs near that of a local net, or allow for it in its
+  budgets.
 - The SRAMs' fast Liberty is characterised at -55 C, the cells' at -40 C.
   Figures at the fast corner rest on that mix.
 - The abstract blocks every layer that holds a shape of the level over the
@@ -607,17 +614,25 @@ Open and estimated items
 ------------------------
 
 ``signoff/pending`` holds no row for the release databases. The figures
-come from the whole sign-off runs and the release flat run
-(``runs/release-1.0.rst``). The lane's whole run passes all 29 groups, with
-setup +0.131 ns, hold +0.034 ns and a static drop of 0.07%. The top's whole
-run is in the release record. Open:
+come from the release runs and the release flat run
+(``runs/release-1.0.rst``). Open:
 
-- Release 1.0: ``signoff run --release`` passes at both levels on databases
-  built in a clean checkout (lane 30 groups, top 31; record section "Release
-  runs from a clean checkout").
 - The flat setup slack is +0.014 ns, on the die input ``sym3_q[6]`` into
   ``u_lane3``'s input register at the slow corner: met, with no margin for a
-  later change of either level.
+  later change of either level. Every ``sym`` pin is on the west edge, about
+  3.1 mm from ``u_lane3``'s pins, and the top's three ``sg13g2_buf_1``
+  repeaters on that wire leave a 1.73 ns slew at the lane pin. The lane's
+  input hold buffer then takes 1.22 ns. The top's sign-off, which times the
+  lane by its Liberty view, reads +0.442 ns on the same path, because the
+  view's setup constraint at the pin is a scalar taken at an ideal edge. A chip that drives ``sym3_*``
+  later than the 4.0 ns budget, or a top rebuilt without stronger repeaters
+  on these nets, loses setup here first (record section "Setup through the
+  hierarchy").
+- A stricter copy of the kit's antenna deck, run by hand on the hand-off GDS,
+  finds 2 nets inside the lane at a cumulative ratio of 201.5 and 201.0
+  against 200, in every placement, and no net of the top's own (record
+  section "Antenna probe with a stricter deck"). The kit's deck and
+  sign-off pass.
 
 The ECO stage holds every clock net (no wire of a held net changed) and keeps
 each tap within 10 ps of the routed database before it. The clock ECO stage

@@ -335,6 +335,15 @@ and fill excluded.
      - n/a
      - 0 (drc, routing, lvs pass)
      - SIGNOFF PASS, 31 groups, record 17 of 17; flat run passes (skew 0.558 ns, taps 71 ps)
+   * - Top placement with a 0.75 ns transition bound, trial (Release 1.0, "Setup through the hierarchy")
+     - top
+     - detailed placement, scratch folder
+     - +0.021
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - +1.1% (6,233 buffers); ``sym3_q[6]`` reaches ``u_lane3`` 1.2 ns earlier with a 0.33 ns slew
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

@@ -166,6 +166,180 @@ A CI rehearsal on 661bbcd (clean clone, empty ``HOME``) ran ``.ci/run`` to
 exit 0 in 1,679 s beside the top's ECO rounds; later commits change records
 and documents only.
 
+Review checks on the release design
+-----------------------------------
+
+The review table (``doc/design_review.rst``) names a check for every row.
+Most are groups of the two release runs or reports of the release build. The
+Murphi models, the unit benches, the lane's floorplan check and the port cone
+listing are outside ``make signoff`` and CI, so they were run once more on
+054ee38, whose RTL, models, benches, constraints and flow scripts are those
+of 3631327 (``git diff 3631327 054ee38`` touches records, documents and
+``flow/handoff`` only). ``rumur`` had to be installed first on this machine;
+the first ``make model`` stopped with "rumur: command not found".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make model``
+     - ``bonding`` 4,817,170 states in 55 s, ``bonding_mask`` 7,002,228
+       states in 81 s, ``descriptor_port`` 1,199,489 states in 50 s, each
+       "No error found"
+   * - ``make model-faults``
+     - all 8 seeded faults (4 in each model) caught with their expected
+       messages, 7 min in all
+   * - ``make unit``
+     - ``acq``, ``lanedata``, ``hub`` (with the case "outage on a mask
+       change") and ``pack`` pass
+   * - ``make unit-lanedata-link-mutants``
+     - both copies fail on ``link_out[22:0]`` (7 errors early, the late copy
+       from cycle 1011), as they must
+   * - ``make lane-check`` on the release lane's ``6_dpl.odb``
+     - PASSED: 123 queue pins on the north edge at 362.9 to 480.0 um, pin
+       sides and layers with none misplaced, chains traced
+   * - ``scripts/lane_port_depth.tcl`` on the same database
+     - ``dsc_ready`` 8 cells and 2.368 ns to ``u_frx/written[1]_reg``, slack
+       +0.756 ns on the placement estimate, as in the record "Closure pass"
+   * - ``make top-picture lane-picture``
+     - both pictures drawn again from the release databases came out
+       byte-identical to the committed ones
+
+The top release run's bench group ran every testbench run on the RTL
+(``workload``, ``reset_main``, ``reset_ring``, ``acq``, ``decode``,
+``merge``, ``pack``, ``mask``, ``protocol`` and the vector cases
+``acq_s2_s2x``, ``bonded3`` and ``stream_errors``), and its gatesim group ran
+each on the synthesized and the final netlist from three random start states
+and from all ones.
+
+Hand-off views, one corner a session
+------------------------------------
+
+Each Liberty view of both levels is written in a session with one corner
+loaded (``flow/handoff/liberty.tcl``, and ``flow/top/lane_abstract.tcl`` for
+the views that the top's flow reads). With several corners loaded, the fast
+view would take the slow clock-to-output and hide hold misses at the top. The
+release lane's views show three distinct corners, for example the
+clock-to-output of ``dtx_valid`` at the smallest load and slew:
+
+.. code-block:: text
+
+   cba_lane_slow.lib  2.685 ns
+   cba_lane_typ.lib   1.672 ns
+   cba_lane_fast.lib  1.108 ns
+
+The top's copies of the lane views (``build/cba_top/lane``) equal the hand-off
+copies in this arc.
+
+Antenna probe with a stricter deck
+----------------------------------
+
+The kit's antenna deck exempts a gate whose net holds a diode anywhere,
+even one that only a higher metal joins, and the top's flow reads the
+hardened lane through an abstract without partial antenna areas. A copy of
+the kit's deck drops that per-net flag and sets a gate's ratio to zero only
+where the net on which the ratio is evaluated holds more than 0.16 um2 of
+diode. It was run by hand with KLayout on both hand-off GDS files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Result
+   * - ``cba_lane`` (12 min 28 s, 1.9 GB)
+     - 2 nets, 4 gates over the cumulative ratio: 201.47 and 201.00 against
+       200 (Metal1 to Metal4, at (220.94, 1240.43) and (861.70, 261.42) um)
+   * - ``cba_top`` (34 min 48 s, 3.7 GB)
+     - the same 2 lane nets and no net of the top's own: the first in each
+       of the four placements, the second once in the lane cell, for all
+       four
+
+The two nets are 0.7% and 0.5% over the limit. These are findings of a
+probe, not of the sign-off; the kit's own deck and the ``antenna`` group of
+both release runs pass. The lane would need a diode on each net, which means
+a new lane build.
+
+Setup through the hierarchy
+---------------------------
+
+The flat run's worst setup path (+0.014 ns) was traced again on the release
+netlists and SPEF (slow corner, OCV, as the flat run sets it up):
+
+.. code-block:: text
+
+   4.000    6.444 ^ input external delay
+   0.010    6.455 ^ sym3_q[6] (in)
+   0.147    6.602 ^ input5389/X (sg13g2_buf_4)
+   0.723    7.325 ^ wire12566/X (sg13g2_buf_1)        slew 0.894
+   1.225    8.550 ^ wire12600/X (sg13g2_buf_1)        slew 1.290
+   1.654   10.204 ^ wire12565/X (sg13g2_buf_1)        slew 1.734
+   1.222   11.426 ^ u_lane3/hold5243/X (sg13g2_dlygate4sd3_1)
+   0.153   11.578 ^ u_lane3/input1775/X (sg13g2_buf_1)
+                  0.014   slack (MET)
+
+Every ``sym`` pin is on the die's west edge, and ``u_lane3``'s are about
+3.1 mm east of them. Up to the route the net has one driver, the port
+buffer. The design repair of the first two ECO rounds then buffered it with
+three ``sg13g2_buf_1`` about 0.7 to 0.8 mm apart (``wire12566`` and
+``wire12565`` in round 1, ``wire12600`` in round 2), which meets the kit's
+2.5 ns slew limit but leaves the edge at the lane's pin at 1.73 ns. The lane's input hold buffer then takes
+1.22 ns, against 0.66 ns on ``sym0_q[6]`` at ``u_lane0``, whose pins lie
+beside the die's. The top's own timing with the lane's Liberty view reads
++0.442 ns on the same path. The lane view's setup and hold constraints at
+its input pins are scalars (``setup_rising``, ``rise_constraint(scalar)``,
+-0.324 ns at ``sym_q[6]``), written from a session with no input transition,
+so the view gives the same setup at any slew and misses the 0.56 ns that the
+slow edge costs inside the lane. The fix lies in the top's flow: repeaters sized for the 3 mm wire, or
+a transition bound on the lane's input pins, so that the slew at the lane
+pins stays near that of a local net. It needs a new top build and new release
+runs, and was not started.
+
+One trial was run at placement only, in a scratch folder: the top's
+detailed placement stage with ``set_max_transition 0.75`` on the design
+before its design repair, from the release build's ``5_scan.odb``. Its
+figures, on placement estimates with the lane's view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release ``6_dpl``
+     - Trial
+   * - ``sym3_q[6]`` to ``u_lane3``: repeaters
+     - none (port buffer only)
+     - 4 ``sg13g2_buf_8``
+   * - arrival at ``u_lane3/sym_q[6]`` after the input delay
+     - 3.235 ns
+     - 2.017 ns
+   * - slew at ``u_lane3/sym_q[6]``
+     - 4.98 ns
+     - 0.33 ns
+   * - buffers inserted by the design repair
+     - not counted
+     - 6,233 (+1.1% area)
+   * - core instances after the stage
+     - 34,623
+     - 36,805
+   * - worst setup slack after legalization
+     - -0.071 ns
+     - +0.021 ns
+
+The bound reaches every net of the top, so it costs thousands of buffers; a
+bound on the nets into the lanes' input pins alone would cost far fewer. The
+trial went no further than placement.
+
+Not run or not checked
+----------------------
+
+- The kit's extra rules and density checks: the drc group notes that they
+  were not run for a release of over 10,000 cells. Metal fill is left to the
+  chip.
+- The per-sink comparison of estimated and extracted clock arrivals (record
+  "Closure pass") was not repeated on the release lane; the stage figures
+  are in the review table, row R20.
+- The stricter antenna deck above is a probe run by hand, not a make target.
+
 Whole runs before the release runs
 ----------------------------------
 
@@ -178,7 +352,7 @@ that they come from; the whole runs are ``build/signoff/lane`` and
 ``build/signoff/top``, the flat run ``build/checks/flat``.
 
 Verdicts
---------
+~~~~~~~~
 
 Lane, whole run (``make signoff-lane THREADS=6``), lane built with its clock
 ECO stage:
@@ -240,7 +414,7 @@ The flow's final timing read the same +0.372 and +0.050 ns. Power is
 control.
 
 H-tree report
--------------
+~~~~~~~~~~~~~
 
 Tap arrivals of the final top, routed and extracted, 5% OCV, in ns from the
 ``clk`` pin (``reports/htree_taps_final.txt``):
@@ -270,7 +444,7 @@ Through the ECO rounds and the clock ECO each tap moved by at most 7 ps (``u_lan
 against the routed top before them (``reports/htree_taps_clock_compare.txt``).
 
 Flat run
---------
+~~~~~~~~
 
 ``make own-checks`` ran the flat run on the whole runs' netlists and SPEF,
 four sessions: 311 items pass and none fails (``FLAT TIMING PASS``).
@@ -302,7 +476,7 @@ earlier, and the top's input budget to it is unchanged. It is met, with no
 margin for a later change.
 
 Skew through the hierarchy
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 0.924 ns before this pass, 0.558 ns now. The lane's clock ECO took each
 lane's span from 1.979 to 2.718 ns down to about 2.09 to 2.60 ns, and the
@@ -312,7 +486,7 @@ window"). The stage's own window session on the final top, with the flow's
 extraction, read the same 0.558 ns.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +507,14 @@ Own checks
        typical and fast for both levels, and the tap reports, in
        ``build/handoff``, from the final databases. The top's Liberty gives
        ``clk`` clock tree paths of 0.813 to 2.466 ns slow and 0.936 to
-       1.181 ns fast; the slow minimum is a lane's clock pin, not a register
-       (the view's latency report lists ``u_lane0/clk`` at 0.84 ns), a
-       weakness of the view whose cause was not found; the flat run's 2.044
-       to 2.649 ns are the figures to use
+       1.181 ns fast; the slow minimum was a lane's clock pin, not a register
+       (the view's latency report lists ``u_lane0/clk`` at 0.84 ns). The
+       hand-off script sets the clock tree paths from the latency report
+       with the lanes' trees since 661bbcd (section "Release runs from a
+       clean checkout")
 
-Not run or not checked
-----------------------
+Not run at that pass
+~~~~~~~~~~~~~~~~~~~~
 
 - ``signoff run --release`` at either level. A lane ``--release`` run was
   started near the end of the pass and stopped unfinished (its first eight

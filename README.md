@@ -75,22 +75,24 @@ estimates in that sense.
 - `runs/release-1.0.rst`, section "Flat run": hold on every top-to-lane,
   lane-to-top and lane-to-lane group, skew, taps and the lane budgets.
 
-### Closed in this pass
+### Closed
 
-- Skew through the hierarchy, 0.924 -> 0.558 ns, in two steps:
-  - the lane's clock ECO stage is on (`LANE_CLOCK_ECO = 1`): the lane's clk
-    spread went from 0.475 to 0.247 ns at the slow corner, and the whole lane
-    run passes `rtl` (the earlier miss on a copy did not recur); record "Lane
-    clock ECO trial", section "Stage on in the flow";
-  - the top's clock ECO stage times the routed top with the lane netlists in
-    their slots and brings the hub's sinks into the lanes' window (late gated
-    groups lose their trims or move to an earlier net, early groups get
-    trims), then repairs hold; record "Closure pass", section "Hub balance
-    against the lanes' window".
+On the way to the release, in the order closed (records "Closure pass",
+"Lane clock ECO trial" and "Release 1.0"):
 
-Closed in earlier passes: tap spread (H-tree routed first), top setup (ECO
-in rounds), and the top's last short and typical-corner clock slew (clock ECO
-after the rounds); see the same records.
+- tap spread, by routing the H-tree first and alone;
+- top setup, by running the ECO stage in rounds on its own extracted results;
+- the top's last router short and typical-corner clock slew, by a clock ECO
+  stage after the rounds;
+- skew through the hierarchy, 0.924 -> 0.558 ns, by the lane's clock ECO
+  stage (the lane's clk spread 0.475 -> 0.247 ns) and the hub's balance
+  against the lanes' window in the top's clock ECO stage;
+- the top Liberty's clock tree paths, which now include the lanes' own trees
+  (`make handoff`).
+
+Every row of the review table (`doc/design_review.rst`) names a check that
+passes on the release design (record "Release 1.0", section "Review checks
+on the release design").
 
 ### Open
 
@@ -98,11 +100,19 @@ after the rounds); see the same records.
 
 - The flat setup slack is +0.014 ns on the die input `sym3_q[6]` into
   `u_lane3`'s input register: met, with no margin left for a later lane or
-  top change.
+  top change. The cause is the top's wire from the west edge to `u_lane3`
+  (about 3.1 mm, three `sg13g2_buf_1` repeaters, 1.73 ns slew at the lane
+  pin). The lane's Liberty view has scalar setup constraints taken at an
+  ideal edge, so the top's own sign-off reads +0.442 ns there. Stronger repeaters need a new
+  top build (record "Release 1.0", section "Setup through the hierarchy").
+- A stricter copy of the kit's antenna deck, run by hand on both GDS files,
+  finds 2 nets inside the lane at a cumulative ratio of 201.5 and 201.0
+  against 200, and none of the top's own (same record, section
+  "Antenna probe with a stricter deck"). Sign-off's antenna group passes.
 - The ECO's tap check allows 10 ps a tap (was 2 ps), because rerouted nets
   beside a tap net change its coupling; the tree's nets have no shield.
-- The bench's simulation margin against its 40 s setting (record "Bench run
-  time").
+- The bench's simulation margin against its 40 s setting: 29 to 33 s under
+  load (record "Top testbench run time").
 - The locked `cells` limits (32,000 for the lane and 28,000 for the top) are
   twice the specification's estimates of 16,000 and 14,000; no check fails on
   them, so no pending row was written.
@@ -126,6 +136,8 @@ register (c5b185b; the lane's setup and `dsc_ready` budget misses, record
   behaviour, requests that meet).
 - `doc/plan.rst`: floorplan, clocking, power and the sizes behind them.
 - `doc/design_review.rst`: the review table.
+- `doc/integration.rst`: integration notes for the chip (views, pins, power,
+  clocks, resets, scan, open items).
 - `doc/protocol.rst`: the bonding protocol and its Murphi models.
 - `doc/refmodel.rst`: the Python reference model and the vector cases.
 - `tb/README.rst`: the test plan.
