@@ -233,15 +233,15 @@ fewer points must check the drop again.
      - Power
      - Run
    * - lane
-     - 0.07%
+     - 0.07% (0.84 mV)
      - 1.5%
-     - 32.19 mW
-     - release lane, whole sign-off run
+     - 32.25 mW
+     - lane release run
    * - top
-     - 0.29% (3.46 mV)
+     - 0.30% (3.58 mV)
      - 1.5%
-     - 166.32 mW, each lane at its own run's power
-     - release top, whole sign-off run
+     - 166.61 mW, each lane at its own run's power
+     - top release run
 
 Both runs are in ``runs/release-1.0.rst``. Power comes from the bench's
 sustained workload at 100 MHz.
@@ -313,7 +313,8 @@ top, run record ``runs/release-1.0.rst``):
      - at most 0.6
 
 The H-tree report is ``htree_taps_final.txt`` of the release top, and the flat
-run is the release flat run (``runs/release-1.0.rst``, section "Flat run").
+run is the release flat run (``runs/release-1.0.rst``, section "Release runs
+from a clean checkout").
 The tree is routed ahead of every other net, so each leg runs straight.
 Each lane's own tree takes 1.236 to 1.464 ns
 from its pin to its registers at the slow corner and 0.568 to 0.683 ns at the
@@ -508,19 +509,20 @@ decoder ports keep their die budgets at the lane's pins.
 
 - Every input is driven by ``sg13g2_buf_4`` and every output loads 10 fF,
   in both SDCs and in the sign-off configuration.
-- Delays count from the mean arrival of the clock at the lane's registers,
-  2.095 ns (slow) and 0.926 ns (fast) in the fourth routed lane's sign-off
-  run (run record "Lane routing to GDS").
+- Delays count from the clock's arrival at a register near the mean arrival
+  of the lane's registers (``at_mean_arrival``). In the release flat run that
+  mean lies 2.302 to 2.348 ns (slow) and 1.064 to 1.085 ns (fast) after the
+  die's ``clk`` pin, depending on the placement.
 - In ``shift`` ``clk`` runs at 40 ns, so the same budgets leave 30 ns more
   inside the lane.
 
 The run that proves them is the release flat run of ``runs/release-1.0.rst``
-(section "Flat run"), on the release lane and the top built at commit
-420d161. It reads both levels' netlists and extracted parasitics from their
-whole sign-off runs and holds each lane input and output to its budget from
-the mean arrival at that lane's registers, with the top's own slews and
-loads. Every budget is met in all four placements, in both modes, at the
-slow and fast corners (``build/checks/flat/report.txt``):
+(section "Release runs from a clean checkout"), on both levels as built from
+the RTL at commit 3631327. It reads both levels' netlists and extracted
+parasitics from their release runs and holds each lane input and output to
+its budget from the mean arrival at that lane's registers, with the top's own
+slews and loads. Every budget is met in all four placements, in both modes,
+at the slow and fast corners (``build/checks/flat/report.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -529,17 +531,22 @@ slow and fast corners (``build/checks/flat/report.txt``):
      - Worst slack (ns)
      - Port, placement, corner
    * - input setup
-     - +0.266
-     - ``dsc_ready``, ``u_lane3``, slow
+     - +0.206
+     - ``dsc_ready``, ``u_lane1`` and ``u_lane3``, slow
    * - input hold
-     - +0.087
-     - ``scan_in[0]``, ``u_lane1``, fast
+     - +0.126
+     - ``scan_in[2]``, ``u_lane0``, fast
    * - output setup
-     - +1.915
-     - ``lane_locked``, ``u_lane1``, slow
+     - +2.010
+     - ``lane_locked``, ``u_lane0``, slow
    * - output hold
-     - +0.105
-     - ``ring_out_data[2]``, ``u_lane0``, fast
+     - +0.086
+     - ``qrd_data[57]``, ``u_lane0``, fast
+
+These budgets hold each lane port to the lane's own share. A path from a die
+input through the top to a lane's register also depends on the top's wire;
+the ``sym3_*`` inputs into ``u_lane3`` have the least margin (see the open
+items).
 
 Test
 ----
@@ -560,7 +567,7 @@ chains on ``clk`` and one on ``ring_clk``, and no chain mixes clocks.
    * - ``scan_in``/``scan_out`` 4k, 4k + 1, 4k + 2
      - ``u_lane{k}``
      - ``clk``
-     - 1,890, 1,890, 1,889
+     - 1,890 each
    * - 4k + 3
      - ``u_lane{k}``
      - ``ring_clk``
@@ -575,9 +582,9 @@ chains on ``clk`` and one on ``ring_clk``, and no chain mixes clocks.
      - 103
 
 A full load takes 1,890 shifts, 75.6 us at 25 MHz. The lengths are those of
-the fourth routed lane and the third routed top, whose 20 chains shifted a
-pattern end to end in simulation (run record "Scan shift simulation of the
-routed lane and top"). No capture patterns have been generated.
+the release databases, whose 20 chains shifted a pattern end to end with no
+mismatch in the release's scan simulation (``make scan-sim-top``, record
+"Release 1.0"). No capture patterns have been generated.
 
 The SRAMs are not on any chain. Their wrappers tie the built-in self-test
 pins off (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` pins at 0),
@@ -588,7 +595,7 @@ Left to the chip
 ----------------
 
 The block brings its own cells, SRAMs, grid and clock tree, and passed DRC
-and LVS with the kit's decks at both levels in their whole sign-off runs. The
+and LVS with the kit's decks at both levels in their release runs. The
 chip must still do the following.
 
 - Metal fill. Neither GDS has metal fill beyond the filler cells, and the
@@ -624,10 +631,10 @@ come from the release runs and the release flat run
   repeaters on that wire leave a 1.73 ns slew at the lane pin. The lane's
   input hold buffer then takes 1.22 ns. The top's sign-off, which times the
   lane by its Liberty view, reads +0.442 ns on the same path, because the
-  view's setup constraint at the pin is a scalar taken at an ideal edge. A chip that drives ``sym3_*``
-  later than the 4.0 ns budget, or a top rebuilt without stronger repeaters
-  on these nets, loses setup here first (record section "Setup through the
-  hierarchy").
+  view's setup constraint at the pin is a scalar taken at an ideal edge. A
+  chip that drives ``sym3_*`` later than the 4.0 ns budget, or a top rebuilt
+  without stronger repeaters on these nets, loses setup here first (record
+  section "Setup through the hierarchy").
 - A stricter copy of the kit's antenna deck, run by hand on the hand-off GDS,
   finds 2 nets inside the lane at a cumulative ratio of 201.5 and 201.0
   against 200, in every placement, and no net of the top's own (record
