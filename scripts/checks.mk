@@ -3,7 +3,7 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 CHECKS_STA := sta -no_init -no_splash -exit
 PENDING := $(firstword $(wildcard signoff/pending tb/pending) signoff/pending)
 
-.PHONY: own-checks own-checks-selftest flat-timing flat-timing-dev check-hold check-util xcheck
+.PHONY: own-checks own-checks-selftest flat-timing flat-timing-dev check-hold check-util xcheck antenna-strict
 
 own-checks:
 	@status=0; \
@@ -109,6 +109,19 @@ xcheck:
 	@XCHECK_TOP_NETLIST=$(XCHECK_TOP_NETLIST) XCHECK_LANE_NETLIST=$(XCHECK_LANE_NETLIST) XCHECK_OUT=$(CHECKS_BUILD)/xcheck \
 	  tclsh scripts/xcheck_sim.tcl; status=$$?; \
 	tclsh scripts/own_pending.tcl $(PENDING) 'xcheck_*' $(CHECKS_BUILD)/xcheck/pending.txt; \
+	exit $$status
+
+# STRICT ANTENNA CHECK
+# A stricter copy of the kit's antenna deck on both hand-off GDS files, outside
+# make signoff. The top takes about 35 minutes.
+ANTENNA_LEVELS := cba_lane cba_top
+
+antenna-strict:
+	@status=0; \
+	for level in $(ANTENNA_LEVELS); do \
+	  $(PYTHON_EXE) scripts/antenna_strict.py --gds build/handoff/$$level/$$level.gds --top $$level \
+	    --out $(CHECKS_BUILD)/antenna/$$level || status=1; \
+	done; \
 	exit $$status
 
 # SELF-TEST

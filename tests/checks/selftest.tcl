@@ -76,6 +76,22 @@ expect_failure flat_missing_spef [concat [lsearch -all -inline -not -glob $flat 
   [list sh -c "[join $sta] scripts/flat_timing.tcl; tclsh scripts/flat_summary.tcl $out/flat_missing_spef func/slow"] \
   $out/flat_missing_spef/summary.txt {^PROBLEM\tfunc/slow: no items}
 
+# STRICT ANTENNA CHECK
+# The report databases are trimmed from the lane's own report: one gate over the
+# ratio, and the same gate with a value the parser cannot read.
+set antenna {python3 scripts/antenna_strict.py}
+expect_failure antenna_over {} [concat $antenna --report $cases/antenna_over.lyrdb --out $out/antenna_over] \
+  $out/antenna_over/summary.txt {^FAIL strict antenna: 1 gates over the ratio, worst 201\.47}
+expect_failure antenna_unparsed {} [concat $antenna --report $cases/antenna_unparsed.lyrdb --out $out/antenna_unparsed] \
+  $out/antenna_unparsed/summary.txt {^FAIL strict antenna: unparsed value}
+expect_failure antenna_missing {} [concat $antenna --gds $out/absent.gds --top cba_lane --out $out/antenna_missing] \
+  $out/antenna_missing/summary.txt {^FAIL strict antenna: missing GDS}
+if {[catch {exec {*}$antenna --report $cases/antenna_clean.lyrdb --out $out/antenna_clean >& $out/antenna_clean.log}]} {
+  lappend results [list FAIL antenna_clean "the check failed on a report without a violation"]
+} else {
+  lappend results [list PASS antenna_clean "passed on a report without a violation"]
+}
+
 # RESULT
 set passed 0
 foreach result $results {
@@ -85,5 +101,5 @@ foreach result $results {
     incr passed
   }
 }
-puts "SELFTEST [expr {$passed == [llength $results] ? "PASS" : "FAIL"}]: $passed of [llength $results] bad inputs rejected"
+puts "SELFTEST [expr {$passed == [llength $results] ? "PASS" : "FAIL"}]: $passed of [llength $results] cases as expected"
 exit [expr {$passed == [llength $results] ? 0 : 1}]

@@ -179,7 +179,8 @@ run's threads. The release steps ran as
 | `make signoff` | both levels to GDS, `signoff` at both, own checks and scan simulation |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make own-checks` | flat timing, hold-buffer share, lane utilization, unknown outputs after reset |
-| `make own-checks-selftest` | each own check on its bad inputs, where it must fail |
+| `make own-checks-selftest` | each own check on its bad inputs, where it must fail (and the strict antenna check on a clean report, where it must pass) |
+| `make antenna-strict` | a stricter copy of the kit's antenna deck on both hand-off GDS files (outside `make signoff`, about 50 min) |
 | `make scan-sim` | scan shift simulation of the routed lane and of all 20 chains of the routed top |
 | `make coverage` | `signoff` coverage of the bench, and the frame table check |
 | `make lane-ci` | the lane flow through detailed placement and its checks |
