@@ -240,7 +240,20 @@ even one that only a higher metal joins, and the top's flow reads the
 hardened lane through an abstract without partial antenna areas. A copy of
 the kit's deck drops that per-net flag and sets a gate's ratio to zero only
 where the net on which the ratio is evaluated holds more than 0.16 um2 of
-diode. It was run by hand with KLayout on both hand-off GDS files.
+diode. It was first run by hand with KLayout on both hand-off GDS files, and
+is now ``make antenna-strict`` (``scripts/antenna_strict.py``, which makes the
+copy from the kit's deck at run time). The target fails on any gate over the
+ratio, on a report that it cannot parse and on a missing GDS.
+``make own-checks-selftest`` sees it fail on each of those three and pass on
+a clean report (the whole self-test gives 13 of 13 cases as expected). Its
+first real run stopped on a fault of its own, since the deck wrote its report
+beside the layout, and it now passes absolute paths. Run again, the target
+gave the by-hand figures (``build/checks/antenna/LEVEL/summary.txt``):
+
+.. code-block:: text
+
+   cba_lane: FAIL strict antenna: 4 gates over the ratio, worst 201.47
+   cba_top:  FAIL strict antenna: 10 gates over the ratio, worst 201.47
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +262,10 @@ diode. It was run by hand with KLayout on both hand-off GDS files.
      - Result
    * - ``cba_lane`` (12 min 28 s, 1.9 GB)
      - 2 nets, 4 gates over the cumulative ratio: 201.47 and 201.00 against
-       200 (Metal1 to Metal4, at (220.94, 1240.43) and (861.70, 261.42) um)
+       200 (Metal1 to Metal4). The first is the input ``link_next_in[22]`` at
+       the hold buffer ``hold5326`` (220.94, 1240.43 um), the second an input
+       of the clock gate ``u_acq/u_plsdec.u_y_gate.u_cell`` (861.70,
+       261.42 um)
    * - ``cba_top`` (34 min 48 s, 3.7 GB)
      - the same 2 lane nets and no net of the top's own: the first in each
        of the four placements, the second once in the lane cell, for all
@@ -338,7 +354,8 @@ Not run or not checked
 - The per-sink comparison of estimated and extracted clock arrivals (record
   "Closure pass") was not repeated on the release lane; the stage figures
   are in the review table, row R20.
-- The stricter antenna deck above is a probe run by hand, not a make target.
+- ``make antenna-strict`` is outside ``make signoff`` and CI, and it fails on
+  the release GDS files with the two lane nets above (a listed miss).
 
 Whole runs before the release runs
 ----------------------------------
