@@ -103,12 +103,15 @@ on the release design").
   top change. The cause is the top's wire from the west edge to `u_lane3`
   (about 3.1 mm, three `sg13g2_buf_1` repeaters, 1.73 ns slew at the lane
   pin). The lane's Liberty view has scalar setup constraints taken at an
-  ideal edge, so the top's own sign-off reads +0.442 ns there. Stronger repeaters need a new
-  top build (record "Release 1.0", section "Setup through the hierarchy").
-- A stricter copy of the kit's antenna deck, run by hand on both GDS files,
-  finds 2 nets inside the lane at a cumulative ratio of 201.5 and 201.0
-  against 200, and none of the top's own (same record, section
-  "Antenna probe with a stricter deck"). Sign-off's antenna group passes.
+  ideal edge, so the top's own sign-off reads +0.442 ns there. Stronger
+  repeaters need a new top build (record "Release 1.0", section "Setup
+  through the hierarchy").
+- `make antenna-strict`, a stricter copy of the kit's antenna deck, fails on
+  both GDS files: 2 nets inside the lane (`link_next_in[22]` and an input of
+  a clock gate in `u_plsdec`) at a cumulative ratio of 201.47 and 201.00
+  against 200, and none of the top's own (same record, section "Antenna
+  probe with a stricter deck"). The kit's deck and sign-off's antenna group
+  pass. A fix needs a new lane build.
 - The ECO's tap check allows 10 ps a tap (was 2 ps), because rerouted nets
   beside a tap net change its coupling; the tree's nets have no shield.
 - The bench's simulation margin against its 40 s setting: 29 to 33 s under
