@@ -635,8 +635,8 @@ come from the release runs and the release flat run
   chip that drives ``sym3_*`` later than the 4.0 ns budget, or a top rebuilt
   without stronger repeaters on these nets, loses setup here first (record
   section "Setup through the hierarchy").
-- A stricter copy of the kit's antenna deck, run by hand on the hand-off GDS,
-  finds 2 nets inside the lane at a cumulative ratio of 201.5 and 201.0
+- ``make antenna-strict``, a stricter copy of the kit's antenna deck, run on
+  the hand-off GDS, finds 2 nets inside the lane at a cumulative ratio of 201.5 and 201.0
   against 200, in every placement, and no net of the top's own (record
   section "Antenna probe with a stricter deck"). The kit's deck and
   sign-off pass.
