@@ -44,7 +44,7 @@ define flat_run
 	    TMPDIR=/tmp FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(1)/$${mode}_$$corner \
 	      FLAT_LANE_NETLIST=$(2) FLAT_TOP_NETLIST=$(3) FLAT_LANE_SPEF=$(4) FLAT_TOP_SPEF=$(5) \
 	      FLAT_BUDGETS=$(1)/budgets_$$mode.tsv FLAT_CLOCK_WIRE=$(1)/clock_wire_CORNER.tsv \
-	      FLAT_HUB_TAP=$(FLAT_HUB_TAP) FLAT_PARASITICS=$(6) \
+	      FLAT_HUB_TAP=$(FLAT_HUB_TAP) FLAT_PARASITICS=$(6) $(if $(FLAT_SETUP_MIN),FLAT_SETUP_MIN=$(FLAT_SETUP_MIN)) \
 	      $(CHECKS_STA) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 & \
 	  done; \
 	  wait; \

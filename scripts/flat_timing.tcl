@@ -148,6 +148,7 @@ puts $report ""
 puts $items [join [list meta parasitics $::env(FLAT_PARASITICS)] \t]
 
 set prefix $mode/$::env(FLAT_CORNER)
+set setup_min [expr {[info exists ::env(FLAT_SETUP_MIN)] ? $::env(FLAT_SETUP_MIN) : 0.0}]
 item $prefix/parasitics [expr {$missing == 0 ? "PASS" : "FAIL"}] $missing 0 \
   "driven nets without full parasitics, [join $counts { and }] reported unannotated and partly annotated, $dangling of them driving nothing"
 item $prefix/clock/propagated [expr {$propagated ? "PASS" : "FAIL"}] $propagated 1 "clk is timed through its tree"
@@ -164,7 +165,7 @@ proc worst_path {side} {
   }
   return "[name [get_property $end startpoint]] to [name [get_property $end endpoint]]"
 }
-item $prefix/setup/all [at_least $setup_wns 0] $setup_wns ">=0" "TNS $setup_tns ns, worst [worst_path max]"
+item $prefix/setup/all [at_least $setup_wns $setup_min] $setup_wns ">=$setup_min" "TNS $setup_tns ns, worst [worst_path max]"
 item $prefix/hold/all [at_least $hold_wns 0] $hold_wns ">=0" "TNS $hold_tns ns, worst [worst_path min]"
 
 # SETS OF CELLS
@@ -603,6 +604,40 @@ foreach lane $lanes {
       "[dict get $counts $key] ports, worst $port, mean clk arrival [ns [dict get $means clk]], $open ports unconstrained in $mode"
   }
 }
+
+# LANE INPUT PIN SLACKS
+# The worst setup and hold slack through each lane data input, taken at the loads
+# of the net inside the lane, which only the input drives. The timer's own view of
+# the lane is compared with these.
+set pin_slacks [open $out/lane_pin_slacks.tsv.tmp w]
+foreach lane $lanes {
+  foreach pin [get_pins $lane/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set port [get_property $pin lib_pin_name]
+    if {$port eq ""} {
+      set port [lindex [split [name $pin] /] end]
+    }
+    if {$port in {clk ring_clk}} continue
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $lane/$port]]
+    if {![llength $net]} {
+      error "no net $lane/$port inside the lane"
+    }
+    set setup ""
+    set hold ""
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[string first $lane/ [name $load]] != 0} continue
+      foreach {kind property} {setup slack_max hold slack_min} {
+        set value [get_property $load $property]
+        if {[finite $value] && ([set $kind] eq "" || $value < [set $kind])} {
+          set $kind $value
+        }
+      }
+    }
+    puts $pin_slacks [join [list $lane/$port [expr {$setup eq "" ? "none" : [ns $setup]}] [expr {$hold eq "" ? "none" : [ns $hold]}]] \t]
+  }
+}
+close $pin_slacks
+file rename -force $out/lane_pin_slacks.tsv.tmp $out/lane_pin_slacks.tsv
 
 close $items
 close $report

@@ -20,8 +20,9 @@ scan-chains-lane:
 scan-sim-lane: scan-chains-lane
 	$(call SCAN_SHIFT,$(SCAN_SIM),lane)
 
+# SCAN_TOP_ODB names another top database, such as the repeater ECO's.
 scan-sim-top: scan-chains-lane
-	$(call SCAN_CHAINS,$(SCAN_SIM),top)
+	$(if $(SCAN_TOP_ODB),SCAN_ODB=$(SCAN_TOP_ODB)) $(call SCAN_CHAINS,$(SCAN_SIM),top)
 	$(call SCAN_SHIFT,$(SCAN_SIM),top)
 
 # SELFTEST

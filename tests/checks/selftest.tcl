@@ -92,6 +92,19 @@ if {[catch {exec {*}$antenna --report $cases/antenna_clean.lyrdb --out $out/ante
   lappend results [list PASS antenna_clean "passed on a report without a violation"]
 }
 
+# LANE VIEWS AGAINST THE FLAT RUN
+# Views that read 0.442 ns more setup slack on sym_q[6] than the flat run, as the
+# released top's scalar views did.
+expect_failure view_slack_excess {} [list tclsh eco/compare_pin_slacks.tcl $cases/pin_slacks_views.tsv \
+  $cases/pin_slacks_flat.tsv 0.020 $out/view_slack_excess.txt] \
+  $out/view_slack_excess.txt {^setup u_lane3/sym_q\[6\]: views 0\.456 flat 0\.014}
+
+# SLEW TABLES
+# Two timing models of a test cell that differ in an arc as well as in their values.
+expect_failure slew_merge_other_arc {} [list tclsh tests/checks/slew_merge_case.tcl $cases/slew_model_ideal.lib \
+  $cases/slew_model_other_arc.lib "0.0 0.5" 0.5 $out/slew_merge_other_arc.txt] \
+  $out/slew_merge_other_arc.txt {^slew_merge\tFAIL\ttiming models at different slews differ}
+
 # RESULT
 set passed 0
 foreach result $results {

@@ -1,0 +1,390 @@
+source flow/common/openroad.tcl
+source flow/top/config.tcl
+source flow/top/load.tcl
+source flow/lane/eco_common.tcl
+source flow/top/held.tcl
+source eco/config.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+set start $::env(ECO_START)
+set eco_out $::env(ECO_OUT)
+set tag [file tail $eco_out]
+set ::clock_tree_built 1
+
+load_top_eco $start.odb
+set_routing_layers -signal $min_routing_layer-[lindex $tree_layers end] -clock [join $tree_layers -]
+read_corner_spefs $start [dict keys $eco_corners]
+set before [eco_summary]
+
+# HELD CLOCK TREE
+lassign [clock_network {clk ring_clk}] held_nets held_insts
+foreach object [concat [dict values $held_nets] [dict values $held_insts]] {
+  $object setDoNotTouch 1
+}
+set held_wires [held_shapes $held_nets]
+puts "held clock nets [dict size $held_nets] cells [dict size $held_insts]"
+
+set placed [dict create]
+foreach inst [[block] getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+proc sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "no single timer pin for $name"
+  }
+  return $pin
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc terminal_center {iterm} {
+  return [center [$iterm getBBox]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no input"
+}
+
+# ROUTE OF A NET
+# The centres of the net's wire shapes on its way from one terminal to another,
+# found by a search over shapes that touch on a common layer. A net without
+# wires gives the straight line.
+proc route_points {net from to} {
+  set from_point [terminal_center $from]
+  set to_point [terminal_center $to]
+  set shapes [wire_shapes $net]
+  if {![llength $shapes]} {
+    return [list $from_point $to_point]
+  }
+  set count [llength $shapes]
+  for {set i 0} {$i < $count} {incr i} {
+    set neighbours($i) {}
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $shapes $i] layers_i xa ya xb yb
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $shapes $j] layers_j xc yc xd yd
+      set common 0
+      foreach layer $layers_i {
+        if {$layer in $layers_j} {
+          set common 1
+        }
+      }
+      if {$common && [boxes_touch [list $xa $ya $xb $yb] [list $xc $yc $xd $yd]]} {
+        lappend neighbours($i) $j
+        lappend neighbours($j) $i
+      }
+    }
+  }
+  set ends {}
+  foreach iterm [list $from $to] {
+    set box [$iterm getBBox]
+    set touching {}
+    for {set i 0} {$i < $count} {incr i} {
+      if {[boxes_touch [lrange [lindex $shapes $i] 1 4] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        lappend touching $i
+      }
+    }
+    lappend ends $touching
+  }
+  lassign $ends starts goals
+  if {![llength $starts] || ![llength $goals]} {
+    puts "route of [$net getName]: a terminal touches no shape, straight line taken"
+    return [list $from_point $to_point]
+  }
+  set previous [dict create]
+  set queue $starts
+  foreach i $starts {
+    dict set previous $i -1
+  }
+  set goal -1
+  while {[llength $queue]} {
+    set queue [lassign $queue i]
+    if {$i in $goals} {
+      set goal $i
+      break
+    }
+    foreach j $neighbours($i) {
+      if {![dict exists $previous $j]} {
+        dict set previous $j $i
+        lappend queue $j
+      }
+    }
+  }
+  if {$goal < 0} {
+    puts "route of [$net getName]: the terminals are not joined by its shapes, straight line taken"
+    return [list $from_point $to_point]
+  }
+  set points [list $to_point]
+  for {set i $goal} {$i >= 0} {set i [dict get $previous $i]} {
+    lassign [lindex $shapes $i] layers xa ya xb yb
+    lappend points [list [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]]
+  }
+  lappend points $from_point
+  return [lreverse $points]
+}
+
+proc path_length {points} {
+  set length 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+  return $length
+}
+
+# Point at a distance along a path, moving in x first on each leg.
+proc point_at {points distance} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a xa ya
+    lassign $b xb yb
+    set dx [expr {abs($xb - $xa)}]
+    set dy [expr {abs($yb - $ya)}]
+    if {$distance <= $dx} {
+      return [list [expr {$xa + ($xb > $xa ? $distance : -$distance)}] $ya]
+    }
+    set distance [expr {$distance - $dx}]
+    if {$distance <= $dy} {
+      return [list $xb [expr {$ya + ($yb > $ya ? $distance : -$distance)}]]
+    }
+    set distance [expr {$distance - $dy}]
+  }
+  return [lindex $points end]
+}
+
+# LANE INPUT PINS
+# Every data input of every lane, with its slew at the worst corner.
+set candidates {}
+set pin_slews [dict create]
+foreach lane $lanes {
+  set inst [[block] findInst $lane]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $held_nets [$net getName]]} continue
+    set name $lane/[[$iterm getMTerm] getName]
+    set slew [get_property [sta_pin $iterm] slew_max]
+    dict set pin_slews $name $slew
+    if {$slew > $repeater_slew} {
+      lappend candidates $iterm
+    }
+  }
+}
+puts "lane input pins [dict size $pin_slews], over the plan's slew of $repeater_slew ns [llength $candidates]"
+
+# CHAINS
+# From each such pin back through the repair's buffers to the driver that the
+# chain started from: a top port's buffer, a lane output's buffer, logic, or a
+# buffer that also drives other pins.
+set removed [dict create]
+set chains {}
+foreach iterm $candidates {
+  set sink $iterm
+  set net [$iterm getNet]
+  set legs {}
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ni $removable_buffers || [$inst isDoNotTouch] || [sink_count $net] != 1} break
+    set input [input_iterm $inst]
+    set upstream [$input getNet]
+    if {$upstream eq "NULL" || [llength [$upstream getBTerms]]} break
+    set upstream_driver [driver_of $upstream]
+    if {$upstream_driver eq "NULL" || [[[$upstream_driver getInst] getMaster] isBlock]} break
+    lappend legs [list $net $driver $sink]
+    dict set removed [$inst getName] $master
+    set sink $input
+    set net $upstream
+  }
+  set root [driver_of $net]
+  if {$root eq "NULL"} {
+    error "net [$net getName] into [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driving cell"
+  }
+  lappend legs [list $net $root $sink]
+  set points {}
+  foreach leg [lreverse $legs] {
+    lassign $leg leg_net leg_from leg_to
+    set leg_points [route_points $leg_net $leg_from $leg_to]
+    if {[llength $points]} {
+      set leg_points [lrange $leg_points 1 end]
+    }
+    lappend points {*}$leg_points
+  }
+  lappend chains [list $iterm $root [expr {[llength $legs] - 1}] $points]
+}
+puts "repair buffers to remove [dict size $removed]"
+
+# REMOVAL
+remove_fillers
+global_route -start_incremental
+if {[dict size $removed]} {
+  remove_buffers [lmap name [dict keys $removed] {get_cells [string map {[ \\[ ] \\]} $name]}]
+}
+foreach name [dict keys $removed] {
+  if {[[block] findInst $name] ne "NULL"} {
+    error "repair buffer $name is still in the design"
+  }
+}
+
+# PLANNED REPEATERS
+# Evenly spaced along the old route, no further apart than the planned spacing.
+# A driver weaker than the planned cell gets its first repeater beside it.
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+set lead [dbu 20.0]
+set spacing [dbu $repeater_spacing]
+set report [open $reports/${tag}_pins.txt w]
+puts $report "pin slew_before_ns driver removed length_um repeaters"
+set added {}
+set count 0
+foreach chain $chains {
+  lassign $chain iterm root removed_count points
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set length [path_length $points]
+  set root_master [[[$root getInst] getMaster] getName]
+  set strong [expr {$root_master in {sg13g2_buf_8 sg13g2_buf_16}}]
+  set distances {}
+  set first [expr {$strong ? 0 : min($lead, $length / 2)}]
+  if {!$strong} {
+    lappend distances $first
+  }
+  set rest [expr {$length - $first}]
+  set segments [expr {int(ceil(double($rest) / $spacing))}]
+  for {set i 1} {$i < $segments} {incr i} {
+    lappend distances [expr {$first + $rest * $i / $segments}]
+  }
+  puts $report [format "%s %.3f %s/%s %d %.1f %d" $name [dict get $pin_slews $name] [[$root getInst] getName] $root_master \
+    $removed_count [microns $length] [llength $distances]]
+  set load [sta_pin $iterm]
+  foreach distance [lreverse $distances] {
+    lassign [point_at $points $distance] x y
+    set net [get_nets -of_objects $load]
+    set buffer eco_repeater_$count
+    insert_buffer -buffer_cell $repeater_cell -net [get_full_name $net] -load_pins $load \
+      -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name eco_repeater_net_$count
+    set inst [[block] findInst $buffer]
+    if {$inst eq "NULL"} {
+      error "repeater $buffer was not inserted"
+    }
+    lappend added [list $inst $x $y]
+    set load [get_pins $buffer/A]
+    incr count
+  }
+}
+close $report
+puts "planned repeaters inserted $count"
+
+# LEGALIZATION
+# Every cell of the start database is locked, so that only the repeaters move.
+foreach inst [[block] getInsts] {
+  if {[dict exists $placed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]} {
+    $inst setPlacementStatus [lindex [dict get $placed $name] 2]
+  }
+}
+check_placement -verbose
+set moved 0
+foreach entry $added {
+  lassign $entry inst x y
+  lassign [$inst getLocation] lx ly
+  set moved [expr {max($moved, abs($lx - $x) + abs($ly - $y))}]
+}
+puts [format "largest move of a repeater in legalization %.1f um" [microns $moved]]
+
+# CHANGED NETS
+set rewired [dict create]
+foreach entry $added {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[dict exists $held_nets [$net getName]]} {
+      error "held net [$net getName] is on repeater [[lindex $entry 0] getName]"
+    }
+    dict set rewired [$net getName] $net
+  }
+}
+foreach chain $chains {
+  set net [[lindex $chain 0] getNet]
+  dict set rewired [$net getName] $net
+  set net [[lindex $chain 1] getNet]
+  dict set rewired [$net getName] $net
+}
+dict for {name net} $rewired {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets rerouted [dict size $rewired]"
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+
+# DETAILED ROUTE
+route_held $held_nets $reports/${tag}_drc.rpt
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+  repair_antennas_held $held_nets $antenna_cell -iterations 3 -ratio_margin 10
+  global_connect
+  route_held $held_nets $reports/${tag}_drc_$round.rpt
+}
+set antennas [check_antennas -report_file $reports/${tag}_antenna.txt]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# HELD NET CHECK
+lassign [check_held $held_nets $held_wires] moved_nets open
+set summary [open $reports/${tag}_summary.txt w]
+puts $summary "repeater round $tag on [file tail $start], extracted parasitics before the round\n$before"
+puts $summary "\nlane input pins [dict size $pin_slews], over $repeater_slew ns [llength $chains]"
+puts $summary "repair buffers removed [dict size $removed], repeaters added $count ($repeater_cell, at most $repeater_spacing um apart)"
+puts $summary [format "largest legalization move %.1f um" [microns $moved]]
+puts $summary "nets rerouted [dict size $rewired]"
+puts $summary "antenna violations after repair $antennas"
+puts $summary "held clock nets [dict size $held_nets], wires changed [llength $moved_nets], open [llength $open]"
+foreach line [concat $moved_nets $open] {
+  puts $summary "  $line"
+}
+close $summary
+if {[llength $moved_nets] || [llength $open]} {
+  error "clock nets changed by the repeater route: [llength $moved_nets] rerouted, [llength $open] open"
+}
+if {$antennas} {
+  error "$antennas antenna violations after the repeater route"
+}
+save_checkpoint $build/$eco_out.odb
