@@ -10,7 +10,7 @@ estimate and the extraction differ by up to 0.2 ns per sink. This trial
 changes the tree on the routed lane instead, driven by its extracted
 arrivals, and routes only what it changes.
 
-Everything ran on copies in ``/var/cache/cba_lane_ceco`` with
+Everything ran on copies of the lane build in a scratch build folder, with
 ``scripts/lane_clock_eco_trial.tcl`` at commit 7aabfd3. The script has four
 steps, chosen by ``CECO_STEP``:
 
@@ -293,8 +293,8 @@ Stage run
 ---------
 
 The stage ran on copies of ``9_eco.odb``, its SPEFs and stamps from the
-lane build, in ``/var/cache/cba_lane_ceco2``, with
-``make LANE_BUILD=/var/cache/cba_lane_ceco2 -o .../9_eco.odb lane-clock-eco``
+lane build, in a scratch build folder, with
+``make LANE_BUILD=<scratch folder> -o <scratch folder>/9_eco.odb lane-clock-eco``
 on four threads. The ``-o`` keeps make from walking back through the lane's
 earlier stages, whose stamps hold the lane build's paths. The run took 18
 minutes. Round 1 planned these edits from the arrivals of ``9_eco``:

@@ -35,7 +35,7 @@ one exited with status 1.
    * - settings file with an open brace
      - ``FAIL unparsed settings ...: missing close-brace``
    * - database path that does not exist
-     - ``FAIL missing file /tmp/badlane/none.odb``
+     - ``FAIL missing file <scratch folder>/none.odb``
 
 The bad copies were written by scratch scripts outside the repository. A
 database with an unconnected supply pin and one with a signal wire above

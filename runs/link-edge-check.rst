@@ -47,8 +47,8 @@ Runs
 Commands, from commit 9b8f9ff with the bench change, Verilator 5.046 with 4
 build threads::
 
-   make unit-lanedata UNIT_BUILD=/var/cache/cba_build/h_r26/unit
-   make unit-lanedata-link-mutants UNIT_BUILD=/var/cache/cba_build/h_r26/unit
+   make unit-lanedata UNIT_BUILD=build/h_r26/unit
+   make unit-lanedata-link-mutants UNIT_BUILD=build/h_r26/unit
 
 The design passes:
 
