@@ -203,6 +203,50 @@ run checks these budgets like all others. ``dsc_ready`` used to steer the
 link's 23 counter registers as well, which missed its budget by up to
 0.159 ns, so the link now takes the counter a cycle later.
 
+Lane input slew bound
+~~~~~~~~~~~~~~~~~~~~~
+
+A slow edge at a lane input lengthens the path inside the lane, because the
+first cell switches later. The lane's views therefore give every input pin a
+``max_transition``, and their setup and hold checks at those pins are tables
+over the slew at the pin, up to that bound. We derive the bound from the lane's
+own input paths. ``make eco-slew-bound`` times the release lane with its
+functional constraints, with a fixed transition on every data input in place of
+the ``sg13g2_buf_4`` driver, and gives the worst slack against the lane budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slew at the pins (ns)
+     - Worst setup slack, slow (ns)
+     - Worst hold slack, fast (ns)
+   * - 0
+     - +0.259
+     - +0.137
+   * - 0.25
+     - +0.150
+     - +0.189
+   * - 0.50
+     - +0.086
+     - +0.213
+   * - 0.75
+     - +0.037
+     - +0.231
+   * - 1.00
+     - -0.003
+     - +0.245
+   * - 1.25
+     - -0.043
+     - +0.260
+
+``dsc_ready`` binds setup at every slew, with its eight cells into the
+descriptor counters. Every other input keeps more than 1.0 ns. Hold binds at an
+ideal edge (``rel_words``), since a slower edge only delays the data. We set
+the bound at 0.75 ns, the largest step of 0.25 ns at which every input still
+meets its budget. The views are written at eight slews from 0 to 0.75 ns, and
+the view writer fails if a table, read between two of its samples, is more than
+10 ps optimistic against a model written there.
+
 Clocking
 --------
 

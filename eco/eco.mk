@@ -41,10 +41,10 @@ $(ECO_BUILD)/lane/cba_lane_%.lib: $(ECO_BUILD)/stamps/view_%
 
 # INPUT SLEW BOUND
 # The lane's input slack against the slew at its pins, for the plan's derivation.
-eco-slew-bound: $(TOP_BUILD)/lane/cba_lane_slow.lib $(TOP_BUILD)/lane/cba_lane_fast.lib
+eco-slew-bound: $(LANE_BUILD)/6_final.odb
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	for corner in slow fast; do \
-	  $(call eco_run,ECO_CORNER=$$corner ECO_REPORT=$(ECO_BUILD)/reports/input_slew_bound_$$corner.txt LANE_SPEF=$(TOP_BUILD)/lane/cba_lane \
+	  $(call eco_run,ECO_CORNER=$$corner ECO_REPORT=$(ECO_BUILD)/reports/input_slew_bound_$$corner.txt LANE_SPEF=$(LANE_BUILD)/6_final \
 	    $(ECO_OPENROAD) eco/input_slew_bound.tcl,input_slew_bound_$$corner); \
 	done
 	cat $(ECO_BUILD)/reports/input_slew_bound_slow.txt $(ECO_BUILD)/reports/input_slew_bound_fast.txt
