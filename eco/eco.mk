@@ -11,7 +11,7 @@ ECO_CORNERS := slow typ fast
 ECO_VIEWS := $(ECO_BUILD)/lane/cba_lane.lef $(foreach view,$(ECO_CORNERS),$(ECO_BUILD)/lane/cba_lane_$(view).lib)
 ECO_SETUP := $(TOP_ECO_SETUP) flow/top/held.tcl eco/config.tcl
 
-.PHONY: eco eco-views eco-slew-bound eco-repeat eco-final eco-gds eco-view-check eco-picture eco-clean
+.PHONY: eco eco-plan eco-views eco-slew-bound eco-repeat eco-final eco-gds eco-view-check eco-picture eco-clean
 
 eco: eco-views eco-repeat eco-final eco-gds
 eco-views: $(ECO_VIEWS)
@@ -140,3 +140,18 @@ eco-picture:
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
+
+# REPEATER PLAN
+# The longest runs into the lanes and the routed wires' resistance and
+# capacitance come from the released top, the cells from the slow Liberty. The
+# plan is written into doc/repeater_plan.rst, which the plan includes.
+ECO_SRAM_LIBS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_CORNER.lib)
+eco-plan: $(ECO_START).odb
+	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
+	$(call eco_run,RUNS_ODB=$(ECO_START).odb RUNS_REPORT=$(ECO_BUILD)/reports/lane_runs.txt TOP_BUILD=$(TOP_BUILD) $(ECO_OPENROAD) eco/lane_runs.tcl,lane_runs)
+	$(call eco_run,WIRE_CORNER=slow WIRE_LIBS="$(ECO_SRAM_LIBS) $(TOP_BUILD)/lane/cba_lane_slow.lib" WIRE_ODB=$(ECO_START).odb WIRE_SPEF=$(ECO_START) \
+	  WIRE_REPORT=$(ECO_BUILD)/reports/wire_rc.txt $(ECO_OPENROAD) eco/wire_capacitance.tcl,wire_rc)
+	$(PYTHON_EXE) scripts/repeater_plan.py --runs $(ECO_BUILD)/reports/lane_runs.txt --measured $(ECO_BUILD)/reports/wire_rc.txt \
+	  --slew-ns $(ECO_PLAN_SLEW) --out doc/repeater_plan.rst
+	cat $(ECO_BUILD)/reports/lane_runs.txt $(ECO_BUILD)/reports/wire_rc.txt
+ECO_PLAN_SLEW := 0.5

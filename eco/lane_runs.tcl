@@ -61,7 +61,9 @@ foreach lane $lanes {
     }
     lassign $start kind x y name
     lassign [center $iterm] px py
-    set length [expr {abs($px - $x) + abs($py - $y)}]
+    set dx [expr {abs($px - $x)}]
+    set dy [expr {abs($py - $y)}]
+    set length [expr {$dx + $dy}]
     set key $kind
     if {$kind eq "die"} {
       if {[string match sym* $name] || [string match ring* $name]} {
@@ -73,12 +75,15 @@ foreach lane $lanes {
       }
     }
     if {![dict exists $longest $key] || $length > [lindex [dict get $longest $key] 0]} {
-      dict set longest $key [list $length $name $lane/$pin]
+      dict set longest $key [list $length $name $lane/$pin [expr {$dx >= $dy ? "Metal3" : "Metal4"}]]
     }
   }
 }
+# The longer leg of a run gives its layer: Metal3 runs east and west.
 set report [open $::env(RUNS_REPORT) w]
 dict for {key entry} $longest {
-  puts $report [format "%-10s %7.0f um  from %s to %s" $key {*}$entry]
+  lassign $entry length from to layer
+  puts $report [format "# %s from %s to %s" $key $from $to]
+  puts $report [format "%s %.0f %s" $key $length $layer]
 }
 close $report

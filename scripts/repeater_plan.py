@@ -317,6 +317,23 @@ def read_buffers(path):
     return buffers
 
 
+# MEASURED WIRES
+# The LEF's capacitance leaves out the neighbouring wires of a routed channel, and
+# its resistance the vias. Both factors are taken from the medians that
+# eco/wire_capacitance.tcl reports for long routed nets, against the LEF's
+# figures for Metal3, whose extraction already carries the slow scale.
+def measured_factors(path, wires):
+    text = read_text(path)
+    capacitance = re.search(r"median_ff_per_um (\S+)", text)
+    resistance = re.search(r"median_ohm_per_um (\S+)", text)
+    if not capacitance or not resistance:
+        fail(f"no median capacitance and resistance in {path}")
+    metal3 = wires["Metal3"]
+    coupling = number(capacitance.group(1), path) / 1000 / metal3.capacitance
+    resistance_scale = number(resistance.group(1), path) / metal3.resistance
+    return round(max(coupling, 1.0), 2), round(max(resistance_scale, 1.0), 2)
+
+
 # REPEATED WIRE
 # Ohms times picofarads are picoseconds. The buffer tables see the whole wire as a
 # lumped load, which ignores resistive shielding and so overstates the driver's
@@ -458,7 +475,8 @@ def report(arguments, scale, wires, surveys, choices, runs, example):
         f"Buffers are timed from {liberty}. Wires are of minimum width, from the technology LEF, "
         f"with capacitance scaled by {scale:g} as in sign-off at the slow corner"
         + (f" and by {arguments.coupling:g} for coupling to neighbouring wires" if arguments.coupling != 1.0 else "")
-        + (f", and resistance scaled by {arguments.resistance_scale:g} for the vias of a routed wire. " if arguments.resistance_scale != 1.0 else ". ")
+        + (f", and resistance scaled by {arguments.resistance_scale:g} for the vias of a routed wire" if arguments.resistance_scale != 1.0 else "")
+        + (f", both measured on the routed wires of {os.path.basename(arguments.measured)}. " if arguments.measured else ". ")
         + f"The slew target is {arguments.slew_ns:g} ns.",
     )
 
@@ -546,6 +564,7 @@ def main():
     parser.add_argument("--liberty")
     parser.add_argument("--coupling", default="1.0")
     parser.add_argument("--resistance-scale", default="1.0")
+    parser.add_argument("--measured")
     arguments = parser.parse_args()
 
     if not (arguments.lef and arguments.liberty):
@@ -560,15 +579,18 @@ def main():
 
     example = arguments.runs is None
     runs = EXAMPLE_RUNS if example else read_runs(arguments.runs)
-    arguments.coupling = number(arguments.coupling, "--coupling")
+    scale = slow_capacitance_scale()
+    wires = read_wires(arguments.lef, scale)
+    if arguments.measured:
+        arguments.coupling, arguments.resistance_scale = measured_factors(arguments.measured, wires)
+    arguments.coupling = number(str(arguments.coupling), "--coupling")
     if arguments.coupling < 1.0:
         fail(f"--coupling must be at least 1, got {arguments.coupling:g}")
-    arguments.resistance_scale = number(arguments.resistance_scale, "--resistance-scale")
+    arguments.resistance_scale = number(str(arguments.resistance_scale), "--resistance-scale")
     if arguments.resistance_scale < 1.0:
         fail(f"--resistance-scale must be at least 1, got {arguments.resistance_scale:g}")
-    scale = slow_capacitance_scale()
-    wires = read_wires(arguments.lef, scale * arguments.coupling)
     for wire in wires.values():
+        wire.capacitance *= arguments.coupling
         wire.resistance *= arguments.resistance_scale
     buffers = read_buffers(arguments.liberty)
 
