@@ -424,3 +424,53 @@ shorter one. The lane's clock ECO takes the routed spread to 0.25 ns, and the
 lanes by themselves then give about 0.46 ns; with the hub balanced into their
 window after routing, the flat run reads 0.558 ns (release record, section
 "Flat run").
+
+Repeater ECO
+------------
+
+Release 1.0 left the nets into the lanes as the repair made them: a port or
+lane output buffer, then ``sg13g2_buf_1`` repeaters about 0.75 mm apart, which
+the repair put in only after routing. Such a net reached ``u_lane3`` from the
+west edge with a 1.73 ns edge, and the lane's first cell took 1.22 ns of the
+cycle. The repeater ECO replaces those repeaters with planned ones, on the
+released database (``make eco``, scripts in ``eco/``):
+
+- Every lane data input whose slew, with the lane views of the bound, is over
+  the plan's 0.5 ns at any corner is traced back through the repair's small
+  buffers to the cell that starts its run: a die pin's buffer, a lane output's
+  buffer, hub logic, or a buffer that also drives other pins.
+- Those buffers are taken out, and the planned cell is placed along the net's
+  old route at no more than the planned spacing, with the first one beside a
+  driver weaker than itself. Only the new cells are legalized and only the
+  touched nets are routed again, with every clock net held as routed.
+- The flow's own ECO round then repairs hold at the three corners, with both
+  test controls free so that the shift mode's paths are repaired as well, and
+  any slew over the views' bound.
+- The stage fails on a negative slack or an electrical miss in either mode at
+  any corner, a lane input over its bound, a router marker, an antenna or open
+  net, a held clock net that moved or opened, or a tap that moved by more than
+  10 ps against the released top.
+
+Channel repeaters
+~~~~~~~~~~~~~~~~~
+
+The planned cell and spacing come from the technology LEF's resistance and
+capacitance of a minimum-width wire on Metal3 and Metal4 and the buffers'
+slow Liberty. The LEF leaves out the neighbouring wires and the vias of a
+routed net, so both are scaled by the medians that the released top's long
+routed nets give. A stage is the buffer's table delay with the wire and the
+next input as its load, plus the wire's distributed delay,
+
+.. math::
+
+   t_\text{stage} = t_\text{buf}(s, C_w L + C_\text{in})
+   + 0.38\,R_w C_w L^2 + 0.69\,R_w L\,C_\text{in},
+
+and the slew at the far end is the root sum of squares of the buffer's output
+transition and ln 4 times the wire's Elmore delay, since the library measures
+slew from 20% to 80%. The input slew is iterated until the chain repeats
+itself. We take the cell with the least delay per mm at a spacing whose end
+slew stays within 0.5 ns, or a smaller cell within 5% of it. ``make eco-plan``
+writes the tables below and the longest run of each kind into the lanes.
+
+.. include:: repeater_plan.rst

@@ -8,7 +8,7 @@ set slew_table_tolerance 0.010   ;# ns a table may read optimistic between its s
 # REPEATERS
 # From the repeater plan in doc/plan.rst, for a channel wire on Metal3 or Metal4
 # at the slow corner.
-set repeater_cell sg13g2_buf_8
-set repeater_spacing 600.0       ;# um along the route
-set repeater_slew 0.5            ;# ns, the plan's slew at the end of a spacing
+set repeater_cell sg13g2_buf_16
+set repeater_spacing 1200.0      ;# um along the route
+set repeater_slew 0.5            ;# ns, the plan's slew target; a lane input over it gets planned repeaters
 set removable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
