@@ -31,7 +31,7 @@ foreach inst [[block] getInsts] {
 
 proc sta_pin {iterm} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     error "no single timer pin for $name"
   }
@@ -102,6 +102,24 @@ proc route_points {net from to} {
       if {$common && [boxes_touch [list $xa $ya $xb $yb] [list $xc $yc $xd $yd]]} {
         lappend neighbours($i) $j
         lappend neighbours($j) $i
+      }
+    }
+  }
+  # A route may pass through a pin on its way, such as a diode's.
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $from || $iterm eq $to} continue
+    set box [$iterm getBBox]
+    set touching {}
+    for {set i 0} {$i < $count} {incr i} {
+      if {[boxes_touch [lrange [lindex $shapes $i] 1 4] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        lappend touching $i
+      }
+    }
+    foreach i $touching {
+      foreach j $touching {
+        if {$i != $j} {
+          lappend neighbours($i) $j
+        }
       }
     }
   }
@@ -248,7 +266,7 @@ puts "repair buffers to remove [dict size $removed]"
 remove_fillers
 global_route -start_incremental
 if {[dict size $removed]} {
-  remove_buffers [lmap name [dict keys $removed] {get_cells [string map {[ \\[ ] \\]} $name]}]
+  remove_buffers [lmap name [dict keys $removed] {get_cells $name}]
 }
 foreach name [dict keys $removed] {
   if {[[block] findInst $name] ne "NULL"} {
@@ -288,15 +306,14 @@ foreach chain $chains {
   foreach distance [lreverse $distances] {
     lassign [point_at $points $distance] x y
     set net [get_nets -of_objects $load]
-    set buffer eco_repeater_$count
-    insert_buffer -buffer_cell $repeater_cell -net [get_full_name $net] -load_pins $load \
-      -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name eco_repeater_net_$count
-    set inst [[block] findInst $buffer]
+    set buffer [insert_buffer -buffer_cell $repeater_cell -net [get_full_name $net] -load_pins $load \
+      -location [list [microns $x] [microns $y]] -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count]
+    set inst [[block] findInst [get_full_name $buffer]]
     if {$inst eq "NULL"} {
       error "repeater $buffer was not inserted"
     }
     lappend added [list $inst $x $y]
-    set load [get_pins $buffer/A]
+    set load [get_pins [get_full_name $buffer]/A]
     incr count
   }
 }

@@ -618,7 +618,10 @@ foreach lane $lanes {
       set port [lindex [split [name $pin] /] end]
     }
     if {$port in {clk ring_clk}} continue
-    set net [get_nets -quiet [string map {[ \\[ ] \\]} $lane/$port]]
+    set net [get_nets -quiet $lane/$port]
+    if {![llength $net]} {
+      set net [get_nets -quiet [string map {[ \\[ ] \\]} $lane/$port]]
+    }
     if {![llength $net]} {
       error "no net $lane/$port inside the lane"
     }
