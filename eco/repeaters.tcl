@@ -275,31 +275,35 @@ foreach name [dict keys $removed] {
 }
 
 # PLANNED REPEATERS
-# Evenly spaced along the old route, no further apart than the planned spacing.
-# A driver weaker than the planned cell gets its first repeater beside it.
-set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
-set lead [dbu 20.0]
+# The driver that starts a run takes it as far as the plan lets its own cell
+# reach within the slew target, and planned repeaters follow along the old
+# route, evenly spaced and no further apart than the planned spacing. The bits
+# of a bus run side by side, so each run's repeaters are staggered by a step
+# along its route, which keeps the repeaters of a bus from meeting on one spot.
 set spacing [dbu $repeater_spacing]
+set step [dbu $repeater_stagger]
 set report [open $reports/${tag}_pins.txt w]
 puts $report "pin slew_before_ns driver removed length_um repeaters"
 set added {}
 set count 0
+set index 0
 foreach chain $chains {
   lassign $chain iterm root removed_count points
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set length [path_length $points]
   set root_master [[[$root getInst] getMaster] getName]
-  set strong [expr {$root_master in {sg13g2_buf_8 sg13g2_buf_16}}]
+  set reach [dbu [expr {[dict exists $driver_reach $root_master] ? [dict get $driver_reach $root_master] : $other_reach}]]
+  set reach [expr {min($reach, $spacing)}]
   set distances {}
-  set first [expr {$strong ? 0 : min($lead, $length / 2)}]
-  if {!$strong} {
-    lappend distances $first
+  if {$length > $reach} {
+    set rest [expr {$length - $reach}]
+    set segments [expr {max(1, int(ceil(double($rest) / $spacing)))}]
+    set shift [expr {($index % 8) * $step}]
+    for {set i 0} {$i < $segments} {incr i} {
+      lappend distances [expr {max([dbu 10.0], $reach + $rest * $i / $segments - $shift)}]
+    }
   }
-  set rest [expr {$length - $first}]
-  set segments [expr {int(ceil(double($rest) / $spacing))}]
-  for {set i 1} {$i < $segments} {incr i} {
-    lappend distances [expr {$first + $rest * $i / $segments}]
-  }
+  incr index
   puts $report [format "%s %.3f %s/%s %d %.1f %d" $name [dict get $pin_slews $name] [[$root getInst] getName] $root_master \
     $removed_count [microns $length] [llength $distances]]
   set load [sta_pin $iterm]
