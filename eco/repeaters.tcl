@@ -372,7 +372,7 @@ dict for {name net} $rewired {
   }
 }
 puts "nets rerouted [dict size $rewired]"
-global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt {*}$repeater_route_options
 
 # DETAILED ROUTE
 route_held $held_nets $reports/${tag}_drc.rpt

@@ -344,6 +344,15 @@ and fill excluded.
      - n/a
      - n/a
      - +1.1% (6,233 buffers); ``sym3_q[6]`` reaches ``u_lane3`` 1.2 ns earlier with a 0.33 ns slew
+   * - Repeater round on the routed top before its ECO rounds, trial 2 (Repeater ECO: rebuild and first trials)
+     - top
+     - repeaters placed and legalized, scratch folder
+     - n/a
+     - n/a
+     - n/a
+     - congestion left with 10 iterations
+     - see record
+     - +686 ``sg13g2_buf_16`` on 501 lane inputs over 0.5 ns
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

@@ -102,10 +102,17 @@ on the release design").
   `u_lane3`'s input register: met, with no margin left for a later lane or
   top change. The cause is the top's wire from the west edge to `u_lane3`
   (about 3.1 mm, three `sg13g2_buf_1` repeaters, 1.73 ns slew at the lane
-  pin). The lane's Liberty view has scalar setup constraints taken at an
-  ideal edge, so the top's own sign-off reads +0.442 ns there. Stronger
-  repeaters need a new top build (record "Release 1.0", section "Setup
+  pin), and the release views' scalar input checks let the top's own
+  sign-off read +0.442 ns there (record "Release 1.0", section "Setup
   through the hierarchy").
+- Release 1.1, the repeater ECO of the released top, is under way. The lane
+  views with the 0.75 ns input slew bound and their slew tables, the ECO
+  stage, its sign-off configuration and the comparison of the views with the
+  flat run are in the repository. The ECO stage has not yet run on the
+  released top's final database: on the routed top before its ECO rounds,
+  the repeater round leaves global routing overflow that is not yet
+  understood (record "Repeater ECO: rebuild and first trials"). No sign-off
+  run of the ECO'd top exists yet.
 - `make antenna-strict`, a stricter copy of the kit's antenna deck, fails on
   both GDS files: 2 nets inside the lane (`link_next_in[22]` and an input of
   a clock gate in `u_plsdec`) at a cumulative ratio of 201.47 and 201.00
