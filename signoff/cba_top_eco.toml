@@ -18,3 +18,18 @@ gds = "$top/6_final.gds"
 [frozen]
 start = "build/cba_top/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+
+# TARGETS OF THE ECO
+# Setup at slow on every path, and the size of the change: the plan puts about
+# 700 repeaters on about 500 lane inputs, and the hold round adds its buffers.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1
+
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
