@@ -11,7 +11,7 @@ set slew_table_tolerance 0.010   ;# ns a table may read optimistic between its s
 set repeater_cell sg13g2_buf_16
 set repeater_spacing 1200.0      ;# um along the route
 set repeater_slew 0.5            ;# ns, the plan's slew target; a lane input over it gets planned repeaters
-set repeater_stagger 20.0        ;# um between the repeaters of neighbouring runs
+set repeater_stagger 40.0        ;# um between the repeaters of neighbouring runs
 # How far each driver reaches within the plan's slew target, in um.
 set driver_reach {sg13g2_buf_1 400 sg13g2_buf_2 800 sg13g2_buf_4 1500 sg13g2_buf_8 1200 sg13g2_buf_16 1200}
 set other_reach 200.0

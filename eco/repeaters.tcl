@@ -12,7 +12,16 @@ set tag [file tail $eco_out]
 set ::clock_tree_built 1
 
 load_top_eco $start.odb
-set_routing_layers -signal $min_routing_layer-[lindex $tree_layers end] -clock [join $tree_layers -]
+
+# GLOBAL ROUTING SETTINGS
+# Those of the flow's global route. Left free to use TopMetal1, the router put
+# signals over the straps and the tree, and held back nothing for the detailed
+# router: a trial ended its first pass with 734 shorts on TopMetal1 and 1,614 on
+# Metal3.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $tree_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 read_corner_spefs $start [dict keys $eco_corners]
 set before [eco_summary]
 
@@ -375,6 +384,8 @@ puts "nets rerouted [dict size $rewired]"
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt {*}$repeater_route_options
 
 # DETAILED ROUTE
+# The detailed router gets the layers of the flow's own detailed route.
+set_routing_layers -signal $min_routing_layer-[lindex $tree_layers end] -clock [join $tree_layers -]
 route_held $held_nets $reports/${tag}_drc.rpt
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas_held $held_nets $antenna_cell -iterations 3 -ratio_margin 10
