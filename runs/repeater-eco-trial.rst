@@ -108,18 +108,42 @@ has no repair repeaters on these nets, so no buffer was removed.
      - 686
      - 1,100
      - 59.2 um
-     - global route ended with congestion after about 15 min (GRT-0115);
-       detailed routing had started when this pass ended
+     - global route ended with congestion after about 15 min (GRT-0115).
+       Detailed routing left 17,925 markers after its first pass, 3,810
+       after the second and 4,244 after the third, and was still running
+       when this pass ended
+
+The detailed router's markers after its first and third passes:
+
+.. code-block:: text
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..a1 To..l1
+   Short                0      1    832     13   5629      7   1014     15   2795     36    248
+   Recheck              1      0   1335      0   2724      0   1357      0   1277      0      0
+
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5 To..a1 To..l1
+   Short              795   1614    528    502      6    734
+
+The trial's session, like the flow's ECO rounds, let signals route up to
+TopMetal1 and set none of the flow's layer adjustments. The flow's own global
+route keeps signals on Metal2 to Metal5 and holds back 50% of Metal3 and 65%
+of Metal2 for the detailed router. A round that reroutes a few hundred short
+nets gets away with that; 1,100 long ones did not, and TopMetal1 carries the
+straps and the tree. The repeater round now sets the flow's global routing
+layers and adjustments, and gives the detailed router the layers of the
+flow's detailed route (commit after this record's first version). That
+version has not run yet.
 
 The first trial put 33 ``sg13g2_buf_16`` beside the west-edge port buffers,
 in the 40 um channel between the die edge and the west lanes, and clustered
 the repeaters of each bus where its bits run side by side. The second trial
-takes most port buffers' runs to 1,500 um and spreads the bus bits, which
-removes 432 repeaters, but the global router still finds overflow. Where it
-lies was not found in this pass: the incremental router wrote no congestion
-report. The next step is to read the congestion of the third run's routes
-(its markers after detailed routing) and the placement of the repeaters
-against the channel blockages, before the stage runs on the released top.
+takes most port buffers' runs to 1,500 um and spreads the bus bits by 20 um
+a run, which removes 432 repeaters, but the global router still finds
+overflow. The incremental router wrote no congestion report, so where the
+overflow lies was read only from the detailed router's markers above. The
+stagger is now 40 um a run. The next steps are a trial of the changed round
+on the same copy, a look at the markers' places against the channels, and
+then the stage on the released top.
 
 Not run
 -------
