@@ -471,6 +471,8 @@ transition and ln 4 times the wire's Elmore delay, since the library measures
 slew from 20% to 80%. The input slew is iterated until the chain repeats
 itself. We take the cell with the least delay per mm at a spacing whose end
 slew stays within 0.5 ns, or a smaller cell within 5% of it. ``make eco-plan``
-writes the tables below and the longest run of each kind into the lanes.
+writes the tables below and the longest run of each kind into the lanes. The
+version below takes the medians of the rebuilt lane's long nets and the runs
+of the placed top; ``make eco-plan`` writes it again from the released top.
 
 .. include:: repeater_plan.rst
