@@ -109,9 +109,9 @@ has no repair repeaters on these nets, so no buffer was removed.
      - 1,100
      - 59.2 um
      - global route ended with congestion after about 15 min (GRT-0115).
-       Detailed routing left 17,925 markers after its first pass, 3,810
-       after the second and 4,244 after the third, and was still running
-       when this pass ended
+       Detailed routing left 17,925 markers after its first pass, then
+       3,810, 4,244, 3,556 and 3,420, and was still running when this pass
+       ended
 
 The detailed router's markers after its first and third passes:
 
@@ -132,7 +132,9 @@ nets gets away with that; 1,100 long ones did not, and TopMetal1 carries the
 straps and the tree. The repeater round now sets the flow's global routing
 layers and adjustments, and gives the detailed router the layers of the
 flow's detailed route (commit after this record's first version). That
-version has not run yet.
+version was started on the same copy at the end of this pass: it placed 686
+repeaters (largest legalization move 52.1 um) and was still in its global
+route after 15 min when the pass ended, with no result.
 
 The first trial put 33 ``sg13g2_buf_16`` beside the west-edge port buffers,
 in the 40 um channel between the die edge and the west lanes, and clustered
