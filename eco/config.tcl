@@ -16,4 +16,7 @@ set repeater_stagger 40.0        ;# um between the repeaters of neighbouring run
 set driver_reach {sg13g2_buf_1 400 sg13g2_buf_2 800 sg13g2_buf_4 1500 sg13g2_buf_8 1200 sg13g2_buf_16 1200}
 set other_reach 200.0
 set repeater_route_options [expr {[info exists ::env(ECO_ROUTE_OPTIONS)] ? $::env(ECO_ROUTE_OPTIONS) : ""}]
+# The repeater round's routers run on a fixed number of threads, so that the
+# round repeats exactly.
+set repeater_threads 8
 set removable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

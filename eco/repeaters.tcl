@@ -4,6 +4,7 @@ source flow/top/load.tcl
 source flow/lane/eco_common.tcl
 source flow/top/held.tcl
 source eco/config.tcl
+set_thread_count $repeater_threads
 set build $::env(TOP_BUILD)
 set reports $build/reports
 set start $::env(ECO_START)
@@ -14,14 +15,13 @@ set ::clock_tree_built 1
 load_top_eco $start.odb
 
 # GLOBAL ROUTING SETTINGS
-# Those of the flow's global route. Left free to use TopMetal1, the router put
-# signals over the straps and the tree, and held back nothing for the detailed
-# router: a trial ended its first pass with 734 shorts on TopMetal1 and 1,614 on
-# Metal3.
+# The flow's signal and clock layers. Left free to use TopMetal1, the router put
+# signals over the straps and the tree: a trial ended its first pass with 734
+# shorts on TopMetal1 and 1,614 on Metal3. The flow's layer adjustments are not
+# set here: on a routed database the router already takes the tracks of every
+# wire that stays, and a trial with the adjustments on top read 18,996 gcells of
+# overflow, with the west edge's runs sent across the lanes.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $tree_layers -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 read_corner_spefs $start [dict keys $eco_corners]
 set before [eco_summary]
 
@@ -374,14 +374,19 @@ foreach chain $chains {
   set net [[lindex $chain 1] getNet]
   dict set rewired [$net getName] $net
 }
+puts "nets rerouted [dict size $rewired]"
+# The touched nets lose their wires only once the global router is done: it
+# counts every wire of the database as taken when it starts, and frees a dirty
+# net's wire itself. Destroyed before, those wires stayed taken in its grid,
+# and a trial read 18,996 gcells of overflow, with the west edge's runs sent
+# across the lanes; destroyed after, the same trial read none.
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt {*}$repeater_route_options
 dict for {name net} $rewired {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "nets rerouted [dict size $rewired]"
-global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt {*}$repeater_route_options
 
 # DETAILED ROUTE
 # The detailed router gets the layers of the flow's own detailed route.
