@@ -5,7 +5,7 @@ Release 1.0 left the nets into the lanes as the post-route repair made them,
 and the lane views gave scalar input checks at an ideal edge (release record,
 section "Setup through the hierarchy"). This record covers the first pass at
 the repeater ECO that follows from it: the rebuild of the released design
-from an empty build folder, the lane views with an input slew bound, and two
+from an empty build folder, the lane views with an input slew bound, and three
 trials of the repeater round on the routed top before its ECO rounds. The ECO
 stage itself has not yet run on the released top's final database, and no
 sign-off run of the ECO'd top exists.
@@ -29,9 +29,14 @@ RTL with the release commit's flow scripts, which this work leaves unchanged
   -0.034 ns at slow, typical and fast, and H-tree taps spread by 59 and 35 ps
   (``reports/9_named_func_timing.txt``, ``reports/htree_taps_named.txt``).
 - After the four ECO rounds the top reads setup +0.366 ns and hold +0.153,
-  +0.098 and +0.053 ns (``reports/9_eco_routed_func_timing.txt``). The clock
-  ECO and the final stage were still running when this pass ended, so the
-  rebuilt top's final figures are not yet compared with release 1.0.
+  +0.098 and +0.053 ns (``reports/9_eco_routed_func_timing.txt``).
+- The clock ECO and the final stage ran in the next pass, on the same build
+  folder: the clock stage again from its start, then the final stage and GDS,
+  in 71 min. The final
+  database times as release 1.0's: setup +0.372 ns at slow, hold +0.153,
+  +0.098 and +0.050 ns at slow, typical and fast, hold buffers 3.31% of cell
+  area (``reports/6_final_func_*_timing.txt``); taps spread by 67 and 39 ps,
+  insertion 2.649 ns, skew with OCV 0.558 ns (``reports/htree_taps_final.txt``).
 
 Input slew bound and views
 --------------------------
@@ -72,7 +77,7 @@ the notch (``drx0_valid`` to ``u_lane0``), 3,115 um lane to lane
 Trials of the repeater round
 ----------------------------
 
-Both trials ran ``eco/repeaters.tcl`` on a copy of ``9_named`` in a scratch
+All trials ran ``eco/repeaters.tcl`` on a copy of ``9_named`` in a scratch
 build folder, with the new lane views.
 
 Before the round, 383 of the 752 lane data inputs are over 0.75 ns at slow
@@ -125,27 +130,51 @@ The detailed router's markers after its first and third passes:
    Short              795   1614    528    502      6    734
 
 The trial's session, like the flow's ECO rounds, let signals route up to
-TopMetal1 and set none of the flow's layer adjustments. The flow's own global
-route keeps signals on Metal2 to Metal5 and holds back 50% of Metal3 and 65%
-of Metal2 for the detailed router. A round that reroutes a few hundred short
-nets gets away with that; 1,100 long ones did not, and TopMetal1 carries the
-straps and the tree. The repeater round now sets the flow's global routing
-layers and adjustments, and gives the detailed router the layers of the
-flow's detailed route (commit after this record's first version). That
-version was started on the same copy at the end of this pass: it placed 686
-repeaters (largest legalization move 52.1 um) and was still in its global
-route after 15 min when the pass ended, with no result.
+TopMetal1. The flow's own global route keeps signals on Metal2 to Metal5, and
+TopMetal1 carries the straps and the tree. The round now gives the global
+router the flow's signal and clock layers and the detailed router the layers
+of the flow's detailed route (commit 5b5238d).
 
-The first trial put 33 ``sg13g2_buf_16`` beside the west-edge port buffers,
-in the 40 um channel between the die edge and the west lanes, and clustered
-the repeaters of each bus where its bits run side by side. The second trial
-takes most port buffers' runs to 1,500 um and spreads the bus bits by 20 um
-a run, which removes 432 repeaters, but the global router still finds
-overflow. The incremental router wrote no congestion report, so where the
-overflow lies was read only from the detailed router's markers above. The
-stagger is now 40 um a run. The next steps are a trial of the changed round
-on the same copy, a look at the markers' places against the channels, and
-then the stage on the released top.
+Third trial: the cause of the overflow
+--------------------------------------
+
+The third trial is the second one with those layers, the flow's layer
+adjustments and a stagger of 40 um, on the same copy of ``9_named``
+(686 repeaters, largest legalization move 52.1 um, 1,100 nets). Its global
+route with ``-allow_congestion`` ended after about 13 min with 18,996 gcells
+of overflow (Metal3 12,427, Metal2 3,267, Metal4 2,895, Metal5 407) and
+2,778,796 um of wire on the 1,086 nets it routed.
+
+The gcells of the routed database (``dbGCellGrid`` capacity and usage, read
+in a session of its own) put all of that overflow west of x = 1,450 um: in the
+40 um channel between the die's west edge and ``u_lane0``, and in bands
+straight across ``u_lane0`` and ``u_lane1``, where the lanes block every
+layer up to Metal5. In the channel the vertical layers read full
+(Metal2 15 of 15, Metal4 12 to 13 of 15). The west edge's runs to ``u_lane3``
+had been sent across the lanes.
+
+Dropping the layer adjustments changed no figure of the report. The cause was
+the order of two steps. The global router counts every wire in the database
+as taken when it starts, and frees the wires of the nets it reroutes itself.
+The round destroyed the touched nets' wires before the router's end step, as
+the flow's ECO rounds do, so their tracks stayed taken in the router's grid and
+the new routes had to find room beside their own old wires. With the wires
+destroyed after the global route (commit d0ff17a), the same trial read:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          263959         17692            6.70%             0 /  0 /  0
+   Metal3          490743         91090           18.56%             0 /  0 /  0
+   Metal4          774251         22835            2.95%             0 /  0 /  0
+   Metal5          913761         85451            9.35%             0 /  0 /  0
+   Total          3204006        217068            6.77%             0 /  0 /  0
+
+with 1,600,171 um of wire. The detailed router then ended with 0 violations,
+the antenna check found none, and the held-net check found no changed or open
+clock net among 1,996. The whole round, from reading the database to fill,
+took 10 min on 8 threads. The flow's own ECO rounds keep their order: they
+touch a few hundred short nets, and the release scripts are not changed.
 
 Not run
 -------
