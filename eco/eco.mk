@@ -11,7 +11,7 @@ ECO_CORNERS := slow typ fast
 ECO_VIEWS := $(ECO_BUILD)/lane/cba_lane.lef $(foreach view,$(ECO_CORNERS),$(ECO_BUILD)/lane/cba_lane_$(view).lib)
 ECO_SETUP := $(TOP_ECO_SETUP) flow/top/held.tcl eco/config.tcl
 
-.PHONY: eco eco-plan eco-views eco-slew-bound eco-repeat eco-final eco-gds eco-view-check eco-picture eco-clean
+.PHONY: eco eco-plan eco-views eco-slew-bound eco-repeat eco-final eco-gds eco-view-check eco-views-probe eco-picture eco-clean
 
 eco: eco-views eco-repeat eco-final eco-gds
 eco-views: $(ECO_VIEWS)
@@ -133,6 +133,26 @@ eco-view-check:
 	  tclsh eco/compare_pin_slacks.tcl $$folder/view_pin_slacks.tsv $$folder/lane_pin_slacks.tsv $(ECO_VIEW_MARGIN) $$folder/view_compare.txt || status=1; \
 	done; \
 	exit $$status
+
+# VIEWS PROBE
+# The released top, unchanged, judged by sign-off's electrical group with the
+# ECO's lane views in place of the flow's. The group must read the bound from
+# the views' max_transition and fail the lane inputs over it: the target passes
+# only on that failure, with a pin over 0.75 ns named in each of its slew items.
+# PROBE_VIEWS=build/cba_top/lane, the flow's own views, must make it fail.
+ECO_PROBE_OUT := $(SIGNOFF_OUT)/probe-views
+PROBE_VIEWS ?= $(ECO_BUILD)/lane
+eco-views-probe: $(ECO_VIEWS)
+	@mkdir -p $(ECO_BUILD)/probe
+	sed -e 's|^views = .*|views = "$(PROBE_VIEWS)"|' signoff/cba_top.toml > $(ECO_BUILD)/probe/cba_top_views_probe.toml
+	grep -q '^views = "$(PROBE_VIEWS)"' $(ECO_BUILD)/probe/cba_top_views_probe.toml
+	signoff run $(ECO_BUILD)/probe/cba_top_views_probe.toml --only electrical -j 2 --out $(ECO_PROBE_OUT) > $(ECO_BUILD)/probe/probe.log 2>&1; \
+	rc=$$?; cat $(ECO_BUILD)/probe/probe.log; \
+	[ $$rc = 1 ] || { echo "probe: sign-off did not fail (exit $$rc)"; exit 1; }; \
+	grep -q '^FAIL  electrical' $(ECO_BUILD)/probe/probe.log || { echo "probe: the electrical group did not fail"; exit 1; }; \
+	items=$$(grep -c 'fail slew/.*pins over; worst u_lane[0-3]/.*(at most 0.75)' $(ECO_BUILD)/probe/probe.log); \
+	[ "$$items" = 6 ] || { echo "probe: $$items of 6 slew items name a lane pin over 0.75 ns"; exit 1; }; \
+	echo "probe: the electrical group reads the lane views' bound and fails the released top in all 6 sessions"
 
 eco-picture:
 	$(MAKE) --no-print-directory top-picture TOP_BUILD=$(ECO_BUILD) PICTURE_OUT=$(ECO_BUILD)/picture

@@ -55,6 +55,45 @@ proc terminal_center {iterm} {
   return [center [$iterm getBBox]]
 }
 
+# Loads that go with a lane pin: the pin itself, and every antenna diode on its
+# net whose nearest other load is that pin. The flow puts a diode beside each
+# lane input, and it has to move to the last repeater's net with its pin: left
+# on the first net, it kept the old run to the far lane as a stub. A trial on
+# the released top left 11 such stubs, which the hold round's design repair
+# then drove with sg13g2_buf_1 at up to 0.61 pF and 3.99 ns.
+proc lane_pin_loads {iterm} {
+  set net [$iterm getNet]
+  set loads [list $iterm]
+  set diodes {}
+  set others {}
+  foreach other [$net getITerms] {
+    if {$other eq $iterm || ![$other isInputSignal]} continue
+    if {[[[$other getInst] getMaster] getName] eq $::antenna_cell} {
+      lappend diodes $other
+    } else {
+      lappend others $other
+    }
+  }
+  foreach diode $diodes {
+    lassign [terminal_center $diode] dx dy
+    set best $iterm
+    lassign [terminal_center $iterm] px py
+    set best_distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    foreach other $others {
+      lassign [terminal_center $other] ox oy
+      set distance [expr {abs($ox - $dx) + abs($oy - $dy)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq $iterm} {
+      lappend loads $diode
+    }
+  }
+  return $loads
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -295,6 +334,7 @@ set report [open $reports/${tag}_pins.txt w]
 puts $report "pin slew_before_ns driver removed length_um repeaters"
 set added {}
 set count 0
+set diodes_moved 0
 set index 0
 foreach chain $chains {
   lassign $chain iterm root removed_count points
@@ -315,10 +355,13 @@ foreach chain $chains {
   incr index
   puts $report [format "%s %.3f %s/%s %d %.1f %d" $name [dict get $pin_slews $name] [[$root getInst] getName] $root_master \
     $removed_count [microns $length] [llength $distances]]
-  set load [sta_pin $iterm]
+  set load [lmap load_iterm [lane_pin_loads $iterm] {sta_pin $load_iterm}]
+  if {[llength $distances]} {
+    incr diodes_moved [expr {[llength $load] - 1}]
+  }
   foreach distance [lreverse $distances] {
     lassign [point_at $points $distance] x y
-    set net [get_nets -of_objects $load]
+    set net [get_nets -of_objects [lindex $load 0]]
     set buffer [insert_buffer -buffer_cell $repeater_cell -net [get_full_name $net] -load_pins $load \
       -location [list [microns $x] [microns $y]] -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count]
     set inst [[block] findInst [get_full_name $buffer]]
@@ -331,7 +374,7 @@ foreach chain $chains {
   }
 }
 close $report
-puts "planned repeaters inserted $count"
+puts "planned repeaters inserted $count, lane pin diodes moved with their pins $diodes_moved"
 
 # LEGALIZATION
 # Every cell of the start database is locked, so that only the repeaters move.
@@ -410,6 +453,7 @@ set summary [open $reports/${tag}_summary.txt w]
 puts $summary "repeater round $tag on [file tail $start], extracted parasitics before the round\n$before"
 puts $summary "\nlane input pins [dict size $pin_slews], over $repeater_slew ns [llength $chains]"
 puts $summary "repair buffers removed [dict size $removed], repeaters added $count ($repeater_cell, at most $repeater_spacing um apart)"
+puts $summary "lane pin diodes moved to the last repeater's net $diodes_moved"
 puts $summary [format "largest legalization move %.1f um" [microns $moved]]
 puts $summary "nets rerouted [dict size $rewired]"
 puts $summary "antenna violations after repair $antennas"
