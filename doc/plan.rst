@@ -439,10 +439,17 @@ released database (``make eco``, scripts in ``eco/``):
   the plan's 0.5 ns at any corner is traced back through the repair's small
   buffers to the cell that starts its run: a die pin's buffer, a lane output's
   buffer, hub logic, or a buffer that also drives other pins.
-- Those buffers are taken out, and the planned cell is placed along the net's
-  old route at no more than the planned spacing, with the first one beside a
-  driver weaker than itself. Only the new cells are legalized and only the
-  touched nets are routed again, with every clock net held as routed.
+- Those buffers are taken out. The driver that starts the run takes it as far
+  as the plan lets its own cell reach, and the planned cell follows along the
+  net's old route at no more than the planned spacing, the repeaters of
+  neighbouring runs 40 um apart. The antenna diode that the flow put beside
+  the lane pin goes with the pin to the last repeater's net. Only the new
+  cells are legalized and only the touched nets are routed again, with every
+  clock net held as routed. The touched nets lose their wires after the
+  incremental global route: the router counts every wire in the database as
+  taken when it starts and frees those of the nets it reroutes, so wires
+  destroyed before it stay taken in its grid (record "Repeater ECO: rebuild
+  and first trials", section "Third trial").
 - The flow's own ECO round then repairs hold at the three corners, with both
   test controls free so that the shift mode's paths are repaired as well, and
   any slew over the views' bound.

@@ -22,6 +22,29 @@ load_top_eco $start.odb
 # wire that stays, and a trial with the adjustments on top read 18,996 gcells of
 # overflow, with the west edge's runs sent across the lanes.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $tree_layers -]
+
+# H-TREE CORRIDORS
+# The global route leaves every layer free beside the H-tree's own wires on
+# that layer, within the plan's halo, so that the touched nets keep the
+# coupling of the tree's legs and the taps stay where they were.
+set die [[block] getDieArea]
+set halo [dbu $tree_halo]
+set tree_corridors 0
+foreach net [[block] getNets] {
+  if {![regexp {^clk_(trunk|leg|tap)_} [$net getName]]} continue
+  foreach shape [wire_shapes $net] {
+    lassign $shape layers x1 y1 x2 y2
+    if {[llength $layers] != 1 || [lindex $layers 0] ni {Metal2 Metal3 Metal4 Metal5}} continue
+    set region [list [microns [expr {max([$die xMin], $x1 - $halo)}]] [microns [expr {max([$die yMin], $y1 - $halo)}]] \
+      [microns [expr {min([$die xMax], $x2 + $halo)}]] [microns [expr {min([$die yMax], $y2 + $halo)}]]]
+    set_global_routing_region_adjustment $region -layer [lindex $layers 0] -adjustment 1.0
+    incr tree_corridors
+  }
+}
+puts "h-tree corridors kept free $tree_corridors"
+if {$tree_corridors == 0} {
+  error "no H-tree wire found for the corridors"
+}
 read_corner_spefs $start [dict keys $eco_corners]
 set before [eco_summary]
 
@@ -455,7 +478,7 @@ puts $summary "\nlane input pins [dict size $pin_slews], over $repeater_slew ns 
 puts $summary "repair buffers removed [dict size $removed], repeaters added $count ($repeater_cell, at most $repeater_spacing um apart)"
 puts $summary "lane pin diodes moved to the last repeater's net $diodes_moved"
 puts $summary [format "largest legalization move %.1f um" [microns $moved]]
-puts $summary "nets rerouted [dict size $rewired]"
+puts $summary "nets rerouted [dict size $rewired], H-tree corridors kept free $tree_corridors"
 puts $summary "antenna violations after repair $antennas"
 puts $summary "held clock nets [dict size $held_nets], wires changed [llength $moved_nets], open [llength $open]"
 foreach line [concat $moved_nets $open] {
