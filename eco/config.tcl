@@ -16,11 +16,11 @@ set repeater_stagger 40.0        ;# um between the repeaters of neighbouring run
 set driver_reach {sg13g2_buf_1 400 sg13g2_buf_2 800 sg13g2_buf_4 1500 sg13g2_buf_8 1200 sg13g2_buf_16 1200}
 set other_reach 200.0
 set repeater_route_options [expr {[info exists ::env(ECO_ROUTE_OPTIONS)] ? $::env(ECO_ROUTE_OPTIONS) : ""}]
-# No touched net may run beside an H-tree wire on the wire's own layer: the
-# round's global route gets no room within this many um of one. Without it a
-# trial on the released top added 0.051 pF to clk_tap_u_lane1 and moved its
-# tap by 27 ps.
-set tree_halo 3.0
+# A planned repeater goes no nearer than this to an H-tree wire, so that the
+# runs between repeaters keep off the tree's tracks. A run on the released top
+# with repeaters on the old routes put two repeater nets on the Metal3 track
+# beside clk_tap_u_lane1 for 375 um, +0.051 pF, and moved its tap by 27 ps.
+set tree_keepout 12.0
 # The repeater round's routers run on a fixed number of threads, so that the
 # round repeats exactly.
 set repeater_threads 8

@@ -23,27 +23,46 @@ load_top_eco $start.odb
 # overflow, with the west edge's runs sent across the lanes.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $tree_layers -]
 
-# H-TREE CORRIDORS
-# The global route leaves every layer free beside the H-tree's own wires on
-# that layer, within the plan's halo, so that the touched nets keep the
-# coupling of the tree's legs and the taps stay where they were.
-set die [[block] getDieArea]
-set halo [dbu $tree_halo]
-set tree_corridors 0
+# H-TREE WIRES
+# The shapes of the H-tree's own nets, which planned repeaters keep away from.
+set tree_shapes {}
 foreach net [[block] getNets] {
   if {![regexp {^clk_(trunk|leg|tap)_} [$net getName]]} continue
   foreach shape [wire_shapes $net] {
     lassign $shape layers x1 y1 x2 y2
-    if {[llength $layers] != 1 || [lindex $layers 0] ni {Metal2 Metal3 Metal4 Metal5}} continue
-    set region [list [microns [expr {max([$die xMin], $x1 - $halo)}]] [microns [expr {max([$die yMin], $y1 - $halo)}]] \
-      [microns [expr {min([$die xMax], $x2 + $halo)}]] [microns [expr {min([$die yMax], $y2 + $halo)}]]]
-    set_global_routing_region_adjustment $region -layer [lindex $layers 0] -adjustment 1.0
-    incr tree_corridors
+    if {[llength $layers] == 1} {
+      lappend tree_shapes [list $x1 $y1 $x2 $y2]
+    }
   }
 }
-puts "h-tree corridors kept free $tree_corridors"
-if {$tree_corridors == 0} {
-  error "no H-tree wire found for the corridors"
+puts "h-tree wire shapes [llength $tree_shapes]"
+if {![llength $tree_shapes]} {
+  error "no H-tree wire found"
+}
+
+# A point within the keep-out of a tree wire moves across the wire's length to
+# the keep-out's edge on its own side, until no wire is that near.
+proc keep_off_tree {x y} {
+  set keepout [dbu $::tree_keepout]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach shape $::tree_shapes {
+      lassign $shape x1 y1 x2 y2
+      set dx [expr {max($x1 - $x, $x - $x2, 0)}]
+      set dy [expr {max($y1 - $y, $y - $y2, 0)}]
+      if {$dx >= $keepout || $dy >= $keepout} continue
+      if {$x2 - $x1 >= $y2 - $y1} {
+        set y [expr {2 * $y >= $y1 + $y2 ? $y2 + $keepout : $y1 - $keepout}]
+      } else {
+        set x [expr {2 * $x >= $x1 + $x2 ? $x2 + $keepout : $x1 - $keepout}]
+      }
+      set moved 1
+    }
+    if {!$moved} {
+      return [list $x $y]
+    }
+  }
+  error "no place off the H-tree near [microns $x] [microns $y]"
 }
 read_corner_spefs $start [dict keys $eco_corners]
 set before [eco_summary]
@@ -358,6 +377,7 @@ puts $report "pin slew_before_ns driver removed length_um repeaters"
 set added {}
 set count 0
 set diodes_moved 0
+set kept_off 0
 set index 0
 foreach chain $chains {
   lassign $chain iterm root removed_count points
@@ -383,7 +403,11 @@ foreach chain $chains {
     incr diodes_moved [expr {[llength $load] - 1}]
   }
   foreach distance [lreverse $distances] {
-    lassign [point_at $points $distance] x y
+    lassign [point_at $points $distance] route_x route_y
+    lassign [keep_off_tree $route_x $route_y] x y
+    if {$x != $route_x || $y != $route_y} {
+      incr kept_off
+    }
     set net [get_nets -of_objects [lindex $load 0]]
     set buffer [insert_buffer -buffer_cell $repeater_cell -net [get_full_name $net] -load_pins $load \
       -location [list [microns $x] [microns $y]] -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count]
@@ -477,8 +501,9 @@ puts $summary "repeater round $tag on [file tail $start], extracted parasitics b
 puts $summary "\nlane input pins [dict size $pin_slews], over $repeater_slew ns [llength $chains]"
 puts $summary "repair buffers removed [dict size $removed], repeaters added $count ($repeater_cell, at most $repeater_spacing um apart)"
 puts $summary "lane pin diodes moved to the last repeater's net $diodes_moved"
+puts $summary "repeaters moved off the H-tree's keep-out of $tree_keepout um $kept_off"
 puts $summary [format "largest legalization move %.1f um" [microns $moved]]
-puts $summary "nets rerouted [dict size $rewired], H-tree corridors kept free $tree_corridors"
+puts $summary "nets rerouted [dict size $rewired]"
 puts $summary "antenna violations after repair $antennas"
 puts $summary "held clock nets [dict size $held_nets], wires changed [llength $moved_nets], open [llength $open]"
 foreach line [concat $moved_nets $open] {
