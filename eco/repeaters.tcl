@@ -40,30 +40,44 @@ if {![llength $tree_shapes]} {
   error "no H-tree wire found"
 }
 
-# A point within the keep-out of a tree wire moves across the wire's length to
-# the keep-out's edge on its own side, until no wire is that near.
-proc keep_off_tree {x y} {
+# A point within the keep-out of a tree wire moves to the nearest point, on a
+# 4 um grid up to 80 um away, that no tree wire comes that near. Where there is
+# none, it stays, and the round counts it.
+proc near_tree {x y} {
   set keepout [dbu $::tree_keepout]
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set moved 0
-    foreach shape $::tree_shapes {
-      lassign $shape x1 y1 x2 y2
-      set dx [expr {max($x1 - $x, $x - $x2, 0)}]
-      set dy [expr {max($y1 - $y, $y - $y2, 0)}]
-      if {$dx >= $keepout || $dy >= $keepout} continue
-      if {$x2 - $x1 >= $y2 - $y1} {
-        set y [expr {2 * $y >= $y1 + $y2 ? $y2 + $keepout : $y1 - $keepout}]
-      } else {
-        set x [expr {2 * $x >= $x1 + $x2 ? $x2 + $keepout : $x1 - $keepout}]
-      }
-      set moved 1
-    }
-    if {!$moved} {
-      return [list $x $y]
+  foreach shape $::tree_shapes {
+    lassign $shape x1 y1 x2 y2
+    if {max($x1 - $x, $x - $x2) < $keepout && max($y1 - $y, $y - $y2) < $keepout} {
+      return 1
     }
   }
-  error "no place off the H-tree near [microns $x] [microns $y]"
+  return 0
 }
+
+proc keep_off_tree {x y} {
+  if {![near_tree $x $y]} {
+    return [list $x $y]
+  }
+  set step [dbu 4.0]
+  set best {}
+  for {set i -20} {$i <= 20} {incr i} {
+    for {set j -20} {$j <= 20} {incr j} {
+      set distance [expr {abs($i) + abs($j)}]
+      if {[llength $best] && $distance >= [lindex $best 0]} continue
+      set cx [expr {$x + $i * $step}]
+      set cy [expr {$y + $j * $step}]
+      if {![near_tree $cx $cy]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+  }
+  if {![llength $best]} {
+    incr ::left_near_tree
+    return [list $x $y]
+  }
+  return [lrange $best 1 2]
+}
+set left_near_tree 0
 read_corner_spefs $start [dict keys $eco_corners]
 set before [eco_summary]
 
@@ -501,7 +515,7 @@ puts $summary "repeater round $tag on [file tail $start], extracted parasitics b
 puts $summary "\nlane input pins [dict size $pin_slews], over $repeater_slew ns [llength $chains]"
 puts $summary "repair buffers removed [dict size $removed], repeaters added $count ($repeater_cell, at most $repeater_spacing um apart)"
 puts $summary "lane pin diodes moved to the last repeater's net $diodes_moved"
-puts $summary "repeaters moved off the H-tree's keep-out of $tree_keepout um $kept_off"
+puts $summary "repeaters moved off the H-tree's keep-out of $tree_keepout um $kept_off, left within it $left_near_tree"
 puts $summary [format "largest legalization move %.1f um" [microns $moved]]
 puts $summary "nets rerouted [dict size $rewired]"
 puts $summary "antenna violations after repair $antennas"
