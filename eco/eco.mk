@@ -55,8 +55,8 @@ eco-slew-bound: $(LANE_BUILD)/6_final.odb
 # round then repairs hold at the three corners, with both test controls free for
 # the shift mode's paths, and any slew over the lane views' bound. The stage fails
 # on a negative slack or an electrical miss in either mode, a lane input over its
-# bound at any corner, a router marker, an antenna, a moved or opened held net, or
-# a tap that moved against the released top.
+# bound at any corner, a router marker, an antenna, a short against a clock net, a
+# moved or opened held net, or a tap that moved against the released top.
 eco_pin_slews = $(call eco_run,ECO_CORNER=$(2) ECO_DB=$(1) ECO_REPORT=$(ECO_BUILD)/reports/$(notdir $(1))_pin_slews_$(2).txt $(3) \
   $(ECO_OPENROAD) eco/pin_slews.tcl,pin_slews_$(notdir $(1))_$(2))
 eco_timing = $(call eco_run,TOP_ECO_STEP=timing TOP_ECO_DB=$(1) TOP_MODE=$(2) TOP_SDC=constraints/cba_top_$(2).sdc $(ECO_OPENROAD) flow/top/eco_extract.tcl,eco_timing_$(1)_$(2))
@@ -68,7 +68,7 @@ ECO_DRC_CHECK = awk '/violation type/ { markers++; print FILENAME ": " $$0 } \
   END { if (markers) { print markers " router markers"; exit 1 } print "no router markers in " ARGC - 1 " reports" }'
 eco_last_drc = $$(ls $(ECO_BUILD)/reports/$(1)_drc*.rpt | sort | tail -n 1)
 
-$(eval $(call eco_stamp,repeat,$(ECO_SETUP) eco/repeaters.tcl eco/pin_slews.tcl eco/route_check.tcl flow/top/eco.tcl flow/top/taps.tcl $(ECO_START).odb $(foreach corner,$(ECO_CORNERS),$(ECO_START)_$(corner).spef) $(TOP_BUILD)/reports/htree_taps_final.txt $(ECO_VIEWS) constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
+$(eval $(call eco_stamp,repeat,$(ECO_SETUP) eco/repeaters.tcl eco/pin_slews.tcl eco/route_check.tcl eco/short_check.tcl flow/top/eco.tcl flow/top/taps.tcl $(ECO_START).odb $(foreach corner,$(ECO_CORNERS),$(ECO_START)_$(corner).spef) $(TOP_BUILD)/reports/htree_taps_final.txt $(ECO_VIEWS) constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
 $(ECO_BUILD)/9_repeat.odb: $(ECO_BUILD)/stamps/repeat
 	rm -f $@ $(ECO_BUILD)/reports/*_drc*.rpt
 	for corner in $(ECO_CORNERS); do \
@@ -85,6 +85,7 @@ $(ECO_BUILD)/9_repeat.odb: $(ECO_BUILD)/stamps/repeat
 	$(TOP_TIMING_GATE) $(foreach mode,func shift,$(ECO_BUILD)/reports/9_hold_routed_$(mode)_timing.txt)
 	$(ECO_DRC_CHECK) $(call eco_last_drc,9_repeat_routed) $(call eco_last_drc,9_hold) > $(ECO_BUILD)/reports/9_repeat_drc_check.txt || { cat $(ECO_BUILD)/reports/9_repeat_drc_check.txt; exit 1; }
 	$(call eco_run,ECO_DB=$(ECO_BUILD)/9_hold_routed ECO_REPORT=$(ECO_BUILD)/reports/9_hold_routed_route_check.txt $(ECO_OPENROAD) eco/route_check.tcl,route_check_9_hold_routed)
+	$(call eco_run,ECO_DB=$(ECO_BUILD)/9_hold_routed ECO_REPORT=$(ECO_BUILD)/reports/9_hold_routed_shorts.txt $(ECO_OPENROAD) eco/short_check.tcl,short_check_9_hold_routed)
 	for corner in $(ECO_CORNERS); do \
 	  $(call eco_pin_slews,$(ECO_BUILD)/9_hold_routed,$$corner,); \
 	done
@@ -94,7 +95,7 @@ $(ECO_BUILD)/9_repeat.odb: $(ECO_BUILD)/stamps/repeat
 	$(TOP_TAP_COMPARE) $(TOP_BUILD)/reports/htree_taps_final.txt $(ECO_BUILD)/reports/htree_taps_repeat.txt > $(ECO_BUILD)/reports/htree_taps_repeat_compare.txt || { cat $(ECO_BUILD)/reports/htree_taps_repeat_compare.txt; exit 1; }
 	cat $(ECO_BUILD)/reports/9_repeat_routed_summary.txt $(ECO_BUILD)/reports/9_hold_summary.txt \
 	  $(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/reports/6_final_pin_slews_$(corner).txt $(ECO_BUILD)/reports/9_hold_routed_pin_slews_$(corner).txt) \
-	  $(ECO_BUILD)/reports/9_repeat_drc_check.txt $(ECO_BUILD)/reports/9_hold_routed_route_check.txt $(ECO_BUILD)/reports/htree_taps_repeat_compare.txt \
+	  $(ECO_BUILD)/reports/9_repeat_drc_check.txt $(ECO_BUILD)/reports/9_hold_routed_route_check.txt $(ECO_BUILD)/reports/9_hold_routed_shorts.txt $(ECO_BUILD)/reports/htree_taps_repeat_compare.txt \
 	  $(foreach mode,func shift,$(ECO_BUILD)/reports/9_hold_routed_$(mode)_timing.txt) > $(ECO_BUILD)/reports/9_repeat.txt
 	mv $(ECO_BUILD)/9_hold_routed.odb $@
 	cat $(ECO_BUILD)/reports/9_repeat.txt
