@@ -639,6 +639,11 @@ come from the release runs and the release flat run
   chip that drives ``sym3_*`` later than the 4.0 ns budget, or a top rebuilt
   without stronger repeaters on these nets, loses setup here first (record
   section "Setup through the hierarchy").
+- The top's repeater ECO (release 1.1) has not passed its stage yet, so the
+  top's hand-off views, which ``make handoff`` takes from
+  ``build/cba_top_eco/6_final.odb``, are not written from it; those of release
+  1.0 come from the released top. The lane's views carry the 0.75 ns input
+  slew bound either way (record "Repeater ECO on the released top").
 - ``make antenna-strict``, a stricter copy of the kit's antenna deck, run on
   the hand-off GDS, finds 2 nets inside the lane at a cumulative ratio of 201.5 and 201.0
   against 200, in every placement, and no net of the top's own (record

@@ -442,7 +442,8 @@ released database (``make eco``, scripts in ``eco/``):
 - Those buffers are taken out. The driver that starts the run takes it as far
   as the plan lets its own cell reach, and the planned cell follows along the
   net's old route at no more than the planned spacing, the repeaters of
-  neighbouring runs 40 um apart. The antenna diode that the flow put beside
+  neighbouring runs 40 um apart, and none nearer than 12 um to an H-tree
+  wire. The antenna diode that the flow put beside
   the lane pin goes with the pin to the last repeater's net. Only the new
   cells are legalized and only the touched nets are routed again, with every
   clock net held as routed. The touched nets lose their wires after the
@@ -455,8 +456,11 @@ released database (``make eco``, scripts in ``eco/``):
   any slew over the views' bound.
 - The stage fails on a negative slack or an electrical miss in either mode at
   any corner, a lane input over its bound, a router marker, an antenna or open
-  net, a held clock net that moved or opened, or a tap that moved by more than
-  10 ps against the released top.
+  net, a short between a signal and a clock wire (``eco/short_check.tcl``; the
+  detailed router reported no violation for such a short in a run of the
+  stage, and sign-off's LVS found it), a held
+  clock net that moved or opened, or a tap that moved by more than 10 ps
+  against the released top.
 
 Channel repeaters
 ~~~~~~~~~~~~~~~~~

@@ -353,6 +353,33 @@ and fill excluded.
      - congestion left with 10 iterations
      - see record
      - +686 ``sg13g2_buf_16`` on 501 lane inputs over 0.5 ns
+   * - Rebuilt released top, sign-off and flat run (Repeater ECO on the released top, "Base top")
+     - top
+     - GDS, sign-off run, flat run
+     - +0.372 (sign-off and flow)
+     - 0.000
+     - +0.050 fast (sign-off)
+     - n/a
+     - 0 (drc, routing, lvs pass)
+     - SIGNOFF PASS, 30 groups; flat setup +0.014 ns, as release 1.0
+   * - Repeater ECO stage on the released top, attempt 2 (Repeater ECO on the released top)
+     - top
+     - repeater round, hold round, extraction, checks
+     - +0.370
+     - 0.000
+     - +0.050 fast
+     - 0
+     - 0 router markers, 0 antennas; 1 short against a clock leaf (sign-off LVS)
+     - +667 ``sg13g2_buf_16``, +11 hold-round cells; lane pins within 0.75 ns; taps moved up to 27 ps (stage failed)
+   * - Repeater ECO stage on the released top, attempt 3 (same record)
+     - top
+     - repeater round, hold round, extraction
+     - +0.365
+     - 0.000
+     - +0.050 fast
+     - 0
+     - 0 router markers, 0 antennas; the same short
+     - 75 repeaters kept 12 um off the tree; ``u_lane2/ring_in_valid`` 1.36 ns (stage failed)
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

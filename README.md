@@ -105,14 +105,24 @@ on the release design").
   pin), and the release views' scalar input checks let the top's own
   sign-off read +0.442 ns there (record "Release 1.0", section "Setup
   through the hierarchy").
-- Release 1.1, the repeater ECO of the released top, is under way. The lane
-  views with the 0.75 ns input slew bound and their slew tables, the ECO
-  stage, its sign-off configuration and the comparison of the views with the
-  flat run are in the repository. The ECO stage has not yet run on the
-  released top's final database: on the routed top before its ECO rounds,
-  the repeater round leaves global routing overflow that is not yet
-  understood (record "Repeater ECO: rebuild and first trials"). No sign-off
-  run of the ECO'd top exists yet.
+- Release 1.1, the repeater ECO of the released top, is under way and not
+  released (records "Repeater ECO: rebuild and first trials" and "Repeater
+  ECO on the released top"). Done: the rebuilt released top equals release
+  1.0 (flow setup +0.372 ns, fast hold +0.050 ns, taps 67/39 ps) and gives
+  SIGNOFF PASS under `signoff/cba_top.toml` (`build/signoff/top`, 30 groups)
+  and FLAT TIMING PASS (setup +0.014 ns, `build/checks/flat-base`);
+  `make eco-views-probe` shows that sign-off's electrical group reads the
+  lane views' 0.75 ns bound (377 lane pins over it at slow on the released
+  top). `make eco` places 667 `sg13g2_buf_16` on 502 lane inputs and routes
+  them with no overflow, router marker or antenna, every lane pin then within
+  0.75 ns at all corners and setup +0.370 ns, but the stage has not passed:
+  a repeater input reached through a clock leaf's Metal2 (a short that the
+  router did not report, found by sign-off's LVS and now by the stage's own
+  `eco/short_check.tcl`), H-tree taps moved by up to 27 ps against the 10 ps
+  check (spread 94 ps against the 80 ps target) by the coupling of rerouted
+  nets, and in the last attempt one lane pin at 1.36 ns. No sign-off run of
+  an ECO'd top from `make eco` exists, so `make handoff` and `make signoff`
+  fail at the ECO stage until it passes.
 - `make antenna-strict`, a stricter copy of the kit's antenna deck, fails on
   both GDS files: 2 nets inside the lane (`link_next_in[22]` and an input of
   a clock gate in `u_plsdec`) at a cumulative ratio of 201.47 and 201.00
@@ -194,6 +204,7 @@ compares its figures with `runs/signoff.csv` and writes no record;
 | `make eco-plan` | the repeater plan (`doc/repeater_plan.rst`) from the released top's longest runs and routed wires |
 | `make eco-slew-bound` | the lane's input slack against the slew at its pins, from which the plan takes the bound |
 | `make eco-view-check` | the top timed with the lane views against the flat run, through every lane input |
+| `make eco-views-probe` | sign-off's electrical group on the released top with the ECO's lane views; passes only if the group fails the lane pins over the bound (`PROBE_VIEWS=build/cba_top/lane` must make it fail) |
 | `make signoff` | both levels to GDS, the repeater ECO, `signoff` on the lane, the released top and the ECO'd top, own checks and scan simulation |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make own-checks` | flat timing, hold-buffer share, lane utilization, unknown outputs after reset |
