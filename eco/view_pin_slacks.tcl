@@ -43,7 +43,9 @@ foreach lane $lanes {
   foreach pin [get_pins $lane/*] {
     if {[get_property $pin direction] ne "input"} continue
     set port [get_property $pin lib_pin_name]
-    if {$port in {clk ring_clk}} continue
+    # The top's netlist joins the lane's supply pins, which the views list as
+    # inputs and the flat run's lane netlist does not have.
+    if {$port in {clk ring_clk VDD VSS}} continue
     set row [list $lane/$port]
     foreach property {slack_max slack_min} {
       set value [get_property $pin $property]

@@ -133,6 +133,37 @@ The first run of attempt 3 stopped in the round itself: a repeater between two
 tree wires 2,728 um east could not leave the keep-out by the first rule, and
 the rule is now a search for the nearest free point.
 
+Views against the flat run
+--------------------------
+
+``make eco-view-check FLAT_TOP_RUN=build/signoff/cba_top_eco_eval
+FLAT_OUT=build/checks/flat-eco-eval`` times the same top with the ECO's lane
+views, on the flat run's netlist and parasitics, and compares the slack
+through each of the 752 lane inputs with the flat run's. Its first run
+stopped on its own fault: the views' session listed the lanes' ``VDD`` and
+``VSS`` as inputs, which the flat run's lane netlist has not, and the
+comparison refused two tables with different pins (760 and 752). The script
+now leaves the supply pins out. The second run fails, and the target is not
+met:
+
+.. code-block:: text
+
+   session      slacks over the margin   worst setup excess                  worst hold excess
+   func/slow    975 of 1,480             0.248 u_lane2/ring_in_data[6]       0.764 u_lane0/scan_in[3]
+   func/fast    1,150                    0.110 u_lane2/ring_in_data[0]       0.269 u_lane0/scan_in[3]
+   shift/slow   983                      1.671 u_lane3/rst_n                 0.764 u_lane0/scan_in[3]
+   shift/fast   1,164                    0.730 u_lane1/rst_n                 0.269 u_lane0/scan_in[3]
+
+Most excesses are near 0.08 ns at slow (hold into ``u_lane3/sym_q[*]``
+0.083 to 0.084 ns, setup into ``u_lane0/link_next_in[*]`` 0.12 to 0.13 ns), on
+paths whose slew at the pin is now within the bound. That is the size of the
+5% OCV derate on the lane's own clock tree (1.24 to 1.46 ns at slow), which
+the flat run applies and a view written from the lane alone folds into its
+checks at one value; this cause is inferred and not yet shown by a run. The
+reset (``rst_n``, recovery in the shift mode) and scan inputs read the most.
+The views are therefore still optimistic against the flat run at most lane
+inputs, by more than the 0.020 ns that the ECO's target allows.
+
 A short that the router did not report
 --------------------------------------
 
@@ -140,19 +171,38 @@ The database of attempt 2 (the run with the region adjustments) was finished
 by hand in a scratch folder, with the flow's final stage, its timing and tap
 reports and the GDS, and judged by sign-off under a copy of
 ``signoff/cba_top_eco.toml`` that points at it
-(``build/signoff/cba_top_eco_eval``). It is not the product of ``make eco``,
-whose stage had failed on its taps. Of the groups that had finished when this
-record was written, all passed but two:
+(``build/signoff/cba_top_eco_eval``, 3,624 s at ``-j 6`` beside other runs).
+It is not the product of ``make eco``, whose stage had failed on its taps,
+and its name has no row in ``runs/signoff.csv``.
 
 .. code-block:: text
 
+   SIGNOFF FAIL cba_top_eco_eval (not signed off): 29 passed; failed: routing, lvs, record; not applicable: rebuilt, faults
    PASS  frozen       5 of 5 items passed
    PASS  electrical   19 of 19 items passed
    PASS  slack        39 of 39 items passed
+   PASS  goals        5 of 5 items passed
    FAIL  lvs          11 of 12 items passed
            fail shorts: 1 shorts: clknet_4_0__leaf_clk_gated_48 [...] with net11964 [wire11974/X (776.88, 1483.65)]
    FAIL  routing      2 of 4 items passed
            fail rules/Short/Metal2: 1 [...]: clknet_4_0__leaf_clk_gated_48 and net11964 at 1366.560 1109.640 um
+   ERROR record       0 of 1 items passed
+
+Its figures: setup +0.370 ns (slow), hold +0.050 ns (fast), 678 cells added,
+0 removed, 1,229 nets rerouted, cell area 781,161 um2 (base 750,712), power
+167.13 mW (base 166.61), IR drop 0.28%, no DRC violation.
+
+The flat run on it (``make flat-timing FLAT_TOP_RUN=build/signoff/cba_top_eco_eval
+FLAT_OUT=build/checks/flat-eco-eval FLAT_SETUP_MIN=0.1``, with the lane's
+release run): FLAT TIMING PASS, 0 items failed.
+
+- Setup +0.370 ns at slow (worst now inside the hub, ``u_hub/u_merge``);
+  ``sym3_q[6]`` into ``u_lane3`` went from +0.014 to +0.732 ns. Shift mode
+  +1.676 ns.
+- Hold +0.221 ns at slow, +0.034 ns at fast.
+- Skew 0.568 ns at slow (0.558 on the base), taps 98 ps at slow and 58 ps at
+  fast in the flat reading (71 and 41 ps on release 1.0): within the
+  specification's 100 ps, over the ECO's target of 80 ps.
 
 ``net11964`` is a west-edge run's first net, from ``wire11974`` to the planned
 repeater ``eco_repeater_58513255``, whose input the router reached by a via
@@ -175,6 +225,9 @@ Not run or open
   the clock nets' lower metal, or reroute such a net), the tap moves (nets
   of the round run beside the tree's legs, and nets that ran beside them are
   gone), and the slew of ``u_lane2/ring_in_valid`` in attempt 3.
+- The views against the flat run: 975 to 1,164 of 1,480 slacks read more
+  than 0.020 ns better through the views (section "Views against the flat
+  run").
 - Sign-off of an ECO'd top from ``make eco``, its flat run, ``make
   eco-view-check``, the own checks and the scan simulation on its netlist.
 - Release 1.1.
