@@ -122,7 +122,12 @@ on the release design").
   check (spread 94 ps against the 80 ps target) by the coupling of rerouted
   nets, and in the last attempt one lane pin at 1.36 ns. No sign-off run of
   an ECO'd top from `make eco` exists, so `make handoff` and `make signoff`
-  fail at the ECO stage until it passes.
+  fail at the ECO stage until it passes. A database of the second attempt,
+  finished by hand, passes 29 of sign-off's groups (routing and LVS fail on
+  that short) and the flat run with setup +0.370 ns (`sym3_q[6]` +0.732 ns),
+  but `make eco-view-check` on it finds the lane views reading 0.08 ns and
+  more of extra slack against the flat run at most lane inputs, against the
+  0.020 ns allowed.
 - `make antenna-strict`, a stricter copy of the kit's antenna deck, fails on
   both GDS files: 2 nets inside the lane (`link_next_in[22]` and an input of
   a clock gate in `u_plsdec`) at a cumulative ratio of 201.47 and 201.00
