@@ -43,7 +43,8 @@ Clocks and resets
      - Main reset, active low. Asserted asynchronously and released through a
        ``cba_reset_sync`` in each of the five instances.
    * - ``ring_clk``
-     - Register ring clock, 25 MHz, asynchronous to ``clk``.
+     - Register ring clock, 25 MHz, asynchronous to ``clk``. It may stop
+       while no packet is on the ring. The main domain runs on.
    * - ``ring_rst_n``
      - Ring reset, active low, asynchronous assert, released through a
        ``cba_reset_sync`` on ``ring_clk`` in each instance.
@@ -110,8 +111,8 @@ Lane ports (``cba_lane``)
 -------------------------
 
 The lane has one parameter, ``CORR_TERMS`` (25 to 57), the number of
-differential terms of the correlator. Every lane port is registered inside the
-lane.
+differential terms of the correlator. Every lane port except ``dsc_ready`` is
+registered inside the lane.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +294,8 @@ code's least significant bit.
      - Frame
      - m
    * - 0 to 3
-     - dummy frame, 36 slots, never forwarded
+     - dummy frame, 36 slots (3,330 symbols, or 3,402 with the pilot bit set
+       in codes 1 and 3), never forwarded
      - n/a
    * - 4 to 127, MODCOD = code >> 2: 1 to 11, 12 to 17, 18 to 23, 24 to 28
      - normal if bit 1 of the code is 0, short if 1
@@ -372,7 +374,8 @@ States SEARCH, VERIFY and LOCKED (``STATUS.STATE`` 0, 1, 2).
 - VERIFY: the peak flag must be raised exactly at the predicted position of
   the next header. Each such header, with a valid code, counts a hit and
   predicts the next start. At ``SYNC_CFG.VERIFY_HITS`` hits the state moves to
-  LOCKED. A missing peak or an invalid code returns to SEARCH.
+  LOCKED. A missing peak or an invalid code returns to SEARCH. A peak flag
+  elsewhere is ignored.
 - LOCKED: at each predicted header the peak flag is expected exactly there.
   A peak one symbol early or late re-anchors the timing on the peak; that
   frame is decoded from the line and is not forwarded. A missing peak is a
@@ -464,6 +467,8 @@ The full-precision symbols pass a 16-symbol delay line, so ``dtx_sof`` and
 predicted position, with a valid code other than dummy, are forwarded, pilots
 included. The header's 90 symbols are never forwarded. With symbols every
 cycle, a symbol on ``sym_*`` in cycle t is on ``dtx_*`` in cycle t + 19.
+With idle cycles, symbol k is on ``dtx_*`` two cycles after symbol k + 17 is
+on ``sym_*``.
 ``dtx_valid`` is high for exactly ``length - 90`` symbols per forwarded frame.
 ``dtx_i``, ``dtx_q`` and ``dtx_pls`` have a meaning only while ``dtx_valid``
 is high.
@@ -484,8 +489,11 @@ Further rules
   first data symbol. When a symbol was lost inside it, its last forwarded
   symbol is the first symbol of the next header, which is then re-anchored.
 - ``STATUS`` shows the code of the last header whose decision was used: every
-  decode in SEARCH and VERIFY, and on-time or re-anchored headers in LOCKED.
-  The decode of a missed header is not shown.
+  decode in SEARCH and VERIFY, and on-time and re-anchored headers in LOCKED,
+  even with an invalid code (bit 16 clear). Only a header with no peak flag in
+  the window is not shown.
+- When LOCKED gives up, the decoder is free from the next symbol, so a peak
+  flag two symbols late anchors in SEARCH.
 - Clearing ``ACQ_EN`` returns the synchronizer to SEARCH and stops forwarding
   at once, so a frame being forwarded is cut short. The pipeline keeps its
   contents until symbols are accepted again.
@@ -501,7 +509,8 @@ are the header: MATYPE-1, MATYPE-2, UPL (2 bytes, bits), DFL (2 bytes, bits),
 SYNC, SYNCD (2 bytes, bits), CRC-8. The CRC-8 uses the polynomial
 x^8 + x^7 + x^6 + x^4 + x^2 + 1, initial value 0, over bytes 0 to 8, most
 significant bit first. The data field of DFL bits follows at byte 10. Words
-after the data field are padding.
+after the data field are padding. MATYPE-1 bit 2 (NPD) must be 0. Streams with
+null-packet deletion are not supported.
 
 The frame receiver:
 
@@ -537,8 +546,8 @@ accepts the first word of a frame only while at least 910 words are free and
 fewer than 32 frames are outstanding, so ``drx_ready`` is low otherwise.
 
 ``drx_ready`` is a register. In the cycle after a word with ``drx_last`` is
-taken, or while no frame is in progress, it is high only when a new frame
-could start. That is, counting every outstanding frame at its W (the frame
+taken, or while no frame is in progress, it is high exactly when a new frame
+could start and the queue's write buffer has room. That is, counting every outstanding frame at its W (the frame
 that has just ended included), at least 910 words are free, at most 31
 frames are outstanding, and the descriptor of every earlier frame has reached
 the ``dsc_*`` registers. A frame in progress counts at the W of its DFL
@@ -547,7 +556,8 @@ frame, ``drx_ready`` falls only for the queue's write buffer.
 
 The ``QUEUE_STATUS`` fields count the frame in progress too. It counts as
 outstanding from its first word and uses its W words from its second word,
-when the header has been checked.
+when the header has been checked. A frame that its header check drops is no
+longer counted from then.
 
 Queue
 ~~~~~
@@ -611,9 +621,10 @@ Streams and merge (``cba_merge``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A stream is the bonded group (the lanes set in ``BOND_MASK``, when two or
-three are set) or one unbonded lane. A stream's number, shown on ``ts_stream``,
-is its lowest lane. Streams are served round-robin by number, one frame at a
-time.
+three are set) or one unbonded lane. With one or four lanes set in
+``BOND_MASK`` there is no group, and each lane is its own stream. A stream's
+number, shown on ``ts_stream``, is its lowest lane. Streams are served
+round-robin by number, one frame at a time.
 
 - Unbonded lane: frames are taken in queue order. A head without a counter is
   taken like any other.
@@ -632,10 +643,12 @@ time.
   These are the lane's descriptors in the hub when the outage begins, or when
   the lane joins the group during it, and every descriptor the hub takes from
   the lane until the lane locks again. The section "Outage and stale
-  descriptors" of the protocol notes gives the count.
+  descriptors" of the protocol notes gives the count. This holds only while
+  the decoder returns every frame before its lane can lock again.
 - A change of ``BOND_MASK`` takes effect for each moved lane at its next
   frame boundary. The pending bytes of a stream that ends are dropped and
-  counted in ``STREAM_DROPS``.
+  counted in ``STREAM_DROPS``. A stream ends when a change of ``BOND_MASK``
+  changes the lanes that its number names, even if the number stays.
 
 Fetch (``cba_fetch``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -873,13 +886,15 @@ Lane registers
      - RW
      - 416 x ``CORR_TERMS``
      - bits 19:0, peak threshold (10,400 at 25 terms, 81% of the noiseless
-       peak at a quantized amplitude of 16)
+       peak at a quantized amplitude of 16). A new ``SYNC_THRESH`` applies to
+       peak flags raised after the write.
    * - 0x03
      - ``SYNC_CFG``
      - RW
      - 0x00000302
      - bits 3:0 ``VERIFY_HITS`` (0 acts as 1); bits 11:8 ``LOCK_MISSES``
-       (0 acts as 1)
+       (0 acts as 1). A new ``SYNC_CFG`` applies from the next hit or miss,
+       and the counts carry on.
    * - 0x04
      - ``STATUS``
      - RO
@@ -889,12 +904,13 @@ Lane registers
      - ``FRAME_LEN``
      - RO
      - 0
-     - bits 16:0, current frame length in symbols
+     - bits 16:0, length in symbols of the frame of the last valid code
+       decoded
    * - 0x06
      - ``SYM_COUNT``
      - RO
      - 0
-     - valid symbols received
+     - valid symbols taken while ``ACQ_EN`` is 1
    * - 0x07
      - ``SYM_DROP``
      - RO
@@ -904,7 +920,8 @@ Lane registers
      - ``FWD_FRAMES``
      - RO
      - 0
-     - frames forwarded
+     - frames whose forwarding started, a frame cut short by clearing
+       ``ACQ_EN`` included
    * - 0x09
      - ``RX_FRAMES``
      - RO
@@ -1018,8 +1035,8 @@ Hub registers
      - ``GROUP_STATUS``
      - RO
      - 0
-     - bits 21:0 last counter; bit 22 last counter valid; bits 27:24 locked
-       lanes
+     - bits 21:0 last taken counter, kept while bit 22 is clear; bit 22 last
+       counter valid; bits 27:24 locked lanes
    * - 0x0C
      - ``SCRATCH``
      - RW

@@ -21,10 +21,10 @@ A descriptor moves in every cycle in which ``dsc_valid`` and ``dsc_ready``
 are both high at the hub. The holding register of the lane loads it at the
 end of that cycle. ``dsc_ready`` is a register that is high exactly while the
 holding register is empty, so it is low in the cycle after every hand-off,
-whatever the holding register does in that cycle. A lane that sees
-``dsc_ready`` only through its own port register can therefore leave the
-same descriptor on ``dsc_valid`` for one more cycle without its being taken
-twice. The earliest next hand-off is two cycles after the previous one.
+whatever the holding register does in that cycle. The lane does not rely on
+this rule, because its ``dsc_ready`` is not registered (interface
+specification, section "Lane ports"). The earliest next hand-off is two cycles
+after the previous one.
 
 Each lane keeps at most 32 frames outstanding, so the holding register, the
 queue, the head and a refill in flight never hold more than 32 descriptors of

@@ -70,11 +70,8 @@ The cases are built so that none of these choices changes their expected
 output.
 
 - The correlator line and the metric before the first symbol are zero.
-- In VERIFY, a peak away from the predicted position is ignored. In LOCKED the
-  predicted position is tried first, then one symbol early, then one late. A
-  re-anchored frame with a valid code clears the miss count.
-- Dummy codes 1 and 3 get pilot blocks by the length formula (3,402 symbols).
-  The cases use only code 0.
+- In LOCKED the predicted position is tried first, then one symbol early, then
+  one late. A re-anchored frame with a valid code clears the miss count.
 - Equal counters on two bonded heads are taken lower lane first, so the other
   one becomes late.
 - A frame skipped for its format leaves the stream's pending bytes in place.
