@@ -278,7 +278,7 @@ module cba_merge (
   logic       take_group;
   logic       gap_void;
   logic       void_now;
-  logic [23:0] gap_left;
+  logic [23:0] since_take;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -349,14 +349,17 @@ module cba_merge (
   end
 
   // LAST COUNTER
-  assign gap_void = last_valid && (gap_left == 24'd0);
+  // since_take counts the cycles after the group's last take while the last
+  // counter is valid. The last counter is void once that count reaches the
+  // present value of MERGE_GAP, which also ends the count before it can wrap.
+  assign gap_void = last_valid && (since_take >= merge_gap);
   assign void_now = bond_mask_write || (enter != 4'd0) || apply;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last <= '0;
       last_valid <= 1'b0;
-      gap_left <= '0;
+      since_take <= '0;
     end else begin
       if (void_now) begin
         last_valid <= 1'b0;
@@ -367,9 +370,9 @@ module cba_merge (
         last_valid <= 1'b0;
       end
       if (take_group) begin
-        gap_left <= merge_gap;
-      end else if (gap_left != 24'd0) begin
-        gap_left <= gap_left - 24'd1;
+        since_take <= '0;
+      end else if (last_valid) begin
+        since_take <= since_take + 24'd1;
       end
     end
   end

@@ -700,9 +700,29 @@
   endtask
 
   // MERGE
+  // The bench sees a take only from outside. The group's newest frame is taken after its last word on
+  // drx and before the end of the first read of GROUP_STATUS that shows its counter.
+  localparam int GAP_MARGIN = 200;       // cycles kept from either bound of the take
+
+  task automatic wait_group_take(output int earliest, output int latest);
+    logic [31:0] value;
+    BbFrame f;
+    f = env.newest_group;
+    value = 32'h0;
+    for (int reads = 0; reads < 200 && !(value[22] && value[21:0] == 22'(f.counter)); reads++)
+      read_register(HOP_HUB, H_GROUP_STATUS, value);
+    latest = cycle;
+    earliest = f.delivered ? f.delivered_cycle : latest;
+    if (!(value[22] && value[21:0] == 22'(f.counter)))
+      env.fail("merge: GROUP_STATUS never showed the counter of the newest group frame");
+    $display("merge: group take between cycles %0d and %0d", earliest, latest);
+  endtask
+
   task automatic run_merge();
     logic [31:0] value;
     int start;
+    int earliest;
+    int latest;
     env.group = new(7, 1, COUNTER_MASK - 20000, 32'h4D45_5247);
     set_latencies(100, 1800, 900, 300);
     for (int k = 0; k < 4; k++) begin
@@ -730,18 +750,30 @@
     env.lane[0].no_counter_next = 1;
     wait_until(19000);
 
-    // a gap beyond half the counter range: the last counter must go void after MERGE_GAP
+    // a gap beyond half the counter range, with MERGE_GAP raised from 3,000 to 6,000 after the take:
+    // the last counter must outlast the old value and go void after the new one
     $display("merge: gap from cycle %0d", cycle);
     for (int k = 0; k < 3; k++) env.lane[k].returns = 0;
     void'(env.hold_newest_group());
     wait_decoders_empty(10000);
     wait_cycles(200);
+    write_register(HOP_HUB, H_MERGE_TIMEOUT, 32'd100);
+    env.held = null;
+    wait_group_take(earliest, latest);
+    write_register(HOP_HUB, H_MERGE_GAP, 32'd6000);
+    if (cycle + GAP_MARGIN > earliest + 3000)
+      env.fail($sformatf("merge: MERGE_GAP raised up to %0d cycles after the take, too late for the test",
+                         cycle - earliest));
     flush_group();
     if (env.words_owed(0) != 0) env.fail("group frames not taken before the gap");
+    wait_until(latest + 3000 + GAP_MARGIN);
     expect_register(HOP_HUB, H_GROUP_STATUS, {9'h0, 1'b1, 22'(env.group_last_counter)}, 32'h007F_FFFF,
-                    "GROUP_STATUS before MERGE_GAP");
-    wait_cycles(3500);
-    expect_register(HOP_HUB, H_GROUP_STATUS, 32'h0, 32'h0040_0000, "GROUP_STATUS after MERGE_GAP");
+                    "GROUP_STATUS past the old MERGE_GAP");
+    if (cycle + GAP_MARGIN > earliest + 6000)
+      env.fail($sformatf("merge: GROUP_STATUS read up to %0d cycles after the take, too late for the test",
+                         cycle - earliest));
+    wait_until(latest + 6000 + GAP_MARGIN);
+    expect_register(HOP_HUB, H_GROUP_STATUS, 32'h0, 32'h0040_0000, "GROUP_STATUS after the raised MERGE_GAP");
     env.jump_group(HALF_RANGE + 12345);
     write_register(HOP_HUB, H_MERGE_TIMEOUT, 32'd12000);
     $display("merge: group frames again from cycle %0d", cycle);
@@ -750,11 +782,21 @@
 
     // every bonded lane loses lock, lane 0 last holding one frame that must be dropped as late
     $display("merge: lock loss from cycle %0d", cycle);
+    write_register(HOP_HUB, H_MERGE_GAP, 32'd200000);
     for (int k = 0; k < 3; k++) env.lane[k].returns = 0;
     void'(env.hold_newest_group());
     wait_decoders_empty(10000);
     wait_cycles(200);
     flush_group();
+
+    // MERGE_GAP lowered from 200,000 to 1,000 when more than 1,000 cycles have passed since the take:
+    // the last counter must be void at once
+    expect_register(HOP_HUB, H_GROUP_STATUS, {9'h0, 1'b1, 22'(env.group_last_counter)}, 32'h007F_FFFF,
+                    "GROUP_STATUS before lowering MERGE_GAP");
+    wait_cycles(1000 + GAP_MARGIN);
+    write_register(HOP_HUB, H_MERGE_GAP, 32'd1000);
+    expect_register(HOP_HUB, H_GROUP_STATUS, 32'h0, 32'h0040_0000, "GROUP_STATUS after lowering MERGE_GAP");
+    write_register(HOP_HUB, H_MERGE_GAP, 32'd3000);
     write_register(HOP_HUB, H_MERGE_TIMEOUT, 32'd12000);
     start = env.forwarded[0];
     env.lane[0].returns = 1;

@@ -1030,6 +1030,106 @@ module hub_tb;
     expect_dropped(c, "late after the new last");
   endtask
 
+  // GAP LOG
+  // last_counter_valid, which GROUP_STATUS shows as bit 22, and merge_gap as
+  // they stand in each cycle
+  bit gap_logging = 1'b0;
+  bit gap_valid_log [int];
+  int gap_value_log [int];
+
+  always @(negedge clk) begin
+    if (rst_n && gap_logging) begin
+      gap_valid_log[cycle] = last_counter_valid;
+      gap_value_log[cycle] = int'(merge_gap);
+    end
+  end
+
+  task automatic wait_negedge_cycle(input int target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // A write that write_register starts at the falling edge of cycle n - 2
+  // lands in cycle n.
+  task automatic write_gap_in(input int landing, input int value);
+    @(negedge clk);
+    if (cycle > landing - 2) begin
+      error($sformatf("MERGE_GAP write for cycle %0d asked in cycle %0d", landing, cycle));
+    end
+    wait_negedge_cycle(landing - 2);
+    write_register(ADDR_MERGE_GAP, 32'(value));
+  endtask
+
+  // MERGE_GAP acts with its present value while a gap runs. Cycle 0 of the
+  // gap is the first with the last counter valid, and the counter goes void
+  // at the end of the first cycle k with k >= MERGE_GAP. A value written at
+  // or below the cycles passed therefore voids it in the cycle it lands in.
+  task automatic case_merge_gap_write();
+    int gap_before [6] = '{0, 300, 1000000, 1000000, 1000000, 200};
+    int gap_after [6] = '{-1, -1, 120, 150, 250, 600};      // -1: no write
+    int write_cycle [6] = '{0, 0, 200, 150, 100, 100};
+    int last_valid [6] = '{0, 300, 200, 150, 250, 600};
+    string label;
+    int a;
+    int waited;
+    int gap_start;
+    int first_void;
+    for (int i = 0; i < 6; i++) begin
+      if (gap_after[i] < 0) begin
+        label = $sformatf("merge gap of %0d", gap_before[i]);
+      end else begin
+        label = $sformatf("merge gap of %0d written as %0d in cycle %0d", gap_before[i], gap_after[i], write_cycle[i]);
+      end
+      start(label);
+      write_register(ADDR_MERGE_GAP, 32'(gap_before[i]));
+      write_register(ADDR_MERGE_TIMEOUT, 32'd50);
+      write_register(ADDR_BOND_MASK, 32'h3);
+      gap_valid_log.delete();
+      gap_value_log.delete();
+      gap_logging = 1'b1;
+      a = send(0, 1000, 1'b1, 5, cycle);
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (!last_counter_valid && (waited < 1000));
+      if (!last_counter_valid) begin
+        error($sformatf("%s: the group took no frame", label));
+      end
+      gap_start = cycle;
+      if (gap_after[i] >= 0) begin
+        write_gap_in(gap_start + write_cycle[i], gap_after[i]);
+      end
+      wait_negedge_cycle(gap_start + last_valid[i] + 21);
+      gap_logging = 1'b0;
+
+      // the write's own cycle
+      if ((gap_after[i] >= 0) && ((gap_value_log[gap_start + write_cycle[i] - 1] != gap_before[i])
+                                  || (gap_value_log[gap_start + write_cycle[i]] != gap_after[i]))) begin
+        error($sformatf("%s: write not seen first in cycle %0d of the gap", label, write_cycle[i]));
+      end
+
+      // bit 22 in every cycle of the gap
+      first_void = -1;
+      for (int c = gap_start; (c <= gap_start + last_valid[i] + 20) && (first_void < 0); c++) begin
+        if (!gap_valid_log[c]) begin
+          first_void = c - gap_start;
+        end
+      end
+      if (first_void < 0) begin
+        error($sformatf("%s: last counter still valid in cycle %0d of the gap, expected void from cycle %0d",
+                        label, last_valid[i] + 20, last_valid[i] + 1));
+      end else if (first_void != last_valid[i] + 1) begin
+        error($sformatf("%s: last counter void from cycle %0d of the gap, expected %0d", label, first_void,
+                        last_valid[i] + 1));
+      end
+      expect_register(ADDR_GROUP_STATUS, 32'h0040_0000, 32'h0, {label, ", after the gap"});
+      wait_quiet(5000);
+      expect_taken(a, 0, label);
+    end
+  endtask
+
   // A reset in mid-traffic empties the tables, and a descriptor offered in
   // the first cycle after the reset ends is taken.
   task automatic case_reset();
@@ -1305,6 +1405,7 @@ module hub_tb;
     case_lock_loss();
     case_mask_change();
     case_merge_gap();
+    case_merge_gap_write();
     case_reset();
     case_port_contention();
     case_stale_arrival();
