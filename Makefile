@@ -4,14 +4,13 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all bench bench-lane bench-top mutants early early-lane early-top-synth ci ci-function ci-flow function-ci signoff signoff-lane signoff-top signoff-top-eco handoff
+.PHONY: all bench bench-lane bench-top mutants early early-lane early-top-synth ci ci-function ci-flow function-ci signoff signoff-lane signoff-top handoff
 
 all: lane top
 
 include flow/lane.mk
 include flow/top.mk
 include flow/eco.mk
-include eco/eco.mk
 include refmodel/refmodel.mk
 include model/model.mk
 include tests/unit/unit.mk
@@ -43,19 +42,16 @@ early-top-synth: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/cba_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/top-early-synth --early $(TOP_BUILD)/1_synth.v
 
 # SIGN-OFF
-# Every level from the RTL to GDS, the repeater ECO of the top, then signoff on the
-# lane, the released top and the ECO'd top, then the project's own checks and the
-# scan shift simulation on the ECO'd top. The lane's sign-off runs beside the top's
-# build, with LANE_SIGNOFF_THREADS threads; the tops' sign-off waits for it,
-# because their levels check reads the lane's verdict. SIGNOFF_FLAGS=--release
-# makes every run a release run, which compares its figures with runs/signoff.csv
-# and so writes no record (the command refuses --record with --release). Not part
-# of CI: it takes hours. A failing level does not stop the rest, and the target
-# fails at the end.
+# Every level from the RTL to GDS, then signoff on the lane and the top, then the
+# project's own checks. The lane's sign-off runs beside the top's build, with
+# LANE_SIGNOFF_THREADS threads; the top's sign-off waits for it, because the top's
+# levels check reads the lane's verdict. SIGNOFF_FLAGS=--release makes both of them
+# release runs, which compare their figures with runs/signoff.csv and so write no
+# record (the command refuses --record with --release). Not part of CI: it takes hours.
+# A failing level does not stop the rest, and the target fails at the end.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 LANE_SIGNOFF_THREADS ?= $(THREADS)
-ECO_CHECKS = FLAT_TOP_RUN=$(SIGNOFF_OUT)/top-eco HOLD_TOP_ODB=$(ECO_BUILD)/6_final.odb FLAT_SETUP_MIN=$(ECO_SETUP_MIN)
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/signoff-lane.rc; status=0; \
@@ -63,14 +59,11 @@ signoff:
 	( $(SIGNOFF_LANE_RUN) > $(SIGNOFF_OUT)/signoff-lane.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/signoff-lane.rc ) & \
 	$(MAKE) --no-print-directory top || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
 	wait; cat $(SIGNOFF_OUT)/signoff-lane.log; \
 	[ "$$(cat $(SIGNOFF_OUT)/signoff-lane.rc 2>/dev/null)" = 0 ] || { echo "lane sign-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco-view-check $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_TOP_ODB=$(ECO_BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
 	exit $$status
 
 # The background run calls signoff itself, not make: two makes on one build folder
@@ -83,22 +76,17 @@ signoff-lane: lane
 signoff-top: top
 	signoff run signoff/cba_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top
 
-signoff-top-eco: eco
-	signoff run signoff/cba_top_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top-eco
-
 # HAND-OFF VIEWS
 # The abstract, netlist, parasitics and Liberty of each level are written from its
 # final database, one Liberty session a corner. GDS, constraints and the H-tree's
 # reports of tap arrivals are copied beside them. The top's abstract and Liberty
-# take the lane's, and its views come from the repeater ECO's database. The lane's
-# Liberty gives its input checks as tables over the input slew, up to the bound
-# that every input pin carries as its max_transition.
+# take the lane's.
 HANDOFF ?= build/handoff
 HANDOFF_LANE_ODB ?= $(LANE_BUILD)/6_final.odb
-HANDOFF_TOP_ODB ?= $(ECO_BUILD)/6_final.odb
+HANDOFF_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
 HANDOFF_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
-HANDOFF_TOP_GDS ?= $(ECO_BUILD)/6_final.gds
-HANDOFF_REPORTS ?= $(ECO_BUILD)/reports
+HANDOFF_TOP_GDS ?= $(TOP_BUILD)/6_final.gds
+HANDOFF_REPORTS ?= $(TOP_BUILD)/reports
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_OPENROAD = HANDOFF_THREADS=$(THREADS) openroad -no_init -no_splash -exit
 HANDOFF_LANE := $(HANDOFF)/cba_lane
@@ -125,7 +113,7 @@ $(HANDOFF_LANE)/cba_lane.lef $(HANDOFF_LANE)/cba_lane.v $(foreach corner,$(HANDO
 	$(call handoff_run,HANDOFF_LEVEL=cba_lane HANDOFF_ODB=$(HANDOFF_LANE_ODB) HANDOFF_OUT=$(HANDOFF_LANE) \
 	  $(HANDOFF_OPENROAD) flow/handoff/views.tcl,cba_lane_views)
 
-$(HANDOFF_LANE)/cba_lane_%.lib: $(HANDOFF_LANE)/cba_lane_%.spef flow/handoff/liberty.tcl flow/handoff/slew_model.tcl eco/config.tcl flow/handoff/view.sdc
+$(HANDOFF_LANE)/cba_lane_%.lib: $(HANDOFF_LANE)/cba_lane_%.spef flow/handoff/liberty.tcl flow/handoff/view.sdc
 	$(call handoff_run,HANDOFF_LEVEL=cba_lane HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_LANE_ODB) HANDOFF_OUT=$(HANDOFF_LANE) \
 	  $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl,cba_lane_$*)
 
@@ -155,12 +143,7 @@ $(HANDOFF_TOP)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# The H-tree as built comes from the flow, its final arrivals from the ECO.
-$(HANDOFF_TOP)/htree_taps.txt: $(TOP_BUILD)/reports/htree_taps.txt
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_TOP)/htree_taps_final.txt: $(HANDOFF_REPORTS)/htree_taps_final.txt
+$(HANDOFF_TOP)/htree_%.txt: $(HANDOFF_REPORTS)/htree_%.txt
 	mkdir -p $(@D)
 	cp $< $@
 

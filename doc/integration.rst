@@ -22,8 +22,7 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff/cba_top`` and
 ``build/handoff/cba_lane`` from the final databases
-(``build/cba_top_eco/6_final.odb``, the top after its repeater ECO, and
-``build/cba_lane/6_final.odb``). The scripts
+(``build/cba_top/6_final.odb``, ``build/cba_lane/6_final.odb``). The scripts
 are in ``flow/handoff``. The target fails when any view is missing or empty.
 
 .. list-table::
@@ -57,16 +56,13 @@ are in ``flow/handoff``. The target fails when any view is missing or empty.
   level's own arcs in both modes, since no case analysis is set. Derates,
   uncertainty, drivers and loads are left to the chip's constraints. The
   top's views take the lane's at the same corner.
-- The lane's views give every input pin a ``max_transition`` of 0.75 ns, the
-  input slew bound that the plan derives from the lane's input paths
-  (section "Lane input slew bound"). Their setup and hold checks at those
-  pins are tables over the slew at the pin (``constrained_pin_transition``),
-  written from eight models between 0 and 0.75 ns, so a slow edge costs in the
-  view what it costs inside the lane. The chip must keep the slew at every
-  lane input within 0.75 ns; a timer reading the views flags a pin over it.
-- The top's own views keep scalar checks at its input pins, taken at an ideal
-  edge. Every die input has a buffer of its own beside the pin, so the chip's
-  slew at a die pin adds to that buffer's delay only.
+- The views' setup and hold constraints at the input pins are scalars, taken
+  at an ideal input edge, so a slow edge at a pin costs setup that the view
+  does not show. Inside the top, the wire to ``u_lane3``'s ``sym_q[6]``
+  reaches the lane with a 1.73 ns slew, and the lane's first cell takes
+  0.56 ns longer than it would on a sharp edge. The chip should keep the
+  slew at the top's inputs near that of a local net, or allow for it in its
+  budgets.
 - The SRAMs' fast Liberty is characterised at -55 C, the cells' at -40 C.
   Figures at the fast corner rest on that mix.
 - The abstract blocks every layer that holds a shape of the level over the
@@ -639,11 +635,6 @@ come from the release runs and the release flat run
   chip that drives ``sym3_*`` later than the 4.0 ns budget, or a top rebuilt
   without stronger repeaters on these nets, loses setup here first (record
   section "Setup through the hierarchy").
-- The top's repeater ECO (release 1.1) has not passed its stage yet, so the
-  top's hand-off views, which ``make handoff`` takes from
-  ``build/cba_top_eco/6_final.odb``, are not written from it; those of release
-  1.0 come from the released top. The lane's views carry the 0.75 ns input
-  slew bound either way (record "Repeater ECO on the released top").
 - ``make antenna-strict``, a stricter copy of the kit's antenna deck, run on
   the hand-off GDS, finds 2 nets inside the lane at a cumulative ratio of 201.5 and 201.0
   against 200, in every placement, and no net of the top's own (record

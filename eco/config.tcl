@@ -1,13 +1,13 @@
 # INPUT SLEW BOUND
-# Derived in the plan (section "Lane input slew bound") from the lane's input
-# paths against their budgets.
+# Derived in the repeater ECO notes (section "Lane input slew bound") from the
+# lane's input paths against their budgets.
 set input_slew_bound 0.75
 set input_slew_samples {0.0 0.05 0.1 0.2 0.3 0.45 0.6 0.75}
 set slew_table_tolerance 0.010   ;# ns a table may read optimistic between its samples
 
 # REPEATERS
-# From the repeater plan in doc/plan.rst, for a channel wire on Metal3 or Metal4
-# at the slow corner.
+# From the repeater ECO notes (section "Channel repeaters"), for a channel wire
+# on Metal3 or Metal4 at the slow corner.
 set repeater_cell sg13g2_buf_16
 set repeater_spacing 1200.0      ;# um along the route
 set repeater_slew 0.5            ;# ns, the plan's slew target; a lane input over it gets planned repeaters

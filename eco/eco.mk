@@ -35,7 +35,7 @@ $(ECO_BUILD)/lane/cba_lane.lef: $(TOP_BUILD)/lane/cba_lane.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(foreach view,$(ECO_CORNERS),$(eval $(call eco_stamp,view_$(view),$(TOP_SETUP) eco/lane_views.tcl eco/config.tcl flow/handoff/slew_model.tcl flow/top/lane_view.sdc $(LANE_ODB) $(TOP_BUILD)/lane/cba_lane_$(view).lib,$(view))))
+$(foreach view,$(ECO_CORNERS),$(eval $(call eco_stamp,view_$(view),$(TOP_SETUP) eco/lane_views.tcl eco/config.tcl eco/slew_model.tcl flow/top/lane_view.sdc $(LANE_ODB) $(TOP_BUILD)/lane/cba_lane_$(view).lib,$(view))))
 $(ECO_BUILD)/lane/cba_lane_%.lib: $(ECO_BUILD)/stamps/view_%
 	$(call eco_run,ECO_VIEW=$* ECO_VIEWS=$(ECO_BUILD)/lane LANE_SPEF=$(TOP_BUILD)/lane/cba_lane $(ECO_OPENROAD) eco/lane_views.tcl,view_$*)
 
@@ -165,7 +165,7 @@ eco-clean:
 # REPEATER PLAN
 # The longest runs into the lanes and the routed wires' resistance and
 # capacitance come from the released top, the cells from the slow Liberty. The
-# plan is written into doc/repeater_plan.rst, which the plan includes.
+# plan is written into eco/repeater_plan.rst, which the ECO notes include.
 ECO_SRAM_LIBS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_CORNER.lib)
 eco-plan: $(ECO_START).odb
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
@@ -173,6 +173,6 @@ eco-plan: $(ECO_START).odb
 	$(call eco_run,WIRE_CORNER=slow WIRE_LIBS="$(ECO_SRAM_LIBS) $(TOP_BUILD)/lane/cba_lane_slow.lib" WIRE_ODB=$(ECO_START).odb WIRE_SPEF=$(ECO_START) \
 	  WIRE_REPORT=$(ECO_BUILD)/reports/wire_rc.txt $(ECO_OPENROAD) eco/wire_capacitance.tcl,wire_rc)
 	$(PYTHON_EXE) scripts/repeater_plan.py --runs $(ECO_BUILD)/reports/lane_runs.txt --measured $(ECO_BUILD)/reports/wire_rc.txt \
-	  --slew-ns $(ECO_PLAN_SLEW) --out doc/repeater_plan.rst
+	  --slew-ns $(ECO_PLAN_SLEW) --out eco/repeater_plan.rst
 	cat $(ECO_BUILD)/reports/lane_runs.txt $(ECO_BUILD)/reports/wire_rc.txt
 ECO_PLAN_SLEW := 0.5

@@ -1,6 +1,6 @@
 source flow/common/openroad.tcl
 source flow/top/config.tcl
-source flow/handoff/slew_model.tcl
+source eco/slew_model.tcl
 source eco/config.tcl
 set view $::env(ECO_VIEW)
 set corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $view]

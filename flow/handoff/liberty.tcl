@@ -1,6 +1,4 @@
 source flow/common/openroad.tcl
-source flow/handoff/slew_model.tcl
-source eco/config.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 set level $::env(HANDOFF_LEVEL)
 set out $::env(HANDOFF_OUT)
@@ -62,17 +60,7 @@ if {[llength $missing]} {
 set_propagated_clock [all_clocks]
 report_clock_latency
 set_clock_latency -source 0 [all_clocks]
-
-# The lane's input checks are tables over the input slew up to its bound. The
-# top's inputs are die pins, whose checks stay at an ideal edge.
-if {$level eq "cba_lane"} {
-  lassign [write_slew_model ${level}_$corner $out/${level}_$corner.lib.tmp $input_slew_samples $input_slew_bound] optimistic pessimistic
-  if {$optimistic > $slew_table_tolerance} {
-    error "check tables read up to $optimistic ns optimistic between samples, over $slew_table_tolerance ns"
-  }
-} else {
-  write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib.tmp
-}
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib.tmp
 
 # CLOCK TREE PATHS
 # The model writer leaves a hardened block's own tree out of the clock tree path

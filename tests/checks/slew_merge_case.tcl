@@ -1,6 +1,6 @@
 # Merges two timing models into slew tables and writes the outcome to a summary.
 # Arguments: first model, second model, their slews, bound, summary file.
-source flow/handoff/slew_model.tcl
+source eco/slew_model.tcl
 lassign $argv first second slews bound summary
 set file [open $summary w]
 if {[catch {merge_slew_models [list [read_text $first] [read_text $second]] $slews $bound} result]} {

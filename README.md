@@ -188,29 +188,19 @@ coverage and mutants at the top and on the bench at the lane; the lane flow
 through detailed placement with its floorplan and scan check; the top's
 synthesis; `signoff run --early` at both levels; and the frame table check.
 
-`make signoff` rebuilds both levels from the RTL to GDS and the top's repeater
-ECO on the released top's database (`make eco`, scripts in `eco/`). It runs
-`signoff` on the lane beside the top's build, then on the released top
-(`signoff/cba_top.toml`) and on the ECO'd top (`signoff/cba_top_eco.toml`,
-with a `[frozen]` table whose start is the released top), then the project's
-own checks, the comparison of the lane views with the flat run and the scan
-shift simulation on the ECO'd top. It takes hours and runs outside CI.
-`SIGNOFF_FLAGS=--release` makes every sign-off run a release run, which
-compares its figures with `runs/signoff.csv` and writes no record;
-`LANE_SIGNOFF_THREADS` sets the lane run's threads. The release steps ran as
-`make signoff THREADS=14 LANE_SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--release`.
+`make signoff` rebuilds both levels from the RTL to GDS, runs `signoff` on the
+lane beside the top's build and then on the top, and runs the project's own
+checks and the scan shift simulation. It takes hours and runs outside CI.
+`SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, which compare
+their figures with `runs/signoff.csv` and write no record;
+`LANE_SIGNOFF_THREADS` sets the lane run's threads.
 
 | Target | What it does |
 |---|---|
 | `make lane` | the lane from synthesis through its ECO stage to GDS, with final timing per mode and corner |
 | `make top` | the top from synthesis through the H-tree and its ECO stage to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage alone on the routed database of each level |
-| `make eco` | the repeater ECO of the released top: lane views with the input slew bound, planned repeaters on the lane inputs, hold repair, final views and GDS in `build/cba_top_eco` |
-| `make eco-plan` | the repeater plan (`doc/repeater_plan.rst`) from the released top's longest runs and routed wires |
-| `make eco-slew-bound` | the lane's input slack against the slew at its pins, from which the plan takes the bound |
-| `make eco-view-check` | the top timed with the lane views against the flat run, through every lane input |
-| `make eco-views-probe` | sign-off's electrical group on the released top with the ECO's lane views; passes only if the group fails the lane pins over the bound (`PROBE_VIEWS=build/cba_top/lane` must make it fail) |
-| `make signoff` | both levels to GDS, the repeater ECO, `signoff` on the lane, the released top and the ECO'd top, own checks and scan simulation |
+| `make signoff` | both levels to GDS, `signoff` at both, own checks and scan simulation |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make own-checks` | flat timing, hold-buffer share, lane utilization, unknown outputs after reset |
 | `make own-checks-selftest` | each own check on its bad inputs, where it must fail (and the strict antenna check on a clean report, where it must pass) |
