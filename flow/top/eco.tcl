@@ -133,6 +133,10 @@ dict for {name net} $rewired {
 puts "eco cells changed [llength $changed] added $added nets rewired [dict size $rewired]"
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
+# TREE KEEP-OUT
+set keepouts [tree_keepouts $held_wires]
+puts "tree keep-out blockages [llength $keepouts]"
+
 # DETAILED ROUTE
 route_held $held_nets $reports/${tag}_drc.rpt
 
@@ -143,6 +147,9 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   route_held $held_nets $reports/${tag}_drc_$round.rpt
 }
 check_antennas -report_file $reports/${tag}_antenna.txt
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # FILL
 filler_placement $fill_cells
