@@ -380,6 +380,24 @@ and fill excluded.
      - 0
      - 0 router markers, 0 antennas; the same short
      - 75 repeaters kept 12 um off the tree; ``u_lane2/ring_in_valid`` 1.36 ns (stage failed)
+   * - Lane rebuilt for the top of the ``MERGE_GAP`` fix, sign-off run (MERGE_GAP during a running gap)
+     - lane
+     - GDS, sign-off run
+     - +0.131 (sign-off)
+     - 0.000
+     - +0.034 fast (sign-off)
+     - n/a
+     - 0 (drc, routing, lvs pass)
+     - SIGNOFF PASS, 30 groups; every figure as in release 1.0
+   * - Top of the ``MERGE_GAP`` fix, ECO stage (same record)
+     - top
+     - four ECO rounds, tap check
+     - +0.191
+     - 0.000
+     - +0.054 fast
+     - n/a
+     - not read
+     - failed the tap check: ``u_lane0`` +32 ps (``dsc_counter[8]`` beside its tap net); spread 85 ps before the stage
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

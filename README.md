@@ -21,13 +21,30 @@ A picture of the routed lane is in `runs/lane-routed.png`.
 
 ## Status
 
-**Release 1.0**, commit 3631327 (records and hand-off script updated to HEAD). `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.0** is the design of commit 3631327. The RTL since then carries
+one hub fix: the last counter is now void once the cycles since the group's
+last take reach the present `MERGE_GAP`, so a write of `MERGE_GAP` acts on a
+gap already running (commit a96f7a1, record "MERGE_GAP during a running
+gap"). The lane does not change. The top has to be laid out again for the
+fix, and that layout has not passed yet: `make top` stops at its ECO stage.
+The stage's tap check read `u_lane0`'s tap 0.032 ns later at slow than before
+the stage, against 0.010 ns allowed, because the first ECO round rerouted
+`dsc_counter[8]` along the tap net `clk_tap_u_lane0` on Metal3 (coupling 0.5
+to 73 fF). The ECO rounds now keep rerouted nets off the free tracks beside
+the tree's Metal2 to Metal4 runs. The main route put `u_hub/u_fetch/net8845`
+beside `clk_tap_u_lane1` in the same way, so the tap spread is 85 ps before
+the stage, against the stage's 80 ps; the same keep-out for the main route is
+not in place yet (record "MERGE_GAP during a running gap"). So the top at this
+commit has no final database and no sign-off run, and it is not signed off
+(`signoff/pending`, row `top_layout`). On the rebuilt lane, `signoff run
+signoff/cba_lane.toml` gives SIGNOFF PASS, 30 groups, with every figure as in
+release 1.0 (`build/signoff/lane`, setup +0.131 ns, hold +0.034 ns).
+
+The rest of this section gives release 1.0. `make signoff SIGNOFF_FLAGS=--release`
 rebuilt both levels from the RTL in a clean checkout (an empty build folder
 and an empty `HOME`) and ran `signoff run --release` at both levels, then the
 flat run and the project's own checks (record `runs/release-1.0.rst`, section
-"Release runs from a clean checkout"). The design inputs of the release are
-those of commit 3631327; the commits after it change records, documents and
-the hand-off script (`flow/handoff`) only.
+"Release runs from a clean checkout").
 
 - `cba_lane`: **SIGNOFF PASS**, 30 groups, release run (`build/signoff/lane`,
   2,503 s and again 2,681 s; `record` compares all 17 figures within 2%).
@@ -62,6 +79,8 @@ checkout; release runs `build/signoff/lane` and `build/signoff/top`, flat run
 | Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | release runs |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20; top 90% of all and 100% of control | release runs |
 | Lane size | 16,000 cells (estimate) | 25,963 cells at synthesis | lane release run |
+| Top's own logic (`cba_hub`) | 14,000 cells (estimate) | 25,947 cells at synthesis (26,064 with the `MERGE_GAP` fix) | top release run (synthesis of the fix's build) |
+| Whole block as placed | about 78,000 cells | 169,067 standard cells and 10 SRAMs: 32,482 in each lane and 39,139 in the top, fill, decap and antenna diodes not counted | rebuilt lane's final database (its sign-off figures equal the release run's) and the fix's top after its ECO rounds (`9_eco_routed`) |
 
 Figures on the lanes inside the top rest on the lane's abstract and Liberty
 views, and the SRAMs are timed by the kit's Liberty models; both are
@@ -96,38 +115,23 @@ on the release design").
 
 ### Open
 
-`signoff/pending` holds no row.
+`signoff/pending` holds one row, `top_layout`.
 
-- The flat setup slack is +0.014 ns on the die input `sym3_q[6]` into
-  `u_lane3`'s input register: met, with no margin left for a later lane or
-  top change. The cause is the top's wire from the west edge to `u_lane3`
-  (about 3.1 mm, three `sg13g2_buf_1` repeaters, 1.73 ns slew at the lane
-  pin), and the release views' scalar input checks let the top's own
+- The top's layout for the hub's `MERGE_GAP` fix stops at the flow's ECO
+  stage (section Status). No sign-off run, flat run or own check of the top
+  at this RTL exists yet; they follow once the stage passes.
+- The flat setup slack of release 1.0 is +0.014 ns on the die input
+  `sym3_q[6]` into `u_lane3`'s input register: met, with no margin left for
+  a later lane or top change. The cause is the top's wire from the west edge
+  to `u_lane3` (about 3.1 mm, three `sg13g2_buf_1` repeaters, 1.73 ns slew
+  at the lane pin), and the views' scalar input checks let the top's own
   sign-off read +0.442 ns there (record "Release 1.0", section "Setup
   through the hierarchy").
-- Release 1.1, the repeater ECO of the released top, is under way and not
-  released (records "Repeater ECO: rebuild and first trials" and "Repeater
-  ECO on the released top"). Done: the rebuilt released top equals release
-  1.0 (flow setup +0.372 ns, fast hold +0.050 ns, taps 67/39 ps) and gives
-  SIGNOFF PASS under `signoff/cba_top.toml` (`build/signoff/top`, 30 groups)
-  and FLAT TIMING PASS (setup +0.014 ns, `build/checks/flat-base`);
-  `make eco-views-probe` shows that sign-off's electrical group reads the
-  lane views' 0.75 ns bound (377 lane pins over it at slow on the released
-  top). `make eco` places 667 `sg13g2_buf_16` on 502 lane inputs and routes
-  them with no overflow, router marker or antenna, every lane pin then within
-  0.75 ns at all corners and setup +0.370 ns, but the stage has not passed:
-  a repeater input reached through a clock leaf's Metal2 (a short that the
-  router did not report, found by sign-off's LVS and now by the stage's own
-  `eco/short_check.tcl`), H-tree taps moved by up to 27 ps against the 10 ps
-  check (spread 94 ps against the 80 ps target) by the coupling of rerouted
-  nets, and in the last attempt one lane pin at 1.36 ns. No sign-off run of
-  an ECO'd top from `make eco` exists, so `make handoff` and `make signoff`
-  fail at the ECO stage until it passes. A database of the second attempt,
-  finished by hand, passes 29 of sign-off's groups (routing and LVS fail on
-  that short) and the flat run with setup +0.370 ns (`sym3_q[6]` +0.732 ns),
-  but `make eco-view-check` on it finds the lane views reading 0.08 ns and
-  more of extra slack against the flat run at most lane inputs, against the
-  0.020 ns allowed.
+- A repeater ECO for those nets was written for the top of release 1.0 and
+  never passed its stage (records "Repeater ECO: rebuild and first trials"
+  and "Repeater ECO on the released top"). Its scripts stay in `eco/`, with
+  notes in `eco/README.rst`, outside the build and CI; they run at commit
+  6fd2d2a, where `make eco` and `make signoff` include them.
 - `make antenna-strict`, a stricter copy of the kit's antenna deck, fails on
   both GDS files: 2 nets inside the lane (`link_next_in[22]` and an input of
   a clock gate in `u_plsdec`) at a cumulative ratio of 201.47 and 201.00
@@ -149,11 +153,14 @@ race that the bench's reset_main sweep found. A later RTL change needs a
 reason from a run report, a review finding or a failing test, named in its
 commit message and in the run record that asked for it.
 
-Two changes followed, each with its reason in its commit and record:
+Three changes followed, each with its reason in its commit and record:
 `cba_frx` takes the link's counter a cycle later from the descriptor port
 register (c5b185b; the lane's setup and `dsc_ready` budget misses, record
-"Closure pass"), and `cba_obuf` holds each half of `ts_keep` in one register
-(7b608a7; the top's rtl check, record "rtl check").
+"Closure pass"), `cba_obuf` holds each half of `ts_keep` in one register
+(7b608a7; the top's rtl check, record "rtl check"), and `cba_merge` compares
+the cycles since the group's last take with the present `MERGE_GAP`
+(a96f7a1; a failing case at the top, record "MERGE_GAP during a running
+gap").
 
 ## Documents
 
