@@ -141,7 +141,13 @@ $(TOP_BUILD)/8_fill.odb: $(TOP_BUILD)/stamps/fill
 	$(call top_run,$(TOP_OPENROAD) flow/top/fill.tcl,fill)
 
 # DETAILED ROUTE
-$(eval $(call top_stamp,route,$(TOP_SETUP) flow/top/detail_route.tcl flow/top/held.tcl flow/lane/eco_common.tcl $(TOP_BUILD)/8_fill.odb $(TOP_VIEWS)))
+# The H-tree is routed in a session of its own, and the other nets in a second
+# one that blocks the free tracks beside the tree before it routes.
+$(eval $(call top_stamp,tree,$(TOP_SETUP) flow/top/tree_route.tcl flow/lane/eco_common.tcl $(TOP_BUILD)/8_fill.odb $(TOP_VIEWS)))
+$(TOP_BUILD)/9_tree.odb: $(TOP_BUILD)/stamps/tree
+	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/tree_route.tcl,tree)
+
+$(eval $(call top_stamp,route,$(TOP_SETUP) flow/top/detail_route.tcl flow/top/held.tcl flow/lane/eco_common.tcl $(TOP_BUILD)/9_tree.odb $(TOP_VIEWS)))
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,openroad -no_init -no_splash -exit -threads 5 flow/top/detail_route.tcl,route)
 

@@ -31,8 +31,8 @@ proc repair_antennas_held {nets args} {
 # free tracks within two pitches of those runs are blocked, 10 um short of each
 # end. Wires already there stay and split a blockage. The caller removes the
 # blockages before it writes the database. They must exist before the session's
-# first detailed_route: made after the tree's own route in the main route, they
-# were not kept.
+# first detailed_route: made in the session that had routed the tree, they were
+# not read. The main route therefore runs in a session after the tree's.
 proc tree_keepouts {held_wires} {
   set tech [[ord::get_db] getTech]
   set block [ord::get_db_block]
