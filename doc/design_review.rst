@@ -175,10 +175,11 @@ Every row names a check that passes on the design of the release commit,
      - Bench run ``merge``: gap beyond half range; run ``protocol``: a frame
        still in the decoder when the lanes lose lock (top release run). Hub
        unit bench (``make unit-hub``) on an outage started by a mask
-       change. On commit a96f7a1, whose top is not laid out yet, ``merge``
-       also raises and lowers ``MERGE_GAP`` during a gap (bench group of the
-       top, record "MERGE_GAP during a running gap"), and the hub unit bench
-       checks such writes to the cycle.
+       change. From commit a96f7a1 ``merge`` also raises and lowers
+       ``MERGE_GAP`` during a gap, and the hub unit bench checks such writes
+       to the cycle; both pass, the first in the bench group of the top's
+       sign-off run on the new layout (record "MERGE_GAP during a running
+       gap").
    * - R16
      - A ring reset while a request sits in the main synchronizer clears the
        held address and data, so the main side can write a cleared or mixed

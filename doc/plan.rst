@@ -226,6 +226,11 @@ the root of the hub's own tree.
   clock path on each side (a leg and a lane's tree), so 5% OCV costs about
   0.24 ns of hold. It is repaired in the top's channels, where the flat run sees both
   clocks.
+- The trunk, legs and taps are routed first, in a session of their own, and
+  then held. The other nets route in a later session, and so does each ECO
+  round, with the free tracks within two pitches of the tree's Metal2 to
+  Metal4 runs blocked, so that no signal runs along a tap net and moves its
+  arrival by coupling. The double rule keeps Metal5 and TopMetal1 clear.
 - ``ring_clk`` enters on the west edge and gets an ordinary tree.
 
 Targets at the slow corner with OCV: tap arrivals within 100 ps (latest late

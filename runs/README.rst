@@ -398,6 +398,15 @@ and fill excluded.
      - n/a
      - not read
      - failed the tap check: ``u_lane0`` +32 ps (``dsc_counter[8]`` beside its tap net); spread 85 ps before the stage
+   * - Top of the ``MERGE_GAP`` fix, main route in a session after the tree's, to GDS and sign-off (same record)
+     - top
+     - GDS, sign-off run, flat run
+     - +0.223 (sign-off)
+     - 0.000
+     - +0.050 fast (sign-off)
+     - n/a
+     - 0 (drc, routing, lvs pass)
+     - SIGNOFF PASS, 30 passed; taps 57 ps; flat run fails one target: skew 0.638 ns against 0.6
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

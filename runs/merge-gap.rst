@@ -66,8 +66,9 @@ figures to the last digit: setup +0.131147 ns, hold +0.033654 ns, 32.248 mW,
 25,963 cells at synthesis.
 
 The top was laid out again from synthesis with ``make top THREADS=14``.
-Synthesis gives 26,064 cells for the hub (25,947 in release 1.0). The stages
-up to the routed database read:
+Synthesis gives 26,064 cells for the hub (25,947 in release 1.0; sign-off
+counts 26,058). The stages up to the routed database of this first layout,
+whose main route ran in the same session as the tree's, read:
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +155,168 @@ on each side of each run). They had no effect: ``net8845`` took the same
 Metal3 track at y = 1514.94 um beside ``clk_tap_u_lane1`` (1515.36 um), and
 ``9_named`` read the same timing and taps to the picosecond. The detailed
 router seems to take blockages only when it first loads the design, which in
-that session happens for the tree's route. The main route therefore needs the
-blockages before its session's first ``detailed_route``, for example with the
-tree routed and saved in a session of its own. That change is not made yet,
-and until it is, the stage's spread check fails on the 85 ps at ``9_named``.
+that session happens for the tree's route.
+
+Main route in two sessions
+--------------------------
+
+The route stage is now two sessions (commit 3158809). The first routes the
+trunk, legs and taps alone, gives them their diodes, holds them, puts every
+other net's guides back and writes ``9_tree.odb``. The second loads that
+database, checks that it holds the same 13 tree nets and 39,933 nets with
+guides as the first session wrote, makes the 14 blockages beside the tree's
+Metal2 to Metal4 runs, and only then routes the other nets; it removes the
+blockages after the antenna rounds. ``make top THREADS=14`` was run again
+from the route stage on the same placed and filled database.
+
+- The main route's last pass (after one antenna round) left router markers
+  at one place only: Metal2 spacing, 30 nm short, between
+  ``u_hub/u_desc/net10829`` and one of the blockages at (733.31, 1542.94) um
+  (two markers, each listed twice). The blockage is removed before the
+  database is written, so nothing stands on the other side of that gap. The
+  ECO rounds, whose markers the ECO stage checks, ended with none, and the
+  sign-off run's drc group reads the GDS.
+- Tap nets at ``9_named``: coupling 0.0 fF on each of the four lane taps
+  (``clk_tap_u_lane1`` 74.3 fF before), 11.5 fF on the hub's tap, which
+  is mostly to the hub's own leaf nets.
+- Taps at ``9_named``, slow: ``u_lane0`` 0.908, ``u_lane1`` 0.913 (0.952
+  before), ``u_lane2`` 0.919, ``u_lane3`` 0.910, hub 0.927 ns late; spread
+  59 ps (85 before). Fast: spread 32 ps (52 before).
+- ``9_named`` timing: setup +0.220 ns, hold +0.017 / +0.015 / +0.004 ns at
+  slow / typical / fast, 52 electrical misses at slow that the ECO rounds
+  mend.
+- ECO rounds: round 1 changed 57 cells, added 28 and rerouted 124 nets;
+  round 2 changed 3, added 3 and rerouted 6; rounds 3 and 4 changed nothing.
+  No held wire changed and no net was left open. After the rounds: setup
+  +0.230 ns, hold +0.174 / +0.105 / +0.054 ns, 0 electrical misses at any
+  corner, shift mode setup +1.232 ns.
+- The stage's tap check passed: every tap within 0.002 ns of ``9_named`` at
+  both corners, spread 57 ps slow and 31 ps fast.
+
+Clock stage and final database
+------------------------------
+
+The clock ECO stage then ran on the rounds' result as the flow has it: two
+rounds of plan and edit against the lanes' window, an ECO round, and a last
+clock round.
+
+- Rounds: 7 cells moved and 28 nets rerouted, then 1 and 11, then 3 and 6
+  after the repair round; 0 shorts against held clock nets left (5 before the
+  last round), 0 open or antenna nets, 0 router markers; no register clock
+  pin over 0.140 ns at the typical corner.
+- Taps after the stage: unchanged within 0.001 ns at both corners, spread
+  57 ps slow and 31 ps fast.
+- ``9_clock_routed``, func mode: setup +0.223 ns, hold +0.174 / +0.105 /
+  +0.050 ns at slow / typical / fast, 0 electrical misses; shift mode setup
+  +1.231 ns.
+- ``make check-hold``: hold buffers 1.72% of the lane's cell area and 5.73%
+  of the top's, against under 8%. The top's final database holds 39,201
+  logic cells.
+
+Skew through the hierarchy: missed
+----------------------------------
+
+The stage's window report, which times the routed top with the final lane's
+netlist and parasitics in every slot as the flat run does, reads over the
+0.6 ns target at every step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Hub latest late
+     - Hub earliest early
+     - Skew with OCV
+   * - ``9_eco`` (before the clock stage)
+     - 2.823 ns
+     - 1.992 ns
+     - 0.785 ns
+   * - ``9_clock1_routed``
+     - 2.716 ns
+     - 2.032 ns
+     - 0.637 ns
+   * - ``9_clock_routed``
+     - 2.730 ns
+     - 2.046 ns
+     - 0.638 ns
+
+The lanes' sinks span 2.072 to 2.550 ns and the credit common to all is
+0.047 ns, so the lanes alone leave room. The final H-tree report
+(``htree_taps_final``) reads ``skew_with_ocv_ns 0.637 target 0.600 MISSED``
+at slow and 0.342 ns at fast.
+
+Cause, read from the window reports and the clock path of the latest sink
+(``u_hub/u_fetch/rel_words[6]_reg``, 2.730 ns late):
+
+- The latest sinks are the hub's ungated registers in its west part, on leaf
+  nets 14 to 22 of ``clk_hub_regs`` (x = 440 to 550 um); leaf nets 11, 12,
+  26 and 33 to 35, up to x = 920 um, are also past the window. They are fourteen
+  ``buf_16`` stages from the pin; the earliest hub sinks (``u_pack`` output
+  registers on ``clkbuf_7_95__f``) are thirteen.
+- The leaf buffers sit at the centre of their loads, as the H-tree stage
+  places them, so the wire from ``clkbuf_7_14__f`` at x = 1227 um to
+  ``clkbuf_leaf_18`` at x = 464 um spans about 790 um between the cells. It costs 110 ps, with a
+  slew of 0.243 ns at the leaf's input.
+- The window plan can move a late gated group's clock gate to an earlier net,
+  but has no edit for a late ungated leaf, so these groups stay "outside"
+  (19 of them in the last plan).
+- The clock stage made them later: leaf 18 went from 2.694 ns at ``9_eco`` to
+  2.716 and then 2.730 ns. The moved gates and clones of the first round
+  load nets near the hub's root (for example ``clk_clone_eco1_1`` beside
+  ``clkbuf_0_clk_hub_regs``), which lie above these leaves too.
+
+Even at the 2.694 ns of ``9_eco``, the skew against the hub's earliest early
+sink of 2.046 ns would be 0.601 ns. Both a shorter west branch and edits
+that keep new loads off the nets above the latest groups are needed. Neither
+is made yet.
+
+Sign-off and own checks of the top
+----------------------------------
+
+``make signoff-top THREADS=12`` (``signoff run signoff/cba_top.toml -j 12
+--record``, ``build/signoff/top``, 3,775 s, most of it the drc group) on the
+final database above, with the lane's run of this section beside it:
+
+- SIGNOFF PASS cba_top: 30 passed; not applicable: frozen, rebuilt, faults,
+  record.
+- Setup +0.223353 ns (func, slow; the descriptor SRAM's write address), hold
+  +0.174291 / +0.105451 / +0.05024 ns at slow / typical / fast; shift mode
+  setup +1.231247 ns.
+- 167.09 mW, IR drop 0.28% (3.42 mV), 0 drc violations, 0 router
+  violations, 26,058 cells at synthesis as sign-off counts them.
+- bench 16 of 16, coverage 13 of 13, mutants 2 of 2 with the same three
+  survivors, gatesim 24 of 24, lvs 12 of 12.
+- ``--record`` rewrote the top's rows of ``runs/signoff.csv`` with these
+  figures.
+
+Own checks (``make own-checks``, on the two sign-off runs' netlists and
+parasitics; ``build/checks``):
+
+- ``check-util``: PASS, 51.80% against 52.0 +- 0.5%.
+- ``check-hold``: PASS, 1.72% (lane) and 5.73% (top).
+- ``xcheck``: PASS, 19 control outputs known in all 428 samples.
+- Flat run (``build/checks/flat``): FLAT TIMING FAIL, 2 items, both the skew
+  (func and shift at slow): 0.638 ns against 0.6, latest late 2.730 ns at
+  ``u_hub/u_fetch/rel_words[6]_reg``, earliest early 2.046 ns, 0.047 ns
+  common. Every other item passes:
+
+  - setup +0.223 ns (slow, the same path as sign-off's), shift +1.231 ns;
+    the die inputs into ``u_lane3`` now pass with +1.773 ns at slow (worst
+    ``sym3_i[2]``; release 1.0 had +0.014 ns on ``sym3_q[6]``);
+  - hold +0.216 ns slow, +0.034 ns fast (inside ``u_lane0``, into its
+    queue SRAM); top-to-lane and lane-to-lane hold at least +0.124 ns (fast,
+    ``u_lane3`` into the hub's ring node);
+  - taps 59 ps slow and 32 ps fast against 100 ps; insertion 2.730 ns slow
+    and 1.277 ns fast against 5.1 ns; skew 0.342 ns at fast;
+  - lane port budgets in all four placements: worst input setup
+    ``dsc_ready`` +0.202 ns, input hold +0.128 ns, output setup +2.012 ns,
+    output hold +0.087 ns.
+
+  The flat run wrote its row ``flat_timing_clock_skew`` to
+  ``signoff/pending``.
+- ``make scan-sim``: PASSED, shift simulation of all 20 chains in the final
+  netlists of the lane and the top.
+
+The top at this RTL is therefore signed off by ``signoff``, and misses one
+target of the specification in the project's own flat run: skew through the
+hierarchy, 0.638 ns against 0.6 ns.

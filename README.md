@@ -21,66 +21,59 @@ A picture of the routed lane is in `runs/lane-routed.png`.
 
 ## Status
 
-**Release 1.0** is the design of commit 3631327. The RTL since then carries
-one hub fix: the last counter is now void once the cycles since the group's
-last take reach the present `MERGE_GAP`, so a write of `MERGE_GAP` acts on a
-gap already running (commit a96f7a1, record "MERGE_GAP during a running
-gap"). The lane does not change. The top has to be laid out again for the
-fix, and that layout has not passed yet: `make top` stops at its ECO stage.
-The stage's tap check read `u_lane0`'s tap 0.032 ns later at slow than before
-the stage, against 0.010 ns allowed, because the first ECO round rerouted
-`dsc_counter[8]` along the tap net `clk_tap_u_lane0` on Metal3 (coupling 0.5
-to 73 fF). The ECO rounds now keep rerouted nets off the free tracks beside
-the tree's Metal2 to Metal4 runs. The main route put `u_hub/u_fetch/net8845`
-beside `clk_tap_u_lane1` in the same way, so the tap spread is 85 ps before
-the stage, against the stage's 80 ps; the same keep-out for the main route is
-not in place yet (record "MERGE_GAP during a running gap"). So the top at this
-commit has no final database and no sign-off run, and it is not signed off
-(`signoff/pending`, row `top_layout`). On the rebuilt lane, `signoff run
-signoff/cba_lane.toml` gives SIGNOFF PASS, 30 groups, with every figure as in
-release 1.0 (`build/signoff/lane`, setup +0.131 ns, hold +0.034 ns).
+**Release 1.0** is the design of commit 3631327 (record `runs/release-1.0.rst`).
+The RTL since then carries one hub fix: the last counter is void once the
+cycles since the group's last take reach the present `MERGE_GAP`, so a write
+of `MERGE_GAP` acts on a gap already running (commit a96f7a1). The lane does
+not change. The top was laid out again for the fix, with its main route now
+in a session after the H-tree's own, so that the tracks beside the tree are
+blocked while the other nets route (commit 3158809). Record: "MERGE_GAP
+during a running gap".
 
-The rest of this section gives release 1.0. `make signoff SIGNOFF_FLAGS=--release`
-rebuilt both levels from the RTL in a clean checkout (an empty build folder
-and an empty `HOME`) and ran `signoff run --release` at both levels, then the
-flat run and the project's own checks (record `runs/release-1.0.rst`, section
-"Release runs from a clean checkout").
+At this commit:
 
-- `cba_lane`: **SIGNOFF PASS**, 30 groups, release run (`build/signoff/lane`,
-  2,503 s and again 2,681 s; `record` compares all 17 figures within 2%).
-- `cba_top`: **SIGNOFF PASS**, 31 groups, release run
-  (`build/signoff/top`, 2,119 s; `record` compares all 17 figures within 2%).
-- Flat run (`build/checks/flat`): FLAT TIMING PASS, no item fails; skew 0.558 ns against 0.6, tap spread 71 ps.
+- `cba_lane`: **SIGNOFF PASS**, 30 groups (`signoff run
+  signoff/cba_lane.toml -j 6`, `build/signoff/lane`), on the lane rebuilt
+  from its RTL; every figure as in release 1.0.
+- `cba_top`: **SIGNOFF PASS**, 30 passed (`make signoff-top THREADS=12`,
+  that is `signoff run signoff/cba_top.toml --record`, `build/signoff/top`,
+  3,775 s), on the top laid out again with `make top THREADS=14`.
+- Flat run (`make own-checks`, `build/checks/flat`): **FLAT TIMING FAIL**,
+  one target missed: skew through the hierarchy is 0.638 ns at slow against
+  0.6 ns (row `flat_timing_clock_skew` in `signoff/pending`). Every other
+  item passes. The other own checks and `make scan-sim` pass.
 
-Figures of the release runs (both levels built from the RTL in the clean
-checkout; release runs `build/signoff/lane` and `build/signoff/top`, flat run
-`build/checks/flat`, all on the design of commit 3631327):
+So the design at this commit is signed off by `signoff` at both levels, but
+it does not meet the specification's skew target, and it is not a release.
+
+Figures at this commit (lane: the rebuilt lane's sign-off run; top: the run
+above; flat run and own checks on those two runs' netlists and parasitics):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.131 ns, hold +0.034 ns (fast); top: setup +0.372 ns, hold +0.050 ns (fast) | release runs |
-| Flow against sign-off | within a few tens of ps | lane within 36 ps (closure record); top: flow setup +0.372 ns and fast hold +0.050 ns against +0.372 ns and +0.050 ns at sign-off | closure record, release runs |
-| Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | release runs |
-| Modes | func and shift | both timed at both levels and all three corners | release runs |
-| Insertion delay | at most 5.1 ns | 2.649 ns slow, 1.262 ns fast | flat run |
-| Partition taps | spread at most 100 ps | 71 ps slow, 41 ps fast; H-tree report 67 ps slow | flat run, H-tree report |
-| Skew through the hierarchy | at most 0.6 ns | 0.558 ns slow (both modes), 0.334 ns fast | flat run |
-| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.141 ns (`u_lane3` to the hub's ring node, fast) | flat run |
-| Setup and hold through the hierarchy | met | setup +0.014 ns slow (`sym3_q[6]` into `u_lane3`'s input register); hold +0.212 ns slow, +0.034 ns fast | flat run |
-| Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.206 ns, input hold +0.126 ns, output setup +2.010 ns, output hold +0.086 ns | flat run |
-| Hold buffers | under 8% of cell area | lane 1.72%, top 5.72% | make check-hold |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.131 ns, hold +0.034 ns (fast); top: setup +0.223 ns, hold +0.050 ns (fast) | sign-off runs |
+| Flow against sign-off | within a few tens of ps | top: flow setup +0.223 ns and fast hold +0.050 ns (`9_clock_routed`) against +0.223 ns and +0.050 ns at sign-off | flow reports, top sign-off run |
+| Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | sign-off runs |
+| Modes | func and shift | both timed at both levels and all three corners | sign-off runs |
+| Insertion delay | at most 5.1 ns | 2.730 ns slow, 1.277 ns fast | flat run |
+| Partition taps | spread at most 100 ps | 59 ps slow, 32 ps fast; H-tree report 57 ps slow | flat run, H-tree report |
+| Skew through the hierarchy | at most 0.6 ns | **0.638 ns slow, missed** (both modes); 0.342 ns fast | flat run |
+| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.124 ns (`u_lane3` to the hub's ring node, fast) | flat run |
+| Setup and hold through the hierarchy | met | setup +0.223 ns slow (the hub's descriptor SRAM address); die inputs into `u_lane3` +1.773 ns; hold +0.216 ns slow, +0.034 ns fast | flat run |
+| Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.202 ns, input hold +0.128 ns, output setup +2.012 ns, output hold +0.087 ns | flat run |
+| Hold buffers | under 8% of cell area | lane 1.72%, top 5.73% | make check-hold |
 | Lane starting utilization | 52% | 51.80% after global placement | make check-util |
-| Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | release runs |
-| Static IR drop | 1.5% per level | lane 0.07%; top 0.30% (3.58 mV) | release runs |
-| Power | reported | lane 32.25 mW; top 166.6 mW | release runs |
-| Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the final netlists | make scan-sim-top |
+| Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | sign-off runs |
+| Static IR drop | 1.5% per level | lane 0.07%; top 0.28% (3.42 mV) | sign-off runs |
+| Power | reported | lane 32.25 mW; top 167.09 mW | sign-off runs |
+| Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the final netlists | make scan-sim |
 | Unknown outputs after reset | none | 19 control outputs known in all 428 samples | make xcheck |
-| Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload |
-| Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | release runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20; top 90% of all and 100% of control | release runs |
-| Lane size | 16,000 cells (estimate) | 25,963 cells at synthesis | lane release run |
-| Top's own logic (`cba_hub`) | 14,000 cells (estimate) | 25,947 cells at synthesis (26,064 with the `MERGE_GAP` fix) | top release run (synthesis of the fix's build) |
-| Whole block as placed | about 78,000 cells | 169,067 standard cells and 10 SRAMs: 32,482 in each lane and 39,139 in the top, fill, decap and antenna diodes not counted | rebuilt lane's final database (its sign-off figures equal the release run's) and the fix's top after its ECO rounds (`9_eco_routed`) |
+| Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload (top sign-off run) |
+| Coverage | 90% of lines and branches | 100% of the lines and branches left after the listed exclusions | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20; top 90% of all and 100% of control | sign-off runs |
+| Lane size | 16,000 cells (estimate) | 25,963 cells at synthesis | lane sign-off run |
+| Top's own logic (`cba_hub`) | 14,000 cells (estimate) | 26,058 cells at synthesis as sign-off counts them (25,947 in release 1.0) | top sign-off run |
+| Whole block as placed | about 78,000 cells | 169,129 standard cells and 10 SRAMs: 32,482 in each lane and 39,201 in the top, fill, decap and antenna diodes not counted | make check-hold (final databases) |
 
 Figures on the lanes inside the top rest on the lane's abstract and Liberty
 views, and the SRAMs are timed by the kit's Liberty models; both are
@@ -88,15 +81,19 @@ estimates in that sense.
 
 ### H-tree and flat reports
 
-- `runs/release-1.0.rst`, section "H-tree report": tap arrivals (latest late
-  and earliest early at each tap, slow and fast, with OCV) of the top.
-  The script is `flow/top/htree.tcl`, the report `flow/top/taps.tcl`.
-- `runs/release-1.0.rst`, section "Flat run": hold on every top-to-lane,
-  lane-to-top and lane-to-lane group, skew, taps and the lane budgets.
+- `build/cba_top/reports/htree_taps_final.txt` (made by `make top`): tap
+  arrivals (latest late and earliest early at each tap, slow and fast, with
+  OCV). The script is `flow/top/htree.tcl`, the report `flow/top/taps.tcl`.
+  Excerpts at this commit are in record "MERGE_GAP during a running gap";
+  release 1.0's are in `runs/release-1.0.rst`, section "H-tree report".
+- `build/checks/flat/summary.txt` (made by `make own-checks`): hold on every
+  top-to-lane, lane-to-top and lane-to-lane group, skew, taps and the lane
+  budgets. Figures at this commit are in the same record; release 1.0's in
+  `runs/release-1.0.rst`, section "Flat run".
 
 ### Closed
 
-On the way to the release, in the order closed (records "Closure pass",
+On the way to release 1.0, in the order closed (records "Closure pass",
 "Lane clock ECO trial" and "Release 1.0"):
 
 - tap spread, by routing the H-tree first and alone;
@@ -109,37 +106,49 @@ On the way to the release, in the order closed (records "Closure pass",
 - the top Liberty's clock tree paths, which now include the lanes' own trees
   (`make handoff`).
 
+For the `MERGE_GAP` fix (record "MERGE_GAP during a running gap"): signal
+nets routed beside the H-tree's tap nets, which moved taps by up to 45 ps
+through coupling, by blocking the tracks beside the tree in the main route
+and in every ECO round. The tap nets of the four lanes now couple 0.0 fF.
+
 Every row of the review table (`doc/design_review.rst`) names a check that
-passes on the release design (record "Release 1.0", section "Review checks
-on the release design").
+passes on the release 1.0 design (record "Release 1.0", section "Review
+checks on the release design"); row R15 also names the runs of the fix.
 
 ### Open
 
-`signoff/pending` holds one row, `top_layout`.
+`signoff/pending` holds one row, `flat_timing_clock_skew`.
 
-- The top's layout for the hub's `MERGE_GAP` fix stops at the flow's ECO
-  stage (section Status). No sign-off run, flat run or own check of the top
-  at this RTL exists yet; they follow once the stage passes.
-- The flat setup slack of release 1.0 is +0.014 ns on the die input
-  `sym3_q[6]` into `u_lane3`'s input register: met, with no margin left for
-  a later lane or top change. The cause is the top's wire from the west edge
-  to `u_lane3` (about 3.1 mm, three `sg13g2_buf_1` repeaters, 1.73 ns slew
-  at the lane pin), and the views' scalar input checks let the top's own
-  sign-off read +0.442 ns there (record "Release 1.0", section "Setup
-  through the hierarchy").
+- Skew through the hierarchy at this commit: 0.638 ns at slow against
+  0.6 ns (flat run). The latest sinks are the hub's ungated registers in its
+  west part (`u_fetch`), 2.730 ns late, behind leaf buffers that sit about
+  790 um from their parents; the clock window plan has no edit for a late
+  ungated leaf, and its first round's moves loaded nets above those leaves
+  (2.694 -> 2.730 ns). Release 1.0 met it at 0.558 ns. A shorter west branch
+  of the hub's tree and a plan that keeps new loads off the nets above the
+  latest groups are needed; neither is made yet.
+- Release 1.0's flat setup slack was +0.014 ns on the die input `sym3_q[6]`
+  into `u_lane3`, on a wire of about 3.1 mm from the west edge (record
+  "Release 1.0", section "Setup through the hierarchy"). At this commit the
+  same group reads +1.773 ns at slow; the wire was not measured again.
 - A repeater ECO for those nets was written for the top of release 1.0 and
   never passed its stage (records "Repeater ECO: rebuild and first trials"
   and "Repeater ECO on the released top"). Its scripts stay in `eco/`, with
   notes in `eco/README.rst`, outside the build and CI; they run at commit
   6fd2d2a, where `make eco` and `make signoff` include them.
-- `make antenna-strict`, a stricter copy of the kit's antenna deck, fails on
-  both GDS files: 2 nets inside the lane (`link_next_in[22]` and an input of
-  a clock gate in `u_plsdec`) at a cumulative ratio of 201.47 and 201.00
-  against 200, and none of the top's own (same record, section "Antenna
-  probe with a stricter deck"). The kit's deck and sign-off's antenna group
+- `make antenna-strict`, a stricter copy of the kit's antenna deck, failed on
+  release 1.0's GDS files: 2 nets inside the lane (`link_next_in[22]` and an
+  input of a clock gate in `u_plsdec`) at a cumulative ratio of 201.47 and
+  201.00 against 200, and none of the top's own (record "Release 1.0",
+  section "Antenna probe with a stricter deck"). The lane is unchanged; the
+  new top's GDS was not probed. The kit's deck and sign-off's antenna group
   pass. A fix needs a new lane build.
 - The ECO's tap check allows 10 ps a tap (was 2 ps), because rerouted nets
-  beside a tap net change its coupling; the tree's nets have no shield.
+  beside a tap net change its coupling; the tree's nets have no shield, only
+  the blocked tracks beside them.
+- The main route's last pass leaves router markers between signal wires and
+  the tree's blockages, which it then removes (one place on this top). The
+  flow does not count them; sign-off's drc and routing groups pass.
 - The bench's simulation margin against its 40 s setting: 29 to 33 s under
   load (record "Top testbench run time").
 - The locked `cells` limits (32,000 for the lane and 28,000 for the top) are
