@@ -351,7 +351,7 @@ after its clock ECO), so that lane and hub sinks fall in one window.
   before their earliest. The top's clock ECO stage therefore times the
   routed top with the final lane netlist and parasitics in every slot, as
   the flat run does, and keeps every hub sink inside the window that the
-  0.6 ns target less a 0.05 ns margin leaves around the lanes' own sinks.
+  0.6 ns target leaves with the lanes' own sinks (next item).
   A late gated group's gate first loses the trim buffers in front of it;
   if still late, its clock pin goes to an earlier net of the ungated tree
   with room within 100 um, one added gate a net, or else to a copy of that
@@ -362,6 +362,19 @@ after its clock ECO), so that lane and hub sinks fall in one window.
   the register pins of one leaf net) get ``buf_2`` trims in front of them.
   Two rounds of plan and edit run, then a hold repair round, with the
   H-tree's taps held and compared.
+- Window and late leaves. The window starts at the lanes' earliest early
+  arrival and ends 0.6 ns less a 0.03 ns margin, plus the trunk's credit,
+  above it: a trim makes an early hub sink later at little cost, while a late
+  one gets earlier only by a shorter path. With the room split equally below
+  and above the lanes' sinks, the hub's west registers (``u_fetch``) stayed
+  0.12 ns after the window: the register tree reaches them through a chain
+  of buffers about 1.3 mm long, and the H-tree stage puts each leaf buffer at
+  its registers' centre, so the last wire (790 um for
+  ``clkbuf_leaf_18_clk_hub_regs``) slowed the leaf's input to 0.24 ns slew.
+  A late ungated leaf therefore moves from its registers' centre toward the
+  buffer that drives it, at most half way and at most 300 um. A gate moves
+  onto a net above the latest sinks only where no other net serves, since
+  against a fixed earliest sink that makes the latest later.
 
 Skew budget through the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -170,12 +170,17 @@ TOP_TIMING_GATE = awk '/ wns_ns / && $$4 < 0 { print "negative slack: " FILENAME
 # times the routed top with the final lane's netlist and parasitics in every slot,
 # as the flat run does, and plans the edits: a late gated group's gate goes to an
 # earlier net of the hub's tree (the packer's input entries came 0.13 ns after the
-# lanes' latest flop), and trim buffers go in front of early groups (the
-# descriptor SRAM's clock pin came 0.11 ns before their earliest). Two rounds of
-# plan and edit, since a moved gate loads its new net and a trim's delay is only
-# estimated; then an ECO round repairs what the moved arrivals cost (a fast-corner
-# hold miss of 3 ps on a trial), and a last clock round mends any short or clock
-# slew that the repair left. The same session on the result reports the skew.
+# lanes' latest flop), a late ungated leaf's buffer moves part of the way back
+# toward the buffer that drives it (the fetch unit's registers came 0.18 ns after
+# the lanes' latest flop, at the end of a 790 um wire), and trim buffers go in
+# front of early groups (the descriptor SRAM's clock pin came 0.11 ns before
+# their earliest). The window starts at the lanes' earliest sink, and a gate
+# moves onto a net above the latest sinks only where no other net serves. Two
+# rounds of plan and edit, since a moved gate loads its
+# new net and a trim's or a placed leaf's gain is only estimated; then an ECO
+# round repairs what the moved arrivals cost (a fast-corner hold miss of 3 ps on
+# a trial), and a last clock round mends any short or clock slew that the repair
+# left. The same session on the result reports the skew.
 LANE_STEM = $(basename $(LANE_ODB))
 TOP_CLOCK_WINDOW = sta -no_init -no_splash -exit flow/top/clock_window.tcl
 top_clock_window = $(call top_run,TOP_CLOCK_NETLIST=$(TOP_BUILD)/$(1).v TOP_CLOCK_SPEF=$(TOP_BUILD)/$(2)_slow.spef \
@@ -211,3 +216,37 @@ $(TOP_BUILD)/9_clock.odb: $(TOP_BUILD)/stamps/clock_eco
 	cat $(TOP_BUILD)/reports/9_clock1_routed_summary.txt $(TOP_BUILD)/reports/9_clock2_routed_summary.txt $(TOP_BUILD)/reports/9_clock_repair_summary.txt $(TOP_BUILD)/reports/9_clock_routed_summary.txt $(TOP_BUILD)/reports/htree_taps_clock_compare.txt $(foreach mode,func shift,$(TOP_BUILD)/reports/9_clock_routed_$(mode)_timing.txt) >> $(TOP_BUILD)/reports/9_clock.txt
 	mv $(TOP_BUILD)/9_clock_routed.odb $@
 	cat $(TOP_BUILD)/reports/9_clock.txt
+
+# LAST BALANCE ROUND
+# On the clock stage's result, one more plan and edit of the clock window for
+# the groups that its two rounds left outside (the packer's input entry 5 came
+# 36 ps past the window, the farthest of seven gates that shared one clone of a
+# tree buffer), then a repair round, a clock round for shorts and slews, and the
+# clock stage's checks. The edits are the clock stage's, so their scripts are.
+.PHONY: top-balance
+top-balance: $(TOP_BUILD)/9_balance.odb
+$(eval $(call top_stamp,balance,$(TOP_ECO_SETUP) flow/top/clock_eco.tcl flow/top/clock_window.tcl flow/top/eco.tcl flow/top/shorts.tcl flow/top/held.tcl flow/top/taps.tcl $(TOP_BUILD)/9_clock.odb $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_ECO_VIEWS) $(LANE_STEM).v $(LANE_STEM)_slow.spef constraints/cba_top_func.sdc constraints/cba_top_shift.sdc))
+$(TOP_BUILD)/9_balance.odb: $(TOP_BUILD)/stamps/balance
+	rm -f $@
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_clock TOP_CLOCK_SPEF=9_clock_routed TOP_CLOCK_NETLIST=$(TOP_BUILD)/9_clock.v $(TOP_CLOCK),clock_slews_9_clock)
+	$(call top_clock_window,9_clock,9_clock_routed,$(TOP_BUILD)/reports/9_clock_clock_plan.txt)
+	$(call top_run,TOP_CLOCK_STEP=eco TOP_CLOCK_ROUND=4 TOP_CLOCK_IN=9_clock TOP_CLOCK_OUT=9_balance1_routed TOP_CLOCK_PLAN=$(TOP_BUILD)/reports/9_clock_clock_plan.txt $(TOP_CLOCK),9_balance1)
+	$(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=9_balance1_routed $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_9_balance1_routed)
+	$(call top_eco_round,9_balance1_routed,9_balance_repaired,9_balance_repair,0)
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_balance_repaired $(TOP_CLOCK),clock_slews_9_balance_repaired)
+	$(call top_run,TOP_CLOCK_STEP=eco TOP_CLOCK_ROUND=5 TOP_CLOCK_IN=9_balance_repaired TOP_CLOCK_OUT=9_balance_routed $(TOP_CLOCK),9_balance2)
+	$(call top_run,TOP_ECO_STEP=extract TOP_ECO_DB=9_balance_routed $(TOP_OPENROAD) flow/top/eco_extract.tcl,eco_extract_9_balance_routed)
+	$(call top_run,TOP_CLOCK_STEP=slews TOP_CLOCK_DB=9_balance_routed TOP_CLOCK_CHECK=1 TOP_CLOCK_NETLIST=$(TOP_BUILD)/9_balance_routed.v $(TOP_CLOCK),clock_slews_9_balance_routed)
+	$(call top_clock_window,9_balance_routed,9_balance_routed)
+	$(call top_eco_timing,9_balance_routed,func)
+	$(call top_eco_timing,9_balance_routed,shift)
+	$(TOP_TIMING_GATE) $(foreach mode,func shift,$(TOP_BUILD)/reports/9_balance_routed_$(mode)_timing.txt)
+	$(call top_eco_taps,9_balance_routed,slow)
+	$(call top_eco_taps,9_balance_routed,fast)
+	grep -h -A40 '^corner ' $(TOP_BUILD)/logs/taps_9_balance_routed_slow.log $(TOP_BUILD)/logs/taps_9_balance_routed_fast.log | grep -v '^\[' > $(TOP_BUILD)/reports/htree_taps_balance.txt
+	$(TOP_TAP_COMPARE) $(TOP_BUILD)/reports/htree_taps_named.txt $(TOP_BUILD)/reports/htree_taps_balance.txt > $(TOP_BUILD)/reports/htree_taps_balance_compare.txt || { cat $(TOP_BUILD)/reports/htree_taps_balance_compare.txt; exit 1; }
+	head -1 $(TOP_BUILD)/reports/9_balance_routed_clock_slews.txt > $(TOP_BUILD)/reports/9_balance.txt
+	for db in 9_clock 9_balance_routed; do grep -v '^sink ' $(TOP_BUILD)/reports/$${db}_clock_window.txt; done >> $(TOP_BUILD)/reports/9_balance.txt
+	cat $(TOP_BUILD)/reports/9_balance1_routed_summary.txt $(TOP_BUILD)/reports/9_balance_repair_summary.txt $(TOP_BUILD)/reports/9_balance_routed_summary.txt $(TOP_BUILD)/reports/htree_taps_balance_compare.txt $(foreach mode,func shift,$(TOP_BUILD)/reports/9_balance_routed_$(mode)_timing.txt) >> $(TOP_BUILD)/reports/9_balance.txt
+	mv $(TOP_BUILD)/9_balance_routed.odb $@
+	cat $(TOP_BUILD)/reports/9_balance.txt

@@ -162,9 +162,10 @@ $(TOP_BUILD)/9_named.odb: $(TOP_BUILD)/stamps/named
 top-clock-eco: $(TOP_BUILD)/9_clock.odb
 
 # FINAL VIEWS
-# From the clock ECO's database. TOP_ROUTED=9_eco takes the ECO rounds' result,
-# and TOP_ROUTED=9_named the database before the ECO.
-TOP_ROUTED ?= 9_clock
+# From the last balance round's database. TOP_ROUTED=9_clock takes the clock
+# ECO's result, TOP_ROUTED=9_eco the ECO rounds' and TOP_ROUTED=9_named the
+# database before the ECO.
+TOP_ROUTED ?= 9_balance
 $(eval $(call top_stamp,final,$(TOP_SETUP) flow/top/final.tcl flow/top/final_timing.tcl flow/top/taps.tcl $(TOP_SDC) constraints/cba_top_shift.sdc $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_CORNER_VIEWS) $(TOP_BUILD)/lane/cba_lane_typ.lib))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef &: $(TOP_BUILD)/stamps/final
 	$(call top_run,TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD) flow/top/final.tcl,final)

@@ -207,6 +207,7 @@ if {[info exists ::env(TOP_CLOCK_PLAN)]} {
     switch [lindex $words 0] {
       move -
       bypass -
+      place -
       trim {
         lappend plan $words
       }
@@ -249,6 +250,14 @@ set round [expr {[info exists ::env(TOP_CLOCK_ROUND)] ? $::env(TOP_CLOCK_ROUND) 
 set move_distance_max 100.0       ;# um from the gate to the new net's nearest pin
 set clone_distance_max 600.0      ;# um from the gate to a clone's input net
 set clone_share_max 300.0         ;# um from a clone's first gate to another gate it takes
+set place_distance_max 300.0      ;# um from a placed leaf to its registers' centre
+set place_span_min 200.0          ;# um from a leaf's registers' centre to its driver, below which it stays
+set place_settled 20.0            ;# um from the place, within which a buffer stays
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set place_to [dict create]
 set move_to [dict create]
 set added_loads [dict create]
 set clones [dict create]           ;# clone name: {listed net, driver, first gate, loads}
@@ -358,6 +367,54 @@ foreach edit $plan {
         dict set touched_clock [$net getName] $net
       }
     }
+    place {
+      # A late leaf's buffer goes from its registers' centre toward the buffer
+      # that drives it: at most half way, and no more than place_distance_max
+      # from that centre, so that the long wire is shared between the two nets
+      # and the registers' clock slew stays low. A buffer already there, or
+      # near its driver, stays.
+      set inst [[block] findInst [lindex $edit 1]]
+      if {$inst eq "NULL"} {
+        set inst [[block] findInst [db_name [lindex $edit 1]]]
+      }
+      if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} {
+        error "no buffer [lindex $edit 1] to place"
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      set x 0
+      set y 0
+      set loads 0
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [centre_of [$load getInst]] lx ly
+        incr x $lx
+        incr y $ly
+        incr loads
+      }
+      if {!$loads || [$input getFirstOutput] eq "NULL"} {
+        error "buffer [lindex $edit 1] has no loads or no driver"
+      }
+      set x [expr {$x / $loads}]
+      set y [expr {$y / $loads}]
+      lassign [centre_of [[$input getFirstOutput] getInst]] px py
+      set span [expr {abs($px - $x) + abs($py - $y)}]
+      lassign [centre_of $inst] ix iy
+      if {$span <= [dbu $place_span_min]} {
+        lappend balance_lines "place [lindex $edit 1]: [format %.0f [microns $span]] um from its driver, left"
+        continue
+      }
+      set t [expr {min(0.5, [dbu $place_distance_max] / double($span))}]
+      set tx [expr {int($x + ($px - $x) * $t)}]
+      set ty [expr {int($y + ($py - $y) * $t)}]
+      if {abs($tx - $ix) + abs($ty - $iy) < [dbu $place_settled]} {
+        lappend balance_lines "place [lindex $edit 1]: already at its place"
+        continue
+      }
+      dict set place_to [lindex $edit 1] [list $inst $tx $ty [microns $span]]
+      dict set touched_clock [$input getName] $input
+      dict set touched_clock [$output getName] $output
+    }
   }
 }
 
@@ -405,6 +462,17 @@ foreach edit $plan {
       lappend balance_lines "bypass [$inst getName]: its loads to [$input getName]"
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
+    }
+    place {
+      if {![dict exists $place_to [lindex $edit 1]]} continue
+      lassign [dict get $place_to [lindex $edit 1]] inst tx ty span
+      set box [$inst getBBox]
+      set from [lmap value [centre_of $inst] {format %.1f [microns $value]}]
+      $inst setLocation [expr {$tx - [$box getDX] / 2}] [expr {$ty - [$box getDY] / 2}]
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] [list [$inst getLocation] PLACED]
+      dict set moved_cells [$inst getName] $inst
+      lappend balance_lines [format "place %s: from %s to %.1f %.1f, %.0f um from its driver" [$inst getName] $from [microns $tx] [microns $ty] $span]
     }
     move {
       if {![dict exists $move_to [lindex $edit 1]]} {
@@ -494,7 +562,9 @@ foreach edit $plan {
 
 # LEGALIZATION
 # A moved cell is put a few microns aside and legalized with every other cell
-# locked, until none of its pins lies under a held wire.
+# locked, until none of its pins lies under a held wire: first along its row,
+# then up to three rows above or below (a placed leaf's first place can lie
+# under a held clock run).
 proc pins_under_held {inst buckets} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
@@ -518,8 +588,16 @@ foreach inst [[block] getInsts] {
 dict for {name inst} $moved_cells {
   lassign [lindex [dict get $placed $name] 0] x y
   set clear 0
-  foreach offset {3 -3 6 -6 10 -10 15 -15} {
-    $inst setLocation [expr {$x + [dbu $offset]}] $y
+  set offsets {}
+  foreach rows {0 1 -1 2 -2 3 -3} {
+    foreach offset {3 -3 6 -6 10 -10 15 -15} {
+      lappend offsets [list $offset $rows]
+    }
+  }
+  set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  foreach step $offsets {
+    lassign $step offset rows
+    $inst setLocation [expr {$x + [dbu $offset]}] [expr {$y + $rows * $row_height}]
     $inst setPlacementStatus PLACED
     detailed_placement
     if {![pins_under_held $inst $buckets]} {

@@ -12,7 +12,10 @@ source flow/common/platform.tcl
 #   bypass INST        a buffer that drives only the gate is taken out;
 #   trim COUNT PINS    COUNT trim buffers in series go in front of a gate's or
 #                      an SRAM's clock pin, or of a leaf net's register clock
-#                      pins (the net's other loads stay where they are).
+#                      pins (the net's other loads stay where they are);
+#   place INST         a late ungated leaf's buffer moves from its registers'
+#                      centre toward the buffer that drives it (the clock ECO
+#                      sets the place).
 # The plan is applied on the routed database by the clock ECO stage.
 set build $::env(TOP_BUILD)
 set netlist $::env(TOP_CLOCK_NETLIST)
@@ -24,7 +27,7 @@ set corner slow_1p08V_125C
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set skew_max_ns 0.6
-set skew_margin_ns 0.05           ;# held back from the target for the sign-off extraction
+set skew_margin_ns 0.03           ;# held back from the target for the sign-off extraction
 set max_clock_fanout 8
 set trim_master sg13g2_buf_2
 
@@ -195,10 +198,13 @@ puts $handle "skew [ns $skew_now] against $skew_max_ns"
 
 # WINDOW
 # The lanes fix most of the skew. What the target less a margin leaves over them
-# is shared equally above the lanes' latest late and below their earliest early.
+# lies above the lanes' latest late: the window starts at their earliest early.
+# A hub sink is made later by a trim, and earlier only by a shorter path, so the
+# room goes where the hub's late sinks are (with the room split equally below
+# and above the lanes, the west registers of the hub stayed 0.12 ns after it).
 set room [expr {$skew_max_ns - $skew_margin_ns + $credit - ($lane_late - $lane_early)}]
-set high [expr {$lane_late + $room / 2}]
-set low [expr {$lane_early - $room / 2}]
+set high [expr {$lane_late + $room}]
+set low $lane_early
 puts $handle "window room [ns $room], hub late at most [ns $high], hub early at least [ns $low]"
 
 # PLAN
@@ -266,6 +272,32 @@ foreach pin $hub_sinks {
   lappend ratios [expr {[early $pin] / [late $pin]}]
 }
 set early_ratio [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
+
+# Nets above the hub's latest sinks. The window starts at the lanes' earliest
+# sink, so a gate moved onto one of these nets, or a clone of a driver put on
+# one, makes the latest sinks later against a fixed earliest: such nets are no
+# target of a move while another net serves (the first clock round's clones
+# beside the hub's register root made the register sinks up to 0.05 ns later).
+# The late gated groups leave their nets by their own edits and guard none.
+set guard_ns 0.03
+set guarded [dict create]
+foreach pin $hub_sinks {
+  if {[late $pin] <= $high - $guard_ns} continue
+  set key [dict get $sink_group [name $pin]]
+  if {[string match gate:* $key] && [lindex [group_range [dict get $groups $key]] 0] > $high} continue
+  foreach driver [drivers_above $pin] {
+    dict set guarded [name [get_nets -of_objects $driver]] 1
+  }
+}
+proc guarded_target {driver_name net_name} {
+  if {[dict exists $::guarded $net_name]} {
+    return 1
+  }
+  # The clock ECO may clone the net's driver onto the driver's input net.
+  set input [get_pins -quiet [name [[get_pins $driver_name] instance]]/A]
+  return [expr {[llength $input] && [dict exists $::guarded [name [get_nets -of_objects $input]]]}]
+}
+puts $handle "nets above the latest sinks, kept free of moves: [dict size $guarded]"
 if {$room <= 0} {
   puts $handle "the lanes alone leave no room: no plan"
   lappend unmet "lanes alone over the target"
@@ -294,14 +326,24 @@ if {$room <= 0} {
       }
       if {$group_late + $shift_late > $high} {
         set middle [expr {($high + $low / $early_ratio) / 2}]
+        # Nets above the latest sinks only where no other net serves.
         set candidates {}
+        set guarded_candidates {}
         dict for {driver_name arrival} $tree_drivers {
           lassign $arrival driver_late driver_early net_name
           if {$net_name eq [name [get_nets -of_objects $clk]]} continue
           set to_late [expr {$driver_late - [late $clk]}]
           set to_early [expr {$driver_early - [early $clk]}]
           if {$group_late + $to_late > $high - 0.005 || $group_early + $to_early < $low + 0.005} continue
-          lappend candidates [list [expr {abs($group_late + $to_late - $middle)}] $net_name $to_late $to_early]
+          set candidate [list [expr {abs($group_late + $to_late - $middle)}] $net_name $to_late $to_early]
+          if {[guarded_target $driver_name $net_name]} {
+            lappend guarded_candidates $candidate
+          } else {
+            lappend candidates $candidate
+          }
+        }
+        if {![llength $candidates]} {
+          set candidates $guarded_candidates
         }
         set candidates [lrange [lsort -real -index 0 $candidates] 0 59]
         if {[llength $candidates]} {
@@ -309,6 +351,15 @@ if {$room <= 0} {
           lassign [lindex $candidates 0] - - shift_late shift_early
         }
       }
+    }
+    # A late ungated leaf. The tree stage put its buffer at its registers' centre,
+    # so the long wire runs from the buffer above it, slows the leaf's input and
+    # the leaf (clkbuf_leaf_18_clk_hub_regs stood 790 um from the buffer above it,
+    # with 0.24 ns slew at its input). The buffer moves part of the way back; the
+    # gain is known only after the route, so the group stays listed as outside
+    # and the next round's plan sees the result.
+    if {$kind eq "leaf" && $group_late > $high} {
+      lappend plan "place [name [[get_pins $object] instance]]"
     }
     # An early group: trim stages in front of it, as many as keep it inside.
     set new_late [expr {$group_late + $shift_late}]
