@@ -407,6 +407,15 @@ and fill excluded.
      - n/a
      - 0 (drc, routing, lvs pass)
      - SIGNOFF PASS, 30 passed; taps 57 ps; flat run fails one target: skew 0.638 ns against 0.6
+   * - Top of the ``MERGE_GAP`` fix, clock window from the lanes' earliest sink and balance round, to GDS and sign-off (same record)
+     - top
+     - clock stage, balance round, GDS, sign-off run, flat run
+     - +0.221 (sign-off)
+     - 0.000
+     - +0.050 fast (sign-off)
+     - n/a
+     - 0 (drc, routing, lvs pass)
+     - SIGNOFF PASS, 30 passed; taps 57 ps; flat run passes every item: skew 0.581 ns
 
 Hold is shown before any clock tree, so its misses (SRAM data inputs and
 reset removal at ideal clocks) are not yet meaningful. From the tree on, the top

@@ -266,9 +266,8 @@ Cause, read from the window reports and the clock path of the latest sink
   ``clkbuf_0_clk_hub_regs``), which lie above these leaves too.
 
 Even at the 2.694 ns of ``9_eco``, the skew against the hub's earliest early
-sink of 2.046 ns would be 0.601 ns. Both a shorter west branch and edits
-that keep new loads off the nets above the latest groups are needed. Neither
-is made yet.
+sink of 2.046 ns would be 0.601 ns. Section "Clock window from the lanes'
+earliest sink" gives the change that followed.
 
 Sign-off and own checks of the top
 ----------------------------------
@@ -320,3 +319,191 @@ parasitics; ``build/checks``):
 The top at this RTL is therefore signed off by ``signoff``, and misses one
 target of the specification in the project's own flat run: skew through the
 hierarchy, 0.638 ns against 0.6 ns.
+
+Clock window from the lanes' earliest sink
+------------------------------------------
+
+Three clock-stage trials on the ECO rounds' result above (``9_eco``), each
+read at the window report of its first round (``9_clock1_routed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Hub latest late
+     - Hub earliest early
+     - Skew with OCV
+     - Outcome
+   * - Room split below and above the lanes; late leaves placed back
+       toward their drivers; no gate moves onto a net above the latest sinks
+       that is not above the earliest
+     - 2.731 ns
+     - 2.063 ns
+     - 0.622 ns
+     - second round stopped: a placed leaf (``clkbuf_leaf_77_clk_hub_regs``)
+       found no place off the held wires within 15 um of its row
+   * - As above, and the buffer above a subtree whose sinks are late
+       together taken out
+     - 2.770 ns
+     - 2.016 ns
+     - 0.708 ns
+     - stopped by hand in its second round
+   * - Window from the lanes' earliest sink (commit 2b08daf)
+     - 2.769 ns
+     - 2.076 ns
+     - 0.650 ns
+     - run on to the end of the stage, below
+
+What the trials showed, read from the window reports and the clock paths of
+the latest sinks:
+
+- A placed leaf gains about 50 ps. ``clkbuf_leaf_19_clk_hub_regs``, moved
+  from 520 to 780 um in x, had 63 ps of wire at its input instead of 110 ps,
+  0.154 ns slew instead of 0.243 ns, and 16 ps more on its own net.
+- In the first trial the gates' clones on the register tree's root
+  (four of ``clkbuf_0_clk_hub_regs`` on ``clk_hub_regs``, two of
+  ``clkbuf_1_1_0_clk_hub_regs`` on ``clknet_0_clk_hub_regs``) made
+  ``clkbuf_0_clk_hub_regs``'s output 26 ps later and every register sink up
+  to 0.05 ns later. While the hub's earliest sink is the earliest of all, such
+  a shift does not change the skew; once the hub's early sinks are trimmed up
+  to the lanes' earliest, it adds to it one for one.
+- Taking out ``clkbuf_7_14__f_clk_hub_regs`` and
+  ``clkbuf_5_2_0_clk_hub_regs`` put their loads on the nets above them
+  (``clknet_5_3_0_clk_hub_regs`` and ``clknet_3_0_0_clk_hub_regs``) and made
+  the sinks below those nets' other buffers later, up to 2.770 ns
+  (``clkbuf_leaf_33_clk_hub_regs``, below ``clkbuf_7_15__f_clk_hub_regs`` on
+  ``clknet_5_3_0_clk_hub_regs``): the plan's estimate, one stage's delay,
+  leaves out the load that the input net gains. That edit was dropped.
+- With the room split equally, the window ended at 2.610 ns and about twenty
+  groups of the hub's register tree lay past it; from the lanes' earliest
+  sink it ends at 2.689 ns, and the early side costs only trims.
+
+The change (commit 2b08daf): the window starts at the lanes' earliest early
+arrival with all the room above the lanes, and a margin of 0.03 ns (the
+flow's reading and the flat run's agreed to the picosecond on the top of
+commit 479d3e1); a late ungated leaf moves from its registers' centre toward
+its driver, at most half way and 300 um; a gate moves onto a net above the
+latest sinks only where no other net serves; a placed cell that lands under
+a held wire is tried up to three rows away; and a last balance round runs on
+the clock stage's result (``9_balance``).
+
+Clock stage and balance round at commit 2b08daf
+-----------------------------------------------
+
+``make top THREADS=14`` from the clock stage, on the ECO rounds' result of
+section "Clock stage and final database" (the stages before it unchanged).
+The stage was stopped once by hand in its last timing step; that step and the
+ones after it were then run with the recipe's own commands, and ``make top``
+went on from its result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Hub latest late
+     - Hub earliest early
+     - Skew with OCV
+   * - ``9_eco``
+     - 2.823 ns
+     - 1.992 ns
+     - 0.785 ns
+   * - ``9_clock1_routed``
+     - 2.769 ns
+     - 2.076 ns
+     - 0.650 ns
+   * - ``9_clock_routed`` (clock stage)
+     - 2.725 ns
+     - 2.112 ns
+     - 0.606 ns
+   * - ``9_balance_routed`` (balance round)
+     - 2.701 ns
+     - 2.105 ns
+     - 0.581 ns
+
+The lanes' sinks span 2.073 to 2.550 ns and the credit is 0.047 ns; the
+window ends at 2.689 ns.
+
+- First round (plan of 33 edits): three leaves placed
+  (``clkbuf_leaf_18`` to ``20_clk_hub_regs``, 250 to 290 um east), twelve
+  trims in front of early groups, five trims bypassed, six gates moved with
+  two clones; the seven input entries of the packer found no listed net near
+  with room and stayed.
+- Second round: the seven input entries onto one clone of
+  ``clkbuf_1_1_0_clk_hub_regs``, five packer words onto two more clones.
+  Repair round: fast hold -0.004 ns before, +0.050 ns after, 63 cells.
+  After the stage, input entry 5 was the latest group, 2.725 ns, the farthest
+  of the seven gates on that clone; the next was 2.696 ns.
+- Balance round (plan of 5 edits): ``clkbuf_leaf_21_clk_hub_regs`` placed,
+  four gates moved (two onto new clones); repair round: fast hold -0.019 ns
+  (-0.225 ns total) before, +0.050 ns after, 79 cells; the last clock round
+  mended 11 shorts of repair cells' nets against held clock wires.
+- Every round: 0 shorts left, 0 open or antenna nets, 0 router markers, no
+  held wire changed; no register clock pin over 0.140 ns at the typical
+  corner. Taps unchanged within 0.001 ns, spread 57 ps slow and 31 ps fast.
+- ``9_balance_routed``, func mode: setup +0.221 ns, hold +0.177 / +0.109 /
+  +0.050 ns at slow / typical / fast, 0 electrical misses; shift mode setup
+  +1.230 ns. The latest sinks are the west leaves (``clkbuf_leaf_15`` and
+  ``20_clk_hub_regs``, 2.700 ns) and packer word 14's gate (2.699 ns).
+
+Sign-off and own checks at commit 2b08daf
+-----------------------------------------
+
+``make signoff-top THREADS=12`` (``signoff run signoff/cba_top.toml -j 12
+--record``, ``build/signoff/top``, 2,985 s) on the final database of the
+balance round, with the lane's run of section "Layout of the top" beside it:
+
+- SIGNOFF PASS cba_top: 30 passed; not applicable: frozen, rebuilt, faults,
+  record.
+- Setup +0.221094 ns (func, slow; the descriptor SRAM's write address), hold
+  +0.176669 / +0.108841 / +0.050054 ns at slow / typical / fast; shift mode
+  setup +1.230253 ns.
+- 167.22 mW, IR drop 0.28% (3.42 mV), 0 drc violations, 0 router
+  violations, 26,058 cells at synthesis as sign-off counts them.
+- bench 16 of 16, coverage 13 of 13, mutants 2 of 2 with the same three
+  survivors, gatesim 24 of 24, lvs 12 of 12.
+- ``--record`` rewrote the top's rows of ``runs/signoff.csv`` with these
+  figures.
+
+Own checks (``make own-checks``, on the two sign-off runs' netlists and
+parasitics; ``build/checks``):
+
+- ``check-util``: PASS, 51.80% against 52.0 +- 0.5%.
+- ``check-hold``: PASS, 1.72% (lane) and 5.90% (top; 2,360 hold cells).
+- ``xcheck``: PASS, 19 control outputs known in all 428 samples.
+- Flat run (``build/checks/flat``): FLAT TIMING PASS, 0 items failed, 0
+  problems:
+
+  - skew 0.581 ns at slow in both modes against 0.6 ns: latest late 2.701 ns
+    (``u_hub/u_fetch/qrd_addr[4]_reg``), earliest early 2.073 ns (in
+    ``u_lane3``), 0.047 ns common; 0.343 ns at fast;
+  - the hub's sinks 2.105 to 2.701 ns, the lanes' 2.073 to 2.550 ns at slow;
+  - setup +0.221 ns (slow, the descriptor SRAM's write address), shift
+    +1.230 ns; die inputs into ``u_lane3`` +1.753 ns (``sym3_i[2]``);
+  - hold +0.197 ns slow, +0.034 ns fast (inside ``u_lane0``, into its queue
+    SRAM); top-to-lane and lane-to-lane hold at least +0.127 ns (fast,
+    ``u_lane3`` into the hub's ring node);
+  - taps 59 ps slow and 32 ps fast; insertion 2.701 ns slow and 1.292 ns
+    fast;
+  - lane port budgets in all four placements: worst input setup
+    ``dsc_ready`` +0.202 ns, input hold +0.128 ns, output setup +2.012 ns,
+    output hold +0.087 ns.
+
+  The flat run removed its row ``flat_timing_clock_skew`` from
+  ``signoff/pending``, which is now empty.
+- ``make scan-sim``: PASSED, shift simulation of all 20 chains in the final
+  netlists of the lane and the top.
+
+The H-tree report of the final database (``htree_taps_final``), which times
+the lanes by their view, reads ``skew_with_ocv_ns 0.595 target 0.600 met`` at
+slow and 0.343 ns at fast, tap spread 57 and 31 ps.
+
+The stricter antenna deck was run on the top's GDS of this layout as
+``make handoff`` leaves it (``make antenna-strict ANTENNA_LEVELS=cba_top``,
+``build/checks/antenna/cba_top``): FAIL, 22 gate polygons of 11 gates over a
+cumulative ratio of 200. One is the lane's known gate at 201.00; one gate at
+201.47 lies at the same place in each of the four lane slots; six are the
+top's own: 207.05 at (1552.6, 118.5) um, 203.09 at
+(1384.0, 120.5), 201.90 at (1788.6, 1507.0), 200.58 at (1940.3, 1429.4),
+200.56 at (1933.0, 318.3) and 200.02 at (2711.6, 394.0). Release 1.0's top
+had none of its own under this deck. The kit's deck (sign-off's antenna
+group) passes. The nets were not looked up.

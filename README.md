@@ -25,10 +25,12 @@ A picture of the routed lane is in `runs/lane-routed.png`.
 The RTL since then carries one hub fix: the last counter is void once the
 cycles since the group's last take reach the present `MERGE_GAP`, so a write
 of `MERGE_GAP` acts on a gap already running (commit a96f7a1). The lane does
-not change. The top was laid out again for the fix, with its main route now
-in a session after the H-tree's own, so that the tracks beside the tree are
-blocked while the other nets route (commit 3158809). Record: "MERGE_GAP
-during a running gap".
+not change. The top was laid out again for the fix. Its main route runs in a
+session after the H-tree's own, so that the tracks beside the tree are
+blocked while the other nets route (commit 3158809). Its clock window starts
+at the lanes' earliest sink, late leaf buffers move back toward their
+drivers, and a last balance round follows the clock stage (commit 2b08daf).
+Record: "MERGE_GAP during a running gap".
 
 At this commit:
 
@@ -37,35 +39,37 @@ At this commit:
   from its RTL; every figure as in release 1.0.
 - `cba_top`: **SIGNOFF PASS**, 30 passed (`make signoff-top THREADS=12`,
   that is `signoff run signoff/cba_top.toml --record`, `build/signoff/top`,
-  3,775 s), on the top laid out again with `make top THREADS=14`.
-- Flat run (`make own-checks`, `build/checks/flat`): **FLAT TIMING FAIL**,
-  one target missed: skew through the hierarchy is 0.638 ns at slow against
-  0.6 ns (row `flat_timing_clock_skew` in `signoff/pending`). Every other
-  item passes. The other own checks and `make scan-sim` pass.
+  2,985 s), on the top laid out with `make top THREADS=14`.
+- Flat run (`make own-checks`, `build/checks/flat`): **FLAT TIMING PASS**,
+  every item; skew through the hierarchy 0.581 ns at slow against 0.6 ns.
+  The other own checks and `make scan-sim` pass. `signoff/pending` is empty.
 
-So the design at this commit is signed off by `signoff` at both levels, but
-it does not meet the specification's skew target, and it is not a release.
+So the design at this commit is signed off by `signoff` at both levels and
+meets the specification's targets in the project's own flat run. `make
+handoff` was run on these results (`build/handoff`). It is not a release:
+release 1.0 stays the last one, and no release record was made for this
+commit.
 
 Figures at this commit (lane: the rebuilt lane's sign-off run; top: the run
 above; flat run and own checks on those two runs' netlists and parasitics):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.131 ns, hold +0.034 ns (fast); top: setup +0.223 ns, hold +0.050 ns (fast) | sign-off runs |
-| Flow against sign-off | within a few tens of ps | top: flow setup +0.223 ns and fast hold +0.050 ns (`9_clock_routed`) against +0.223 ns and +0.050 ns at sign-off | flow reports, top sign-off run |
+| Main clock, slow corner with OCV | 100 MHz, setup and hold met | lane: setup +0.131 ns, hold +0.034 ns (fast); top: setup +0.221 ns, hold +0.050 ns (fast) | sign-off runs |
+| Flow against sign-off | within a few tens of ps | top: flow setup +0.221 ns and fast hold +0.050 ns (`9_balance_routed`) against +0.221 ns and +0.050 ns at sign-off | flow reports, top sign-off run |
 | Ring clock | 25 MHz, asynchronous | met; every crossing passes `crossings` at both levels | sign-off runs |
 | Modes | func and shift | both timed at both levels and all three corners | sign-off runs |
-| Insertion delay | at most 5.1 ns | 2.730 ns slow, 1.277 ns fast | flat run |
+| Insertion delay | at most 5.1 ns | 2.701 ns slow, 1.292 ns fast | flat run |
 | Partition taps | spread at most 100 ps | 59 ps slow, 32 ps fast; H-tree report 57 ps slow | flat run, H-tree report |
-| Skew through the hierarchy | at most 0.6 ns | **0.638 ns slow, missed** (both modes); 0.342 ns fast | flat run |
-| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.124 ns (`u_lane3` to the hub's ring node, fast) | flat run |
-| Setup and hold through the hierarchy | met | setup +0.223 ns slow (the hub's descriptor SRAM address); die inputs into `u_lane3` +1.773 ns; hold +0.216 ns slow, +0.034 ns fast | flat run |
+| Skew through the hierarchy | at most 0.6 ns | 0.581 ns slow (both modes); 0.343 ns fast | flat run |
+| Top-to-lane and lane-to-lane hold | met at slow and fast | met in both modes; worst +0.127 ns (`u_lane3` to the hub's ring node, fast) | flat run |
+| Setup and hold through the hierarchy | met | setup +0.221 ns slow (the hub's descriptor SRAM address); die inputs into `u_lane3` +1.753 ns; hold +0.197 ns slow, +0.034 ns fast | flat run |
 | Lane port budgets in all four placements | met | met; worst input setup `dsc_ready` +0.202 ns, input hold +0.128 ns, output setup +2.012 ns, output hold +0.087 ns | flat run |
-| Hold buffers | under 8% of cell area | lane 1.72%, top 5.73% | make check-hold |
+| Hold buffers | under 8% of cell area | lane 1.72%, top 5.90% | make check-hold |
 | Lane starting utilization | 52% | 51.80% after global placement | make check-util |
 | Die area (goals) | lane at most 1,660,000 um2, top at most 12,700,000 um2 | lane 1,636,117 um2, top 12,530,257 um2 | sign-off runs |
 | Static IR drop | 1.5% per level | lane 0.07%; top 0.28% (3.42 mV) | sign-off runs |
-| Power | reported | lane 32.25 mW; top 167.09 mW | sign-off runs |
+| Power | reported | lane 32.25 mW; top 167.22 mW | sign-off runs |
 | Scan | 3 chains on clk, 1 on ring_clk per instance | shift simulation passes on all 20 chains of the final netlists | make scan-sim |
 | Unknown outputs after reset | none | 19 control outputs known in all 428 samples | make xcheck |
 | Throughput | out_words_per_kcycle 1,000 | 1,000 | bench run test=workload (top sign-off run) |
@@ -73,7 +77,7 @@ above; flat run and own checks on those two runs' netlists and parasitics):
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 18 of 20; top 90% of all and 100% of control | sign-off runs |
 | Lane size | 16,000 cells (estimate) | 25,963 cells at synthesis | lane sign-off run |
 | Top's own logic (`cba_hub`) | 14,000 cells (estimate) | 26,058 cells at synthesis as sign-off counts them (25,947 in release 1.0) | top sign-off run |
-| Whole block as placed | about 78,000 cells | 169,129 standard cells and 10 SRAMs: 32,482 in each lane and 39,201 in the top, fill, decap and antenna diodes not counted | make check-hold (final databases) |
+| Whole block as placed | about 78,000 cells | 169,226 standard cells and 10 SRAMs: 32,482 in each lane and 39,298 in the top, fill, decap and antenna diodes not counted | make check-hold (final databases) |
 
 Figures on the lanes inside the top rest on the lane's abstract and Liberty
 views, and the SRAMs are timed by the kit's Liberty models; both are
@@ -106,10 +110,15 @@ On the way to release 1.0, in the order closed (records "Closure pass",
 - the top Liberty's clock tree paths, which now include the lanes' own trees
   (`make handoff`).
 
-For the `MERGE_GAP` fix (record "MERGE_GAP during a running gap"): signal
-nets routed beside the H-tree's tap nets, which moved taps by up to 45 ps
-through coupling, by blocking the tracks beside the tree in the main route
-and in every ECO round. The tap nets of the four lanes now couple 0.0 fF.
+For the `MERGE_GAP` fix (record "MERGE_GAP during a running gap"):
+
+- signal nets routed beside the H-tree's tap nets, which moved taps by up to
+  45 ps through coupling, by blocking the tracks beside the tree in the main
+  route and in every ECO round; the tap nets of the four lanes now couple
+  0.0 fF;
+- skew through the hierarchy, 0.638 -> 0.581 ns, by a clock window that
+  starts at the lanes' earliest sink, leaf buffers of the hub's west
+  registers moved back toward their drivers, and a last balance round.
 
 Every row of the review table (`doc/design_review.rst`) names a check that
 passes on the release 1.0 design (record "Release 1.0", section "Review
@@ -117,32 +126,36 @@ checks on the release design"); row R15 also names the runs of the fix.
 
 ### Open
 
-`signoff/pending` holds one row, `flat_timing_clock_skew`.
+`signoff/pending` is empty.
 
-- Skew through the hierarchy at this commit: 0.638 ns at slow against
-  0.6 ns (flat run). The latest sinks are the hub's ungated registers in its
-  west part (`u_fetch`), 2.730 ns late, behind leaf buffers that sit about
-  790 um from their parents; the clock window plan has no edit for a late
-  ungated leaf, and its first round's moves loaded nets above those leaves
-  (2.694 -> 2.730 ns). Release 1.0 met it at 0.558 ns. A shorter west branch
-  of the hub's tree and a plan that keeps new loads off the nets above the
-  latest groups are needed; neither is made yet.
 - Release 1.0's flat setup slack was +0.014 ns on the die input `sym3_q[6]`
   into `u_lane3`, on a wire of about 3.1 mm from the west edge (record
   "Release 1.0", section "Setup through the hierarchy"). At this commit the
-  same group reads +1.773 ns at slow; the wire was not measured again.
+  same group reads +1.753 ns at slow; the wire was not measured again.
 - A repeater ECO for those nets was written for the top of release 1.0 and
   never passed its stage (records "Repeater ECO: rebuild and first trials"
   and "Repeater ECO on the released top"). Its scripts stay in `eco/`, with
   notes in `eco/README.rst`, outside the build and CI; they run at commit
   6fd2d2a, where `make eco` and `make signoff` include them.
-- `make antenna-strict`, a stricter copy of the kit's antenna deck, failed on
-  release 1.0's GDS files: 2 nets inside the lane (`link_next_in[22]` and an
-  input of a clock gate in `u_plsdec`) at a cumulative ratio of 201.47 and
-  201.00 against 200, and none of the top's own (record "Release 1.0",
-  section "Antenna probe with a stricter deck"). The lane is unchanged; the
-  new top's GDS was not probed. The kit's deck and sign-off's antenna group
-  pass. A fix needs a new lane build.
+- `make antenna-strict`, a stricter copy of the kit's antenna deck, fails.
+  On release 1.0's GDS files it found 2 nets inside the lane
+  (`link_next_in[22]` and an input of a clock gate in `u_plsdec`) at a
+  cumulative ratio of 201.47 and 201.00 against 200, and none of the top's
+  own (record "Release 1.0", section "Antenna probe with a stricter deck").
+  On this commit's top GDS (`make antenna-strict ANTENNA_LEVELS=cba_top`,
+  after `make handoff`) it found 11 gates (22 gate polygons): the lane's
+  201.00 gate; a gate at 201.47 at the same place in each of the four lane
+  slots; and 6 gates of the top's own, worst 207.05 at (1552.6, 118.5) um,
+  then 203.09, 201.90, 200.58, 200.56 and 200.02 (record "MERGE_GAP during
+  a running gap", last section). The kit's deck and sign-off's antenna
+  group pass. The nets of the top's six gates were not looked up, and no fix
+  was made.
+- Skew through the hierarchy passes with 19 ps to spare (0.581 ns). The
+  latest sinks are the hub's west registers and one packer word's gate at
+  2.70 ns, and the window's margin is 0.03 ns. The H-tree report, which
+  times the lanes by their view, reads 0.595 ns at slow. A shorter west
+  branch of the hub's register tree at the H-tree stage was sized on a
+  scratch trial only (at the placement estimate) and not made.
 - The ECO's tap check allows 10 ps a tap (was 2 ps), because rerouted nets
   beside a tap net change its coupling; the tree's nets have no shield, only
   the blocked tracks beside them.
