@@ -45,7 +45,7 @@ At this commit:
   The other own checks and `make scan-sim` pass. `signoff/pending` is empty.
 
 So the design at this commit is signed off by `signoff` at both levels and
-meets the specification's targets in the project's own flat run. `make
+meets the specification's timing targets in the project's own flat run. `make
 handoff` was run on these results (`build/handoff`). It is not a release:
 release 1.0 stays the last one, and no release record was made for this
 commit.
