@@ -506,4 +506,8 @@ top's own: 207.05 at (1552.6, 118.5) um, 203.09 at
 (1384.0, 120.5), 201.90 at (1788.6, 1507.0), 200.58 at (1940.3, 1429.4),
 200.56 at (1933.0, 318.3) and 200.02 at (2711.6, 394.0). Release 1.0's top
 had none of its own under this deck. The kit's deck (sign-off's antenna
-group) passes. The nets were not looked up.
+group) passes. Looked up by location in the final database: the first two
+lie inside the descriptor SRAM (``u_hub/u_desc/u_sram.u_macro``, its input
+pins' gates), the next two in hold buffers of ``u_desc``
+(``hold10783`` on ``dsc_words[26]``, ``hold10707`` on ``dsc_counter[65]``),
+and the last two in fanout buffers (``fanout9622`` and ``fanout10108``).

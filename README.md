@@ -147,9 +147,9 @@ checks on the release design"); row R15 also names the runs of the fix.
   201.00 gate; a gate at 201.47 at the same place in each of the four lane
   slots; and 6 gates of the top's own, worst 207.05 at (1552.6, 118.5) um,
   then 203.09, 201.90, 200.58, 200.56 and 200.02 (record "MERGE_GAP during
-  a running gap", last section). The kit's deck and sign-off's antenna
-  group pass. The nets of the top's six gates were not looked up, and no fix
-  was made.
+  a running gap", last section). The top's six lie in two input pins of the
+  descriptor SRAM, two hold buffers of `u_desc` and two fanout buffers. The
+  kit's deck and sign-off's antenna group pass. No fix was made.
 - Skew through the hierarchy passes with 19 ps to spare (0.581 ns). The
   latest sinks are the hub's west registers and one packer word's gate at
   2.70 ns, and the window's margin is 0.03 ns. The H-tree report, which
